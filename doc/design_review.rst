@@ -1,0 +1,152 @@
+.. ===========================================================================
+.. design_review.rst
+.. Review findings against the plan and their cover
+.. ===========================================================================
+
+=========================
+Design review of the plan
+=========================
+
+1 Findings
+==========
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. Each finding below gives the failing case,
+its severity, the change made and the test or run that covers it. Rows R1 to
+R10 come from the first review and rows S1 to S4 from a second one. Bench runs
+are named by their plusargs (``aggregator_tb``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Samples of frame n+1 reach the slice input registers while window n is
+       still addressing. Slots of one stream then mix two frames, latency
+       differs by 8 cycles between pairs, and a delay below one sample takes the
+       wrong newest sample.
+     - high
+     - Frame snapshot at the window start (frame register and latched sample
+       count per stream), and all eight slots address from it.
+     - ``test=workload``: gapless, all 32 pairs at delays 0, 0.25, 0.5, 1.5 and
+       more, ``latency_spread_cycles`` = 0, every output against the model.
+   * - R2
+     - Stream B wrote sample n over n-1024 before its reads, so an odd stream
+       at a delay of 1023.5 read sample n in place of n-1024.
+     - high
+     - Stream A writes after its reads (slot 4), stream B writes the previous
+       frame's sample before its reads (slot 0). Largest delay 1023 plus a
+       fraction for every stream.
+     - ``test=extremes``: every stream at 1022.5, 1023.0 and 1023.99 against
+       the model.
+   * - R3
+     - A marker of the low 8 index bits can never mismatch, because the bank
+       and address already fix those bits, so its status bit was dead logic.
+     - medium
+     - The marker is the lap count (index bits 17 to 10). Behind the fill
+       check only a bank fault reaches a mismatch, as the specification
+       states (plan, section 2.4).
+     - Coverage exclusion of the mismatch branch, with that reason.
+   * - R4
+     - Delay, fraction and gain were used at different stages, so a commit at
+       the window start changed the fraction and gain of pairs of the previous
+       frame still in the pipeline. A ramp from 5.99 to 6.01 gave a one-sample
+       jump.
+     - medium
+     - Every active field and the phase are read once in the pair's address
+       slot and carried with its samples. Commit and ramp step at the window
+       start.
+     - ``test=commit``: a commit in every slot of a window and a ramp across
+       an integer, gapless and with gaps, against the model.
+   * - R5
+     - The shared scaler lane read ports 1 to 3 after their accumulators had
+       restarted with the next frame.
+     - high
+     - The slot 7 add loads a result register per port, and the lane reads
+       those.
+     - ``test=workload``: a different sum on every port, compared sample by
+       sample.
+   * - R6
+     - The contribution path (1.4 mm of wire, crossbar, 19-bit add, restart
+       multiplexer) did not fit the top's 40% share of the period, and with
+       the east slices in R0 and MX one pin was 600 um further from the hub in
+       one instance than in another.
+     - high
+     - Contributions are captured at the hub ahead of the crossbar (latency
+       26). The east slices are placed MY and R180, so every pin has the same
+       distance to the hub in all four instances.
+     - Placed-top timing of every slice port in all four instances against
+       the one slice budget set. Latency figure of ``test=workload``.
+   * - R7
+     - The profile SRAM clock pins sat on the equal H-tree branches (about
+       2.5 ns), while every flop arrives at about 4.3 ns, a flat skew of at
+       least 1.8 ns.
+     - high
+     - The profile SRAMs are clocked from the top's own tree, matched to the
+       slices.
+     - Flat clock report by instance and by SRAM, and the flat skew script
+       over all sinks.
+   * - R8
+     - A 784 um profile SRAM fits neither between the die edge and a slice pin
+       group nor between a pin group and the hub.
+     - medium
+     - The profile SRAMs sit at mid-height of the spine, one each side of the
+       hub, with strips of at least 130 um above and below.
+     - Floorplan check in CI (macro positions and track count of both strips),
+       and the top's global-route overflow map.
+   * - R9
+     - A tag 7 less than 8 cycles after the previous one started a window
+       while slot 7 of the last was running, so banks were claimed twice and
+       an accumulator got an add and a restart at once.
+     - medium
+     - A frame end is accepted only 8 or more cycles after the last window
+       start. Otherwise the frame is dropped and ``FRAME_DROPPED`` is set.
+     - ``test=irregular``: out-of-order and missing tags, short frames and
+       valid gaps, with the outcomes of the interface specification.
+   * - R10
+     - A reset of one domain cleared a held crossing word while the other
+       domain was still capturing it.
+     - medium
+     - Held words carry no reset, only request, acknowledge and state flops
+       do. The outcome of a transfer in flight at each reset is specified.
+     - ``test=resets``: each reset alone at its minimum length in each cycle
+       of a ring-to-core and a core-to-ring transfer, then an access in the
+       first cycle after the reset.
+   * - S1
+     - With no handover rule for the profile SRAMs, the sequencer could switch
+       to a half-written SRAM and commit old and new words together, and a
+       host write could meet a sequencer read on the single-port macro.
+     - high
+     - A loaded flag per SRAM in the ring domain. The host writes only an SRAM
+       whose flag is clear, the sequencer plays only one whose flag it sees
+       set, holds its last step until the other is loaded, and releases an SRAM
+       after its last step. Writes to a loaded SRAM are refused.
+     - ``test=handover``.
+   * - S2
+     - The delay ramp wrapped at both ends of the range (0.25 with rate -0.125
+       became 1023.875), so the port jumped by 1,024 samples with no status.
+     - medium
+     - The ramp saturates at 0 and at 1023 plus the largest fraction and sets
+       ``RAMP_SATURATED``. The model does the same.
+     - ``test=handover`` (ramp at both ends against the model).
+   * - S3
+     - The ring had no way to refuse a write while the core was in reset, so a
+       second write could overwrite a held word whose request was still
+       pending.
+     - high
+     - Every response carries ``HIT`` and ``ACCEPTED``. Core accesses are
+       refused during core reset and while the crossing is busy.
+     - ``test=resets``.
+   * - S4
+     - A core reset that ended in mid-frame opened a window for streams with
+       no sample and counted a sample that was never received.
+     - medium
+     - After core reset, samples are ignored until the first tag 0, and the
+       first window opens at the end of that complete frame. The fill counts
+       written samples.
+     - ``test=resets``.

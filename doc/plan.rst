@@ -1,0 +1,469 @@
+.. ===========================================================================
+.. plan.rst
+.. Specification, floorplan and clocking of the engine
+.. ===========================================================================
+
+=====================================================
+Colonsay-CAE multi-beam channel aggregation engine
+=====================================================
+
+1 Description
+=============
+
+The engine takes eight carrier streams of 12-bit complex samples, which arrive
+time-multiplexed on one 24-bit bus at one sample per cycle, and delivers to
+each of four user ports the sum of all eight streams. Every stream-port pair
+has its own fractional delay, Doppler rotation and real beam gain. The core
+clock ``clk`` runs at 115.2 MHz (period 8.680 ns), eight times the stream
+sample rate of 14.4 MS/s, and each port emits one 32-bit complex sample every
+8 cycles.
+
+The block is built in IHP SG13G2 as four identical hardened partitions (level
+``channel_slice``, instances ``u_slice0`` to ``u_slice3``) under the top level
+``aggregator``. Slice k serves streams 2k (its stream A) and 2k+1 (its stream
+B). It holds both streams in four 512x32 delay banks and processes one
+stream-port pair per cycle, so its eight pairs take one 8-cycle window per
+frame. The top holds the input distribution, the summing crossbar with the four
+port accumulators, the shared output scaler, the trajectory sequencer with its
+two 256x64 profile SRAMs, and the control register ring.
+
+A frame is the set of eight samples with tags 0 to 7 and ends with tag 7. A
+pair is one stream s (0 to 7) and one port p (0 to 3), numbered 4s + p.
+
+2 Function
+==========
+
+2.1 Signal chain of one pair
+----------------------------
+
+For frame n, the contribution of stream s to port p is computed from the
+stream's samples x[m] (I and Q, 12-bit two's complement) and the pair's
+active parameters in the window of frame n: delay D = I + F (I integer, F
+fraction), phase P and gain G. All arithmetic shifts below are arithmetic
+(sign-preserving) right shifts, and every rounding adds half an LSB before the
+shift.
+
+The steps are listed below in pipeline order.
+
+1. Sample fetch. ``a = x[n - I]`` and ``b = x[n - I - 1]``. A sample whose
+   index is negative (not yet received since reset) reads as zero. Section 2.4
+   gives the marker check.
+2. Interpolation, per component, with f = the upper 8 fraction bits of D:
+   ``v = (a * (256 - f) + b * f + 32) >>> 6``, a 14-bit signed value.
+3. Phasor. With N = ``PHASOR_ENTRIES`` and L = log2(N), the quadrant is
+   ``q = P[15:14]`` and the table index ``i = P[13:14-L]``. The quarter-wave
+   table holds ``T[j] = round(2047 * sin(pi/2 * (j + 0.5) / N))`` for j = 0 to
+   N-1 (round half away from zero). The phasor (c, s) is:
+
+   ===  =============  =============
+   q    c              s
+   ===  =============  =============
+   0    T[N-1-i]       T[i]
+   1    -T[i]          T[N-1-i]
+   2    -T[N-1-i]      -T[i]
+   3    T[i]           -T[N-1-i]
+   ===  =============  =============
+
+4. Rotation. ``r_I = (v_I * c - v_Q * s + 1024) >>> 11`` and
+   ``r_Q = (v_I * s + v_Q * c + 1024) >>> 11``, each 16-bit signed.
+5. Gain. ``g_I = (r_I * G + 256) >>> 9`` and ``g_Q = (r_Q * G + 256) >>> 9``,
+   each 16-bit signed. This is the contribution, sent as
+   ``contrib_data = {g_I, g_Q}``.
+
+The magnitudes stay inside their widths for every input, so no step
+saturates before the output scaler.
+
+2.2 Port sum and output scaler
+------------------------------
+
+The sum for port p in frame n is the 19-bit signed sum of the eight
+contributions to port p, per component. The output scaler divides it by
+2^k, where k = ``OUT_SHIFT`` (0 to 3), with rounding, and saturates the result
+to 16 bits:
+
+``y = sat16((sum + h) >>> k)``, where h = 0 for k = 0 and 2^(k-1) otherwise,
+and sat16 clamps to -32768 and 32767.
+
+Port p emits ``out_data[32p+31:32p] = {y_I, y_Q}`` with ``out_valid[p]``
+high for one cycle. All four ports emit in the same cycle. ``out_data`` holds
+its value until the next output and is zero after reset.
+
+2.3 Frames and windows
+----------------------
+
+Each slice and the top track frames from the broadcast bus by the same rule.
+
+* After a core reset, samples are ignored until the first valid sample with
+  tag 0. That sample and those after it are taken.
+* A valid tag 7 ends a frame when at least 8 cycles have passed since the last
+  accepted frame end, counted at the same register. The first frame end after
+  reset is always accepted. An accepted frame end starts a window. A tag 7 that
+  comes earlier is ignored as a frame end, the frame is dropped and the sticky
+  status bit ``FRAME_DROPPED`` is set.
+* Each stream keeps the newest sample taken with its tag since the last window
+  start. A later sample with the same tag replaces it. At the window start it
+  becomes the stream's sample of frame n. A stream with no sample since the
+  last window start contributes zero as its sample of frame n and sets the
+  sticky bit ``SAMPLE_MISSING``.
+* The samples of a dropped frame are kept and go into the next window, unless
+  replaced.
+* Windows are counted from 0 after reset. Window n holds frame n, and each
+  window writes every stream exactly once.
+
+2.4 Delay line
+--------------
+
+Each stream writes one sample per window into the banks, so sample index m
+of a stream counts windows since reset. The banks hold the 1,024 most recent
+samples before the current one, and the current sample n sits in the frame
+register. The delay therefore ranges from 0 to 1023 plus the largest
+fraction. A delay below one sample takes sample n from the frame register.
+
+Every bank word holds the sample and an 8-bit marker, bits 17 to 10 of the
+sample index (the lap of the delay line). A read compares the stored marker
+with bits 17 to 10 of the requested index. On a mismatch the sample reads as
+zero and the sticky bit ``MARKER_ERROR`` is set. Because every read first
+passes the fill check (a sample older than the number written since reset
+reads as zero without a bank access being used), a mismatch can only come from
+a bank fault. No input sequence reaches it in a working bank.
+
+2.5 Parameters
+--------------
+
+Each pair has shadow parameters, written by the parameter broadcast, and
+active parameters, used by the datapath. A word on the broadcast is written
+into the shadow set of its pair. A commit copies all shadow sets of the slice
+into the active sets at the next window start. At every window start without
+a commit, the active delay of every pair steps by its rate and saturates:
+
+``D <= min(max(D + R, 0), 2^24 - 1)``  (in units of 2^-14 sample)
+
+The sticky bit ``RAMP_SATURATED`` is set whenever a step is clamped. The phase
+of every pair advances at every window start by the increment that was active
+in the previous window. After reset, all active and shadow fields and phases
+are zero, so every contribution is zero until the first commit.
+
+The fields of the active set and the phase are read once, in the pair's
+address slot, and carried down the pipeline with its samples, so no frame mixes
+two parameter sets.
+
+The profile word has the format below.
+
+====== ============ ============================================================
+Bits   Field        Meaning
+====== ============ ============================================================
+63:40  DELAY        unsigned, 10 integer and 14 fraction bits (samples)
+39:26  RATE         signed, 2^-14 sample per frame
+25:10  PHASE_INC    unsigned, 2^-16 turn per frame
+9:0    GAIN         unsigned, 2^-9 (0 to 1.998)
+====== ============ ============================================================
+
+2.6 Trajectory sequencer
+------------------------
+
+The sequencer plays profile steps from the two 256x64 profile SRAMs onto the
+parameter broadcast. A step is 32 words, word j of a step holding pair j, and
+each SRAM holds 8 steps (SRAM word 32t + j is step t, pair j).
+
+Each SRAM has a loaded flag, kept in the ring domain (``PROFILE_LOADED``). The
+host owns an SRAM while its flag is clear and may write it. Setting the flag
+hands the SRAM to the sequencer, and the host can no longer write it. When the
+sequencer has played the last step of an SRAM for its full duration, it
+releases the SRAM, the flag is cleared, and the SRAM returns to the host.
+
+The sequencer alternates between the SRAMs, starting with SRAM 0 after a core
+reset. Playback follows these rules.
+
+* With ``SEQ_ENABLE`` set, at each accepted frame end seen at the hub, an idle
+  sequencer whose next SRAM is loaded starts step 0 of that SRAM.
+* A step load starts at a frame end and puts the step's 32 words on the
+  broadcast in consecutive cycles, pair 0 first, followed by a commit in the
+  next cycle. The next step's load starts at the ``STEP_FRAMES``-th accepted
+  frame end after this one. Values of ``STEP_FRAMES`` below 8 act as 8, so a
+  load always ends before the next starts.
+* When the 8th step has run for ``STEP_FRAMES`` frame ends, the sequencer
+  releases the SRAM and moves to the other. If the other is loaded, its step 0
+  load starts at that same frame end. Otherwise the sequencer holds the last
+  step (no further commits, the delay ramp continues) and starts as soon as the
+  other SRAM is loaded.
+* Clearing ``SEQ_ENABLE`` stops the sequencer at the next step boundary. It
+  then releases nothing, and when enabled again starts at step 0 of the same
+  SRAM.
+* If the loaded flag of the SRAM being played clears during a step (only a
+  ring reset does this), the load stops with no commit, the sticky bit
+  ``LOAD_ABORTED`` is set, and the sequencer becomes idle with SRAM 0 next.
+
+2.7 Register ring
+-----------------
+
+The ring is clocked by ``ring_clk`` and runs through the top entry node, the
+four slices in order and the top exit register. Each packet is 12 bytes and is
+addressed to one node. Section 3 of the interface specification gives the
+packet, the registers and the acceptance rules.
+
+3 Pipeline and latency
+======================
+
+The latency counts clk edges from the frame's last input sample (tag 7 sampled
+on ``in_*`` at edge 0) to the edge that puts the frame's output on ``out_*``.
+Slot s of a window (s = 0 to 7) is one pair. In slot s, slice k serves port
+(s + k) mod 4, reading stream A in slots 0 to 3 and stream B in slots 4 to 7.
+The edges below are those of slot 7, the last to finish, and slot s finishes
+each stage 7 - s edges earlier.
+
+The stages of the pipeline are listed below.
+
+============================================== ======
+Stage                                           Edge
+============================================== ======
+input register at the hub                       1
+slice input register                            2
+slot 0 bank address, frame snapshot             3
+slot 7 bank address                             10
+bank read data register                         12
+select, marker and fill check                   13
+interpolation                                   14
+rotation (two stages)                           16
+gain                                            17
+contribution register (slice output)            18
+contribution capture at the hub                 19
+accumulator and port result registers           20
+scaler, four ports through one lane of two      25
+output alignment register                       26
+============================================== ======
+
+The latency is 26 cycles for every stream-port pair, beyond the programmed
+delay, against the limit of 28. An output of frame n therefore appears at edge
+t7(n) + 26, where t7(n) is the edge at which tag 7 of frame n was sampled, and
+consecutive outputs are 8 cycles apart under gapless input.
+
+Each port accumulator restarts with the slot 0 contribution and adds one
+contribution in each of slots 1 to 7, one cycle each. The slot 7 add also
+loads the port's result register, because the accumulator restarts in the next
+cycle. The scaler lane takes the four result registers in turn (port 0 first)
+and the alignment register presents all four results in one cycle.
+
+3.1 Bank schedule
+-----------------
+
+Stream A uses banks 0 and 1, stream B banks 2 and 3, and sample m of a stream
+lies in bank (m mod 2) at address (m div 2) mod 512. A read of one pair takes
+both banks of its stream in one cycle. The write of the other stream goes to
+its idle pair of banks in the same cycle, so reads and writes never meet.
+
+========= ====================== ======================================
+Slots     Reads                  Write
+========= ====================== ======================================
+0         stream A, port k       stream B, sample n - 1 (previous frame)
+1 to 3    stream A, ports k+1..  none
+4         stream B, port k       stream A, sample n
+5 to 7    stream B, ports k+1..  none
+========= ====================== ======================================
+
+During the reads of window n both streams therefore hold samples n - 1024 to
+n - 1 in the banks and sample n in their frame registers.
+
+3.2 Parameter and commit timing
+-------------------------------
+
+Edges in this section are counted as in section 3. The sequencer starts a step
+load on the frame end whose tag 7 was sampled on ``in_*`` at edge t. Word j of
+the step is in the hub parameter register at edge t + 4 + j (j = 0 to 31) and
+the commit at edge t + 36. A commit in the hub parameter register at edge c
+takes effect at the first window whose snapshot edge w (w = t7 + 3 of that
+frame) satisfies w >= c + 3. With gapless input this is the fifth window after
+the load started. A word takes part in that commit if it was in the hub
+parameter register at edge w - 3 or earlier, which every word of the step
+meets because the commit follows the last word.
+
+4 Memories
+==========
+
+The macros are the kit's single-port SRAMs, each behind a wrapper that ties
+the BIST pins inactive, ties ``A_DLY`` to 1 and drives ``A_BM`` to all ones.
+
+============================== ===== ================ ================ ==========
+Macro                          Count Use              Size (um)        Clock to
+                                                                       output,
+                                                                       slow
+============================== ===== ================ ================ ==========
+RM_IHPSG13_1P_512x32_c2_bm_bist 16   delay banks      416.64 x 191.34  6.45 ns
+RM_IHPSG13_1P_256x64_c2_bm_bist 2    profiles (top)   784.48 x 118.78  5.22 ns
+============================== ===== ================ ================ ==========
+
+A bank word is ``{marker[7:0], I[11:0], Q[11:0]}``. Every bank output is
+captured by a register placed next to the macro with no logic in between.
+With 5% derate and 0.26 ns uncertainty the bank read takes about 7.3 ns of the
+8.68 ns period. The SRAM input hold at the slow corner is 0.85 ns on the
+address and 0.91 ns on the data (0.36 ns at the fast corner), so the inputs are
+registered next to the macro and take delay cells where needed.
+
+5 Clocks, resets and modes
+==========================
+
+The clocks and modes are given in the table below.
+
+============ =========== ======================= ========================
+Clock        Port        Mode ``func``           Mode ``shift``
+============ =========== ======================= ========================
+core         ``clk``     8.680 ns                40 ns
+ring         ``ring_clk`` 50 ns, asynchronous    40 ns
+============ =========== ======================= ========================
+
+Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns in both modes. Timing
+is signed off at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also at
+the fast corner.
+
+5.1 Resets
+----------
+
+Each domain has its own active-low reset. The top synchronizes ``rst_n``
+(asynchronous assertion, release after two clk edges), uses the result as a
+synchronous reset for its own logic and drives it to the four slices, which
+register it once at their port. The slices therefore leave reset one edge
+after the hub, in step with the data that the hub passes them, and the first
+sample that the hub takes is also the first that the slices take.
+``ring_rst_n`` is handled the same way with ``ring_clk``, so a packet meets
+each node in its first cycle out of reset. The slices have synchronous reset
+inputs. Control registers in both levels have a synchronous reset. Datapath
+pipeline registers that a valid bit qualifies, and held crossing words, have
+none. Only the top's two reset synchronizers take a reset asynchronously.
+
+Both resets must be held low for at least 8 ``ring_clk`` periods (400 ns). That
+covers the two-stage synchronizers of both domains, the register stage to the
+slices, and the ring side seeing a core reset and withdrawing a crossing
+request before the core leaves reset.
+
+A core reset alone clears every core register, the frame tracking and the
+sequencer. The delay banks and profile SRAMs keep their contents, but the fill
+check keeps old bank contents from reaching an output. The ring keeps running,
+refuses every access to a core register while the core is in reset, and keeps
+its own registers, including the loaded flags.
+
+A ring reset alone clears the ring nodes, the ring registers (so both loaded
+flags clear) and the ring side of every crossing. The core keeps running. A
+sequencer that is loading a step from an SRAM whose flag clears aborts that
+step (section 2.6).
+
+Section 4 of the interface specification gives the outcome of a transfer in
+flight at each reset, and the first cycle in which each port accepts a
+transfer after its reset ends.
+
+5.2 Clock-domain crossings
+--------------------------
+
+The ring and the core exchange data in each slice and at the top through the
+crossings below. Held words carry no reset, and only the request,
+acknowledge and state flops do, so a reset on one side never changes a word
+that the other side is capturing.
+
+============================= ================ ===================================
+Crossing                      Scheme           Use
+============================= ================ ===================================
+ring to core write            held word, four  register and SRAM writes
+                              phase req/ack
+core to ring status           held word, four  status mirror for register reads
+                              phase req/ack
+core reset state to ring      synchronizer     refusal of core accesses
+loaded flags to core          synchronizer     sequencer start and abort (top)
+release request to ring       synchronizer     clears a loaded flag (top)
+============================= ================ ===================================
+
+5.3 Modes
+---------
+
+In ``shift``, ``scan_mode`` and ``scan_enable`` are high, every clock gate is
+open and every asynchronous reset is held inactive. Each scan chain stays in
+one clock domain, so no lockup latches are needed. The top has 4 chains and
+each slice 4 (``scan_in[3:0]``, ``scan_out[3:0]``). Chains 0 to 2 are
+``clk`` chains and chain 3 is the ``ring_clk`` chain. At the top, chain i runs
+through the top's own segment and then through ``u_slice0`` to ``u_slice3`` in
+order.
+
+6 Floorplan
+===========
+
+A slice holds about 17,000 cells and four banks of 79,720 um2 each. At the
+starting utilization of 53% (cell and macro area over core area), its core is
+about 1.17 mm2. The four banks stand in one row along the north edge, in R0 with
+their pins facing south towards the logic, so the slice is about 1,780 um wide
+and 660 um high. Banks 0 and 1 sit west of the centre and banks 2 and 3 east of
+it. The datapath sits at the centre between the bank row and the port edge
+(south). The ports are grouped within about 300 um of the centre of the port
+edge, with ``clk`` at the centre.
+
+The top outline is a 2:1 rectangle of about 3,690 x 1,845 um. The slices stand
+two above and two below a horizontal spine about 430 um high, with a 40 um
+channel between the west and east slices. The placement in section 6.1 turns
+every port edge to the spine and puts every pin at the same distance from the
+hub in all four instances, so one set of slice port budgets holds for all. The input pins enter
+the spine from the west and the outputs leave it to the east. The two profile
+SRAMs sit at mid-height of the spine, one west and one east of the hub, with
+their pins facing south, and each leaves a strip of at least 130 um above and
+below it for the slice buses. Ring, reset and scan pins sit on the south edge
+at the mouth of the centre channel between the south slices. ``clk`` enters at
+the southwest corner.
+
+6.1 Slice placement at the top
+------------------------------
+
+The placement of the slices is given below.
+
+========== =========== =============
+Instance   Position    Orientation
+========== =========== =============
+u_slice0   northwest   R0
+u_slice1   northeast   MY
+u_slice2   southwest   MX
+u_slice3   southeast   R180
+========== =========== =============
+
+The slice's port edge is its south edge in its own frame. The north slices
+therefore face the spine as drawn, and the south slices are flipped about the
+x axis.
+
+7 Clock distribution
+====================
+
+The clock enters at the southwest corner, and a buffered trunk of about 2.8 mm
+carries it to the root at the hub. From there an H-tree of equal branches
+drives the four slice clock pins. The top's own tree, with its flops and both
+profile SRAM clock pins, branches from the same root and is delayed to match
+the slices' internal insertion delay, as given by the slice's timing views, so
+the flops on both sides of every boundary are clocked together. Each slice has
+its own tree from its centre pin to its flops and its four bank clock pins.
+
+The budgets below keep the flat targets of 5.1 ns insertion and 0.8 ns skew.
+
+=================================== ======================== ===========
+Part                                Insertion (slow corner)  Skew
+=================================== ======================== ===========
+trunk and H-tree to slice pins      2.5 ns                   0.1 ns
+slice tree                          1.8 ns                   0.25 ns
+top tree to its own flops and SRAMs matched to 4.3 ns        0.25 ns
+flat total                          4.3 ns                   0.6 ns
+=================================== ======================== ===========
+
+8 Power grid
+============
+
+The slice grid has the standard-cell rails on Metal1, Metal5 stripes across the
+banks' Metal4 supply pins, and TopMetal1 straps, which are the slice's supply
+pins. The top grid has TopMetal1 and TopMetal2 straps and joins the slices'
+TopMetal1 pins from TopMetal2. The static IR-drop limit of 3% per rail is
+shared as 1.5% for the slice and 1.5% for the top. TopMetal2 lines wider than
+5 um keep 5 um to any parallel neighbour longer than 50 um, rings included.
+
+9 Timing budgets
+================
+
+Every slice port is registered inside the slice, and the top's end of each
+boundary path is a register at the hub, so each boundary path is one register,
+one wire of up to 1.4 mm and one register. The slice port budgets give the top
+40% of the period (3.47 ns) for its register and the wire, and leave the slice
+the rest for its pin-to-register or register-to-pin path. The minimum delays
+cover the clock offset between the levels for hold.
+
+The top port budgets are 3.5 ns input on ``in_*``, 4.3 ns output on ``out_*``
+and 22 ns on ``ring_in_*`` and ``ring_out_*``, counted from the mean clock
+arrival at the port registers.
