@@ -11,8 +11,9 @@ Colonsay-CAE interface specification
 =================
 
 The ports of ``aggregator`` are listed below. Edge numbers in this document
-are rising edges of the named clock, and a signal is sampled at an edge when
-the register behind it captures it there.
+count rising edges of the named clock. Cycle c is the clock period that begins
+at edge c, and a value presented on an input in cycle c is captured by the
+register behind the pin at edge c + 1.
 
 ==================== ===== ====== ============ =========================================
 Port                 Dir   Width  Clock        Description
@@ -63,8 +64,8 @@ samples before the first tag 0 after reset       ignored
 
 ``out_valid[3:0]`` pulses high for one cycle, all four bits together, with the
 result of one frame on ``out_data``. The output of frame n appears at edge
-t7(n) + 26, where t7(n) is the clk edge at which tag 7 of frame n is sampled on
-``in_*``. A dropped frame gives no output. ``out_data`` holds between outputs
+t7(n) + 26 and is seen in cycle t7(n) + 26, where t7(n) is the cycle in which
+tag 7 of frame n is presented on ``in_*``. A dropped frame gives no output. ``out_data`` holds between outputs
 and is zero after a core reset.
 
 2 Slice ports
@@ -179,12 +180,17 @@ Address  Name               Domain Access Fields (reset value)
 0x0001   ``CONTROL``        core   RW     0 ``SEQ_ENABLE`` (0), 2:1 ``OUT_SHIFT`` (0)
 0x0002   ``STEP_FRAMES``    core   RW     15:0 frames per step (8)
 0x0003   ``PROFILE_LOADED`` ring   R/W1S  1:0 loaded flags (0), 3:2 release pending (0)
-0x0004   ``SEQ_STATUS``     core   R      0 playing, 1 SRAM played or next, 4:2 step,
+0x0004   ``SEQ_STATUS``     core   R      0 step running, 1 SRAM, 4:2 step,
                                           5 holding for the other SRAM
 0x0005   ``STATUS``         core   R/W1C  0 ``LOAD_ABORTED``, 1 ``FRAME_DROPPED``
 0x0100   ``PROFILE0[w]``    core   W      word w (0 to 255) of profile SRAM 0
 0x0200   ``PROFILE1[w]``    core   W      word w (0 to 255) of profile SRAM 1
 ======== ================== ====== ====== ==========================================
+
+``SEQ_STATUS`` bit 1 gives the SRAM being played while a step runs, the SRAM
+awaited while holding, and the SRAM that plays next while idle or stopped. The
+step field is zero unless a step runs. A write to ``SEQ_STATUS`` is treated as
+a core register write with no effect.
 
 Bits 3:2 of ``PROFILE_LOADED`` read the release requests of the sequencer as
 seen by the ring side. Writing 1 to bit 0 or 1 sets that flag, subject to
@@ -213,21 +219,26 @@ stays set.
 4.1 First accepted transfer after a reset
 -----------------------------------------
 
-Edges are counted from the first rising edge of the clock at which the reset
-pin is sampled high (edge 1).
+Edge 1 is the first rising edge of the reset's clock at which the reset pin is
+captured high by the first synchronizer stage. The table gives the first
+transfer that each port accepts.
 
 ======================= ===================================================================
 Port and reset          First transfer accepted
 ======================= ===================================================================
-``in_*``, ``rst_n``     a sample at clk edge 3 or later. Samples at edges 1 and 2 are
-                        ignored. The frame rule then waits for a tag 0.
-``ring_in_*``,          a packet whose header is sampled at ring_clk edge 3 or later. An
+``in_*``, ``rst_n``     a sample presented in cycle 2 or later (captured by the hub at edge
+                        3). Samples presented in cycles 0 and 1 are ignored. The frame rule
+                        then waits for a tag 0.
+``ring_in_*``,          a packet whose header is presented in ring_clk cycle 2 or later. An
 ``ring_rst_n``          earlier packet is lost, and its tail may leave ``ring_out`` with
-                        the frame low.
+                        the frame low. Core reads are refused until the status mirror has
+                        been refreshed twice, at most 12 ring_clk cycles after edge 1,
+                        because the first word captured can predate the reset.
 ``ring_in_*``,          any packet. Core accesses are refused until the ring side sees
-``rst_n``               the core out of reset and the mirror refreshed, at most 8
-                        ring_clk cycles after ``rst_n`` rises, so an access whose status
-                        byte passes the node after that is accepted.
+``rst_n``               the core out of reset and, for reads, the mirror refreshed, at
+                        most 8 ring_clk cycles after ``rst_n`` rises. A write is decided
+                        when its status byte passes the node and a read when its byte 2
+                        does, so a packet whose deciding byte passes later is accepted.
 ======================= ===================================================================
 
 During a core reset ``out_valid`` and ``out_data`` are zero, and the parameter

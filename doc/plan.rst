@@ -84,7 +84,8 @@ to 16 bits:
 ``y = sat16((sum + h) >>> k)``, where h = 0 for k = 0 and 2^(k-1) otherwise,
 and sat16 clamps to -32768 and 32767.
 
-Port p emits ``out_data[32p+31:32p] = {y_I, y_Q}`` with ``out_valid[p]``
+``OUT_SHIFT`` is taken once per frame, so all four ports of a frame use the
+same shift. Port p emits ``out_data[32p+31:32p] = {y_I, y_Q}`` with ``out_valid[p]``
 high for one cycle. All four ports emit in the same cycle. ``out_data`` holds
 its value until the next output and is zero after reset.
 
@@ -189,9 +190,16 @@ reset. Playback follows these rules.
 * Clearing ``SEQ_ENABLE`` stops the sequencer at the next step boundary. It
   then releases nothing, and when enabled again starts at step 0 of the same
   SRAM.
-* If the loaded flag of the SRAM being played clears during a step (only a
-  ring reset does this), the load stops with no commit, the sticky bit
+* If the loaded flag of the SRAM being played clears at any time during a step
+  (only a ring reset does this), the load stops with no commit, the sticky bit
   ``LOAD_ABORTED`` is set, and the sequencer becomes idle with SRAM 0 next.
+* An SRAM whose release is still pending is never read. ``STEP_FRAMES`` is
+  compared at every frame end, so lowering it ends a running step at the next
+  frame end that reaches the new value.
+* The sequencer reads word 0 of the next step into the SRAM output register
+  ahead of the frame end, which relies on the macro holding its read data
+  until the next read. A loaded flag that the core first sees in the cycle of
+  a frame end starts playback one frame end later.
 
 2.7 Register ring
 -----------------
@@ -204,8 +212,9 @@ packet, the registers and the acceptance rules.
 3 Pipeline and latency
 ======================
 
-The latency counts clk edges from the frame's last input sample (tag 7 sampled
-on ``in_*`` at edge 0) to the edge that puts the frame's output on ``out_*``.
+The latency counts clk cycles from the frame's last input sample (tag 7
+presented on ``in_*`` in cycle 0, captured at edge 1) to the edge that puts the
+frame's output on ``out_*``.
 Slot s of a window (s = 0 to 7) is one pair. In slot s, slice k serves port
 (s + k) mod 4, reading stream A in slots 0 to 3 and stream B in slots 4 to 7.
 The edges below are those of slot 7, the last to finish, and slot s finishes
@@ -234,7 +243,7 @@ output alignment register                       26
 
 The latency is 26 cycles for every stream-port pair, beyond the programmed
 delay, against the limit of 28. An output of frame n therefore appears at edge
-t7(n) + 26, where t7(n) is the edge at which tag 7 of frame n was sampled, and
+t7(n) + 26, where t7(n) is the cycle in which tag 7 of frame n is presented, and
 consecutive outputs are 8 cycles apart under gapless input.
 
 Each port accumulator restarts with the slot 0 contribution and adds one
@@ -267,7 +276,7 @@ n - 1 in the banks and sample n in their frame registers.
 -------------------------------
 
 Edges in this section are counted as in section 3. The sequencer starts a step
-load on the frame end whose tag 7 was sampled on ``in_*`` at edge t. Word j of
+load on the frame end whose tag 7 was presented on ``in_*`` in cycle t. Word j of
 the step is in the hub parameter register at edge t + 4 + j (j = 0 to 31) and
 the commit at edge t + 36. A commit in the hub parameter register at edge c
 takes effect at the first window whose snapshot edge w (w = t7 + 3 of that
@@ -467,3 +476,44 @@ cover the clock offset between the levels for hold.
 The top port budgets are 3.5 ns input on ``in_*``, 4.3 ns output on ``out_*``
 and 22 ns on ``ring_in_*`` and ``ring_out_*``, counted from the mean clock
 arrival at the port registers.
+
+9.1 Slice port budgets
+----------------------
+
+The slice constraints count every port delay from the mean clock arrival at
+the slice registers, so one set holds for all four instances. A port that
+meets a hub register gives the top 40% of the period outside the slice. On an
+input that share holds the hub register's clock-to-output time and the wire,
+and on an output the wire and the hub register's setup time. At 8.68 ns this
+is 3.47 ns, and the slice keeps 5.21 ns less the uncertainty for its path
+between pin and register.
+
+The ring ports and the scan ports run from one slice to the next with no hub
+register between them. There the period is split as 30% in the driving slice,
+40% in the wire and 30% in the receiving slice, so each slice sees 70% of the
+period outside. ``ring_rst_n`` comes from a hub register and takes the 40%
+share.
+
+The minimum delays cover the offset between the clock of a hub register and
+the mean clock of the slice registers. The top tree is matched to the slice's
+mean insertion delay. Its 0.25 ns skew puts a hub register up to 0.125 ns from
+its own mean, and the 0.1 ns between slice clock pins adds 0.05 ns. The budget
+rounds the resulting 0.175 ns up to 0.30 ns, which leaves 0.125 ns for the
+match between the top tree and the slice's timing views. It takes no credit for
+the hub register's clock-to-output time or for the wire, so the slice holds
+its own hold margin at every port.
+
+The budgets are given below. In ``shift`` both clocks run at 40 ns, so the 40%
+and 70% shares become 16.0 ns and 28.0 ns.
+
+=============================================== ============ ====== ========= =========
+Ports                                           Clock        Way    Max, func Min
+=============================================== ============ ====== ========= =========
+``in_*``, ``param_*``, ``rst_n``, ``slice_id``  ``clk``      input  3.47 ns   -0.30 ns
+``contrib_*``                                   ``clk``      output 3.47 ns   -0.30 ns
+``scan_in[2:0]``                                ``clk``      input  6.08 ns   -0.30 ns
+``scan_out[2:0]``                               ``clk``      output 6.08 ns   -0.30 ns
+``ring_rst_n``                                  ``ring_clk`` input  20.0 ns   -0.30 ns
+``ring_in_*``, ``scan_in[3]``                   ``ring_clk`` input  35.0 ns   -0.30 ns
+``ring_out_*``, ``scan_out[3]``                 ``ring_clk`` output 35.0 ns   -0.30 ns
+=============================================== ============ ====== ========= =========

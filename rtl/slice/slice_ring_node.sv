@@ -79,7 +79,8 @@ module slice_ring_node (
 
   // Writes, ID ignored
   assign clear_request = status_taken && write && (address == STATUS_ADDRESS) && core_ready && crossing_idle;
-  assign write_accept  = (address == ID_ADDRESS) || ((address == STATUS_ADDRESS) && core_ready && crossing_idle);
+  assign write_accept  = (address == ID_ADDRESS)
+                      || ((address == STATUS_ADDRESS) && core_ready && crossing_idle);
 
   write_crossing #(
     .WIDTH (4)
