@@ -156,7 +156,7 @@ read of a core register                         the core is out of reset, as see
                                                 ring side, and the status mirror has been
                                                 refreshed since the core left reset or
                                                 the ring reset ended
-set of loaded flag b (``PROFILE_LOADED``)        the write crossing is idle and no release
+set of loaded flag b (``PROFILE_LOADED``)       the write crossing is idle and no release
                                                 of SRAM b is pending
 unknown address, read of a write-only register  never (HIT only)
 =============================================== =========================================

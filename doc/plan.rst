@@ -291,14 +291,13 @@ meets because the commit follows the last word.
 The macros are the kit's single-port SRAMs, each behind a wrapper that ties
 the BIST pins inactive, ties ``A_DLY`` to 1 and drives ``A_BM`` to all ones.
 
-============================== ===== ================ ================ ==========
-Macro                          Count Use              Size (um)        Clock to
-                                                                       output,
-                                                                       slow
-============================== ===== ================ ================ ==========
-RM_IHPSG13_1P_512x32_c2_bm_bist 16   delay banks      416.64 x 191.34  6.45 ns
-RM_IHPSG13_1P_256x64_c2_bm_bist 2    profiles (top)   784.48 x 118.78  5.22 ns
-============================== ===== ================ ================ ==========
+================================ ===== ============== ================ ===========
+Macro                            Count Use            Size (um)        Clock to
+                                                                       output, slow
+================================ ===== ============== ================ ===========
+RM_IHPSG13_1P_512x32_c2_bm_bist  16    delay banks    416.64 x 191.34  6.45 ns
+RM_IHPSG13_1P_256x64_c2_bm_bist  2     profiles       784.48 x 118.78  5.22 ns
+================================ ===== ============== ================ ===========
 
 A bank word is ``{marker[7:0], I[11:0], Q[11:0]}``. Every bank output is
 captured by a register placed next to the macro with no logic in between.
@@ -312,12 +311,12 @@ registered next to the macro and take delay cells where needed.
 
 The clocks and modes are given in the table below.
 
-============ =========== ======================= ========================
-Clock        Port        Mode ``func``           Mode ``shift``
-============ =========== ======================= ========================
-core         ``clk``     8.680 ns                40 ns
-ring         ``ring_clk`` 50 ns, asynchronous    40 ns
-============ =========== ======================= ========================
+============ ============== ======================= ========================
+Clock        Port           Mode ``func``           Mode ``shift``
+============ ============== ======================= ========================
+core         ``clk``        8.680 ns                40 ns
+ring         ``ring_clk``   50 ns, asynchronous     40 ns
+============ ============== ======================= ========================
 
 Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns in both modes. Timing
 is signed off at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also at

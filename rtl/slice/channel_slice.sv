@@ -4,7 +4,7 @@
 // ============================================================================
 
 module channel_slice #(
-  parameter int PHASOR_ENTRIES = 256
+  parameter int PHASOR_ENTRIES = 512
 ) (
   input  logic        clk,
   input  logic        ring_clk,
@@ -77,6 +77,8 @@ module channel_slice #(
   logic signed [25:0] product_i;
   logic signed [25:0] product_q;
   logic [3:0]         status_event;
+  logic [1:0]         core_slice_id;
+  logic [1:0]         ring_slice_id;
 
   // Reset registers
   // Each reset is registered once at the port, so the slice leaves reset one
@@ -89,11 +91,22 @@ module channel_slice #(
     registered_ring_rst_n <= ring_rst_n;
   end
 
+  // Slice number registers
+  // slice_id is tied at the top, so one copy per clock domain is enough and
+  // no logic sees the port directly.
+  always_ff @(posedge clk) begin
+    core_slice_id <= slice_id;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    ring_slice_id <= slice_id;
+  end
+
   // Input capture
   slice_input_capture u_input_capture (
     .clk            (clk),
     .rst_n          (registered_rst_n),
-    .slice_id       (slice_id),
+    .slice_id       (core_slice_id),
     .in_data        (in_data),
     .in_tag         (in_tag),
     .in_valid       (in_valid),
@@ -114,7 +127,7 @@ module channel_slice #(
     .clk            (clk),
     .rst_n          (registered_rst_n),
     .scan_enable    (scan_enable),
-    .slice_id       (slice_id),
+    .slice_id       (core_slice_id),
     .param_valid    (param_valid),
     .param_pair     (param_pair),
     .param_data     (param_data),
@@ -134,7 +147,7 @@ module channel_slice #(
   slice_bank_scheduler u_bank_scheduler (
     .clk              (clk),
     .rst_n            (registered_rst_n),
-    .slice_id         (slice_id),
+    .slice_id         (core_slice_id),
     .window_start     (window_start),
     .frame_a          (frame_a),
     .frame_b          (frame_b),
@@ -265,7 +278,7 @@ module channel_slice #(
     .rst_n          (registered_rst_n),
     .ring_clk       (ring_clk),
     .ring_rst_n     (registered_ring_rst_n),
-    .slice_id       (slice_id),
+    .slice_id       (ring_slice_id),
     .ring_in_data   (ring_in_data),
     .ring_in_frame  (ring_in_frame),
     .ring_out_data  (ring_out_data),

@@ -1,0 +1,74 @@
+# ==========================================================================
+# settings.tcl
+# aggregator settings by stage
+# ==========================================================================
+
+# Synthesis
+set top_module             aggregator
+set blackbox_modules       {channel_slice}
+set macro_masters          {RM_IHPSG13_1P_256x64_c2_bm_bist}
+set block_masters          {channel_slice}
+set block_macros           {RM_IHPSG13_1P_512x32_c2_bm_bist}
+set clock_period_ps        8680
+set abc_load_ff            6.0
+
+# Constraints
+set sdc_mode               func
+
+# Floorplan
+# A 2:1 die on the routing pitches, 7,686 Metal2 by 4,392 Metal3 pitches.
+set die_width              3689.28
+set die_height             1844.64
+set core_margin_x          4.80
+set core_margin_y          3.78
+set signal_layers          {Metal2 TopMetal1}
+
+# Slices
+# The west and east slices stand either side of a 40.32 um channel, 42
+# pitches each side of the centre line, and keep the same distance from the
+# north and south edges.
+set slice_master           channel_slice
+set slice_channel          40.32
+set slice_margin_y         45.36
+set macro_halo             10.0
+set slice_places {
+    u_slice0  northwest  R0
+    u_slice1  northeast  MY
+    u_slice2  southwest  MX
+    u_slice3  southeast  R180
+}
+
+# Profile SRAMs
+# Both sit at the spine's mid-height, their pins facing south, with the hub
+# between them.
+set profile_master         RM_IHPSG13_1P_256x64_c2_bm_bist
+set hub_width              300.0
+set strip_minimum          130.0
+
+# Pins
+set west_pins              {in_valid in_tag* in_data*}
+set east_pins              {out_valid* out_data*}
+set south_pins             {rst_n ring_rst_n ring_clk ring_in_frame ring_in_data* ring_out_frame ring_out_data* scan_enable scan_mode scan_in* scan_out*}
+set side_pin_layer         Metal3
+set side_pin_pitch         2.52
+set south_pin_layer        Metal4
+set south_pin_pitch        0.96
+set clock_pin_x            20.16
+
+# Power grid
+# TopMetal1 and TopMetal2 straps cover the top. TopMetal2 crosses the slices
+# and joins their TopMetal1 supply pins. No strap is wider than 5 um, so the
+# wide-line spacing rule of TopMetal2 never applies.
+set rail_width             0.44
+set strap_width            2.20
+set strap_pitch            50.40
+set strap_offset           12.60
+set top_strap_width        4.00
+set top_strap_pitch        40.32
+set top_strap_offset       10.08
+set profile_stripe_width   2.00
+set profile_stripe_pitch   24.00
+set profile_stripe_offset  6.00
+
+# Placement
+set place_density          0.50

@@ -1,0 +1,53 @@
+# ==========================================================================
+# settings.tcl
+# channel_slice settings by stage
+# ==========================================================================
+
+# Synthesis
+set top_module             channel_slice
+set blackbox_modules       {}
+set macro_masters          {RM_IHPSG13_1P_512x32_c2_bm_bist}
+set clock_period_ps        8680
+set abc_load_ff            6.0
+set block_masters          {}
+set block_macros           {}
+
+# Constraints
+set sdc_mode               func
+
+# Floorplan
+# The die is 3,708 Metal2 pitches wide, an even number so that clk lands on
+# a track at the centre. Its height follows from the starting utilization.
+set utilization            0.53
+set die_width              1779.84
+set core_margin_x          4.80
+set core_margin_y          3.78
+set row_height             3.78
+set bank_master            RM_IHPSG13_1P_512x32_c2_bm_bist
+set bank_gap               20.16
+set bank_halo              10.0
+set signal_layers          {Metal2 Metal5}
+
+# Pins
+# Inputs from the hub lie west of clk and the rest east of it, in the order
+# given, on every sixth Metal4 track.
+set pin_layer              Metal4
+set pin_pitch              2.88
+set pin_reach              300.0
+set west_pins              {in_valid in_tag* in_data* param_valid param_commit param_pair* param_data*}
+set east_pins              {contrib_valid contrib_data* rst_n slice_id* ring_rst_n ring_clk ring_in_* ring_out_* scan_enable scan_mode scan_in* scan_out*}
+
+# Power grid
+# Metal1 rails join the TopMetal1 straps, which are the slice's supply pins.
+# Metal5 stripes cross the banks' Metal4 supply pins and meet the straps.
+set rail_width             0.44
+set strap_layer            TopMetal1
+set strap_width            2.20
+set strap_pitch            50.40
+set strap_offset           12.60
+set bank_stripe_width      2.00
+set bank_stripe_pitch      24.00
+set bank_stripe_offset     6.00
+
+# Placement
+set place_density          0.60

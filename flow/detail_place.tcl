@@ -1,0 +1,51 @@
+# ==========================================================================
+# detail_place.tcl
+# Electrical repair, legal placement and placed timing
+# ==========================================================================
+
+set design_input $::env(BUILD_DIR)/4_global_place.odb
+source flow/load.tcl
+set reports $out/reports
+
+# Tie cells
+# Synthesis leaves one tie cell of each kind, which is spread out here.
+repair_tie_fanout -separation 5 [get_lib_pins */[lindex $tie_low 0]/[lindex $tie_low 1]]
+repair_tie_fanout -separation 5 [get_lib_pins */[lindex $tie_high 0]/[lindex $tie_high 1]]
+
+# Port buffers and electrical repair
+# Case analysis holds the scan controls constant, and both buffer_ports and
+# repair_design pass over constant nets, so they run with the controls free.
+# The margins leave room for the detailed placer's moves.
+set scan_controls [get_ports {scan_enable scan_mode}]
+unset_case_analysis $scan_controls
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis [expr {$sdc_mode eq "shift"}] $scan_controls
+
+# Legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Supplies of the new cells
+global_connect
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+# Placed timing
+# Clocks are ideal until the tree is built, with the SDC's uncertainty and
+# derates at the slow corner.
+estimate_parasitics -placement
+report_design_area > $reports/5_detail_place_area.txt
+report_worst_slack -max > $reports/5_detail_place_timing.txt
+report_wns >> $reports/5_detail_place_timing.txt
+report_tns >> $reports/5_detail_place_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/5_detail_place_timing.txt
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -format end -digits 3 \
+    >> $reports/5_detail_place_timing.txt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 3 \
+    > $reports/5_detail_place_paths.txt
+
+write_db $out/5_detail_place.odb

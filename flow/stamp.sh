@@ -1,0 +1,17 @@
+#!/bin/sh
+# ==========================================================================
+# stamp.sh
+# Checksum stamp that changes only with its inputs
+# ==========================================================================
+
+set -e
+stamp=$1
+shift
+
+mkdir -p "$(dirname "$stamp")"
+sha256sum "$@" > "$stamp.new"
+if cmp -s "$stamp.new" "$stamp"; then
+    rm -f "$stamp.new"
+else
+    mv -f "$stamp.new" "$stamp"
+fi

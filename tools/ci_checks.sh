@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# ==========================================================================
+# ci_checks.sh
+# Landing checks of both levels, with a pass count
+# ==========================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+
+# One step, its log and its verdict
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    tail -n 3 "$out/$name.log"
+    echo "--- $name: pass"
+  else
+    failed=$((failed + 1))
+    tail -n 40 "$out/$name.log"
+    echo "--- $name: FAIL"
+  fi
+}
+
+jobs=${CI_JOBS:-8}
+
+# Function, bench and mutants
+step slice-function signoff run signoff/channel_slice.toml -j "$jobs" --only lock,design,bench,mutants --out "$out/signoff-channel_slice"
+step top-function   signoff run signoff/aggregator.toml    -j "$jobs" --only lock,design,bench,mutants --out "$out/signoff-aggregator"
+
+# Slice through global placement
+step slice-place make ci-flow
+
+# Constraints before routing
+step slice-early signoff run signoff/channel_slice.toml --early build/channel_slice/4_global_place.odb --out "$out/early-channel_slice"
+step top-early   signoff run signoff/aggregator.toml    --early build/aggregator/1_synth.v             --out "$out/early-aggregator"
+
+# Floorplan and scan targets
+step floorplan make check-floorplan
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
