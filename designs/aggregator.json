@@ -66,14 +66,25 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=commit",
+      "+test=irregular",
+      "+test=accumulator",
+      "+test=handover",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=crossings"
+    ],
+    "defines": {
+      "TB_PHASOR_ENTRIES": 512
+    }
   },
   "spec": "doc/plan.rst",
   "model": "model/cae_model.py",
   "macros": [
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "channel_slice"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -66,9 +66,19 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=commit",
+      "+test=irregular",
+      "+test=accumulator",
+      "+test=handover",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=crossings"
     ],
-    "instance": "dut.u_slice0"
+    "instance": "dut.u_slice0",
+    "defines": {
+      "TB_PHASOR_ENTRIES": 512
+    }
   },
   "spec": "doc/plan.rst",
   "model": "model/cae_model.py",
