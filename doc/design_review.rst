@@ -42,8 +42,8 @@ are named by their plusargs (``aggregator_tb``).
      - Stream A writes after its reads (slot 4), stream B writes the previous
        frame's sample before its reads (slot 0). Largest delay 1023 plus a
        fraction for every stream.
-     - ``test=extremes``: every stream at 1022.5, 1023.0 and 1023.99 against
-       the model.
+     - ``test=workload``: every stream at 1022.5, 1023.0 and 1023.99, read
+       past frame 1024, against the model.
    * - R3
      - A marker of the low 8 index bits can never mismatch, because the bank
        and address already fix those bits, so its status bit was dead logic.
@@ -51,7 +51,10 @@ are named by their plusargs (``aggregator_tb``).
      - The marker is the lap count (index bits 17 to 10). Behind the fill
        check only a bank fault reaches a mismatch, as the specification
        states (plan, section 2.4).
-     - Coverage exclusion of the mismatch branch, with that reason.
+     - No run reaches a mismatch, by design. The check is written as a
+       condition, not a branch, so line and branch coverage need no
+       exclusion. A mutant that holds the mismatch low survives, and is
+       listed as such whenever it is drawn.
    * - R4
      - Delay, fraction and gain were used at different stages, so a commit at
        the window start changed the fraction and gain of pairs of the previous
@@ -114,9 +117,10 @@ are named by their plusargs (``aggregator_tb``).
      - medium
      - Held words carry no reset, only request, acknowledge and state flops
        do. The outcome of a transfer in flight at each reset is specified.
-     - ``test=resets``: each reset alone at its minimum length in each cycle
-       of a ring-to-core and a core-to-ring transfer, then an access in the
-       first cycle after the reset.
+     - ``test=crossings``: each reset alone swept over 72 clk offsets of a
+       ring-to-core write and a mirror refresh, then an access in the first
+       cycle after the reset. ``test=resets``: each reset alone and both
+       together at the minimum length in mid-traffic.
    * - S1
      - With no handover rule for the profile SRAMs, the sequencer could switch
        to a half-written SRAM and commit old and new words together, and a
@@ -133,7 +137,8 @@ are named by their plusargs (``aggregator_tb``).
      - medium
      - The ramp saturates at 0 and at 1023 plus the largest fraction and sets
        ``RAMP_SATURATED``. The model does the same.
-     - ``test=handover`` (ramp at both ends against the model).
+     - ``test=accumulator`` (ramp clamping at zero) and ``test=workload``
+       (clamp at the top end), against the model.
    * - S3
      - The ring had no way to refuse a write while the core was in reset, so a
        second write could overwrite a held word whose request was still
@@ -141,7 +146,9 @@ are named by their plusargs (``aggregator_tb``).
      - high
      - Every response carries ``HIT`` and ``ACCEPTED``. Core accesses are
        refused during core reset and while the crossing is busy.
-     - ``test=resets``.
+     - ``test=crossings``: core writes during a core reset are refused with
+       no effect. ``test=handover``: a flag set with a write in flight is
+       refused.
    * - S4
      - A core reset that ended in mid-frame opened a window for streams with
        no sample and counted a sample that was never received.
@@ -149,4 +156,5 @@ are named by their plusargs (``aggregator_tb``).
      - After core reset, samples are ignored until the first tag 0, and the
        first window opens at the end of that complete frame. The fill counts
        written samples.
-     - ``test=resets``.
+     - ``test=resets``: a core reset that ends in mid-frame, against the
+       model.
