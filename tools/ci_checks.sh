@@ -36,12 +36,12 @@ step top-function   signoff run signoff/aggregator.toml    -j "$jobs" --only loc
 # Slice through global placement
 step slice-place make ci-flow
 
-# Constraints before routing
-step slice-early signoff run signoff/channel_slice.toml --early build/channel_slice/4_global_place.odb --out "$out/early-channel_slice"
-step top-early   signoff run signoff/aggregator.toml    --early build/aggregator/1_synth.v             --out "$out/early-aggregator"
-
-# Floorplan and scan targets
+# Floorplan and scan targets, which also place the top
 step floorplan make check-floorplan
+
+# Constraints before routing, on the placed databases
+step slice-early signoff run signoff/channel_slice.toml --early build/channel_slice/4_global_place.odb --out "$out/early-channel_slice"
+step top-early   signoff run signoff/aggregator.toml    --early build/aggregator/5_detail_place.odb  --out "$out/early-aggregator"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
