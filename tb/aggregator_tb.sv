@@ -16,6 +16,8 @@ module aggregator_tb;
   localparam real RING_PERIOD   = 50.0;
   localparam real RING_PHASE    = 3.37;
   localparam real RESET_MINIMUM = 8.0 * RING_PERIOD;
+  localparam real CORE_READ_BY  = 8.0 * RING_PERIOD;
+  localparam int  RING_READ_BY  = 13;
   localparam int  MIRROR_LAG    = 200;
 
   string test_name;
@@ -1848,14 +1850,51 @@ module aggregator_tb;
   // Test: resets against transfers between the clocks
   // ==========================================================================
 
+  // Idle ring bytes ahead of a packet
+  function automatic void ring_fill(input int count);
+    logic [31:0] word;
+    for (int i = 0; i < count; i++) begin
+      word = random_word();
+      ring_queue.push_back('{packet: NO_PKT, index: 4'd0, frame: 1'b0, data: word[7:0]});
+    end
+  endfunction
+
+  // Tag 7 exactly spacing cycles after the last frame end: 7 drops the frame, 8 ends it
+  function automatic void push_spaced_end(input int spacing);
+    for (int tag = 0; tag < spacing - 1; tag++)
+      stream.sample(tag, random_word());
+    stream.sample(7, random_word());
+  endfunction
+
+  // Frame ends on both sides of the 8-cycle rule, right after a core reset and after a gap
+  function automatic void push_boundary(input int lead, input int first, input int gap, input int second);
+    stream.idle(lead);
+    stream.frame();
+    push_spaced_end(first);
+
+    // A drop does not restart the count, so the next cycle is the 8th
+    if (first < FRAME_SPACING)
+      stream.sample(7, random_word());
+    stream.idle(gap);
+    stream.frame();
+    push_spaced_end(second);
+  endfunction
+
   task automatic test_crossings();
     int          id;
     int          write_id;
+    int          node;
+    int          fill;
+    int          early_reads;
+    bit          late;
     longint      released;
+    real         rise;
     bit          early_accepted;
     logic [63:0] early_value;
     logic [63:0] old_value;
     logic [63:0] new_value;
+    logic [15:0] address;
+    logic [63:0] dropped;
 
     bring_up();
     set_step_frames(16'h1234);
@@ -1972,8 +2011,73 @@ module aggregator_tb;
     stream.frames(6);
     drain();
     check_status_all();
-    $display("crossings: 72 core and 72 ring reset offsets, %0d packets and %0d outputs checked",
-             packets_checked, out_seen);
+
+    // Ring reset with a frame dropped while it is held: every accepted core read shows the drop,
+    // and one whose byte 2 passes its node in cycle 13 after edge 1 or later is accepted
+    early_reads = 0;
+    for (node = 0; node < 5; node++) begin
+      address = (node == 0) ? A_STATUS : A_SLICE_ST;
+      dropped = (node == 0) ? 64'h2 : 64'h1;
+      for (int header = 2; header + 2 + node <= RING_READ_BY; header++) begin
+        if (node == 0) begin
+          write_reg(0, A_STATUS, 64'h3, K_ACCEPT);
+          sb_top_status = '0;
+        end else begin
+          write_reg(node, A_SLICE_ST, 64'hF, K_ACCEPT);
+          sb_slice_status[node - 1] = '0;
+        end
+        ring_idle(12);
+        read_reg(node, address, 64'h0, dropped, K_ACCEPT);
+
+        // Drop while the ring is held
+        ring_reset_on();
+        repeat (3)
+          sync_ring();
+        stream.frame();
+        stream.sample(7, random_word());
+        #(RESET_MINIMUM);
+        sync_ring();
+        ring_reset_off();
+
+        // Header presented in cycle header after edge 1
+        ring_fill(header);
+        late = (header + 2 + node >= RING_READ_BY);
+        send_packet(1'b0, node, address, '0, late ? K_ACCEPT : K_EITHER, dropped, dropped, id);
+        wait_packet(id);
+        if (op_accepted && !late)
+          early_reads++;
+      end
+    end
+    drain();
+    check_status_all();
+    clear_status_all();
+
+    // Core reset released across two ring periods: a core read whose byte 2 passes its node
+    // 8 ring cycles after rst_n rises or later is accepted
+    for (int trial = 0; trial < 40; trial++) begin
+      node = trial % 5;
+      drain();
+      core_reset_on();
+      #(RESET_MINIMUM);
+      sync_ring();
+      #(2.5 * real'(trial));
+      core_reset_off();
+      rise = $realtime;
+      push_boundary(2 + (trial / 5) % 4, 7 + trial % 2, random_range(0, 20), 7 + (trial / 2) % 2);
+      sync_ring();
+      fill = int'($ceil((rise + CORE_READ_BY - ring_rise) / RING_PERIOD)) - 2 - node;
+      ring_fill((fill < 0) ? 0 : fill);
+      if (node == 0)
+        send_packet(1'b0, 0, A_CONTROL, '0, K_ACCEPT, 64'h0, 64'h7, id);
+      else
+        send_packet(1'b0, node, A_SLICE_ST, '0, K_ACCEPT, '0, '0, id);
+      wait_packet(id);
+    end
+    drain();
+    check_status_all();
+    clear_status_all();
+    $display("crossings: 72 core and 72 ring reset offsets, %0d early mirror reads taken, %0d packets and %0d outputs checked",
+             early_reads, packets_checked, out_seen);
   endtask
 
   // ==========================================================================
