@@ -44,12 +44,15 @@ is smaller than its planned 12,000 cells. Nothing was added to reach either
 figure.
 
 Verification on record: coverage 100% of lines and branches at both levels,
-mutants 28 of 30 (20 of 20 in control logic) at the top and 27 of 30 (19 of 20)
-at the slice (`signoff --only mutants,coverage`, commit 0e2bfb1). The
-survivors are the status mirror's refresh flag and capture condition
-(`status_crossing.sv`), one bit of the frame tracker's cycle count, and the
-marker check, which by specification only a bank fault reaches. Tests for the
-first three are being added.
+mutants 30 of 30 (20 of 20 in control logic) at the top and 28 of 30 (19 of 20)
+at the slice (`signoff --only bench,mutants`, after the crossings run was
+extended). The slice's survivors are listed below.
+
+| Survivor | Why no test catches it |
+|---|---|
+| `frame_tracker.sv:44`, bit 2 of the cycle count inverted | the count still reaches 8 on the same cycle and stays there, so no output can differ |
+| `slice_interpolator.sv:129`, marker mismatch held low | only a bank fault reaches a mismatch (plan, section 2.4) |
+| `status_crossing.sv:42`, status word reloaded every cycle | only makes the mirror fresher, which the interface allows; the crossings check judges the held-word structure |
 
 ## Use
 
