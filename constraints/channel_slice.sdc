@@ -49,7 +49,7 @@ set hold_offset -0.30
 
 # Core clock interfaces
 set core [at_mean_arrival clk]
-set hub_inputs [get_ports {rst_n slice_id* in_* param_*}]
+set hub_inputs [get_ports {rst_n in_* param_*}]
 set_input_delay  {*}$core -max [expr {$hub_share * $core_period}] $hub_inputs
 set_input_delay  {*}$core -min $hold_offset $hub_inputs
 set_output_delay {*}$core -max [expr {$hub_share * $core_period}] [get_ports contrib_*]
@@ -77,3 +77,9 @@ set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# Slice number
+# slice_id is tied at the top and feeds one register in each domain, so it
+# has a bound in place of a budget and no hold check.
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports slice_id*]
+set_false_path -hold -from [get_ports slice_id*]

@@ -47,3 +47,37 @@ hold   = { scan_enable = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# Structure
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "the slice has no asynchronous reset or test mux to hold; the port keeps the slice's scan interface equal to the top's"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.u_status_crossing.ack_reg", "u_ring_node.u_status_crossing.req_reg", "u_ring_node.u_write_crossing.ack_reg", "u_ring_node.u_write_crossing.req_reg"]
+reason = "four-phase request and acknowledge of the ring-to-core write and the core-to-ring status mirror"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["bank[0].u_delay_bank.rst_n_reg"]
+reason = "the slice's registered core reset, merged by synthesis with an equal register, tells the ring side that the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.clear_word[*]_reg"]
+to     = ["u_ring_node.status[*]_reg"]
+reason = "held write word, used by the core only on the synchronized write request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.u_status_crossing.word[*]_reg"]
+to     = ["u_ring_node.mirror[*]_reg"]
+reason = "held status word, captured by the ring side only on the synchronized status request"
+
+[[crossing]]
+scheme = "static"
+from   = ["slice_id"]
+reason = "slice_id is tied to a constant at the top"
