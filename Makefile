@@ -28,8 +28,23 @@ rtl_aggregator    := $(rtl_channel_slice) $(sort $(wildcard $(RTL)/top/*.sv))
 abstract  := $(BUILD)/$(slice)/abstract
 top_views := $(abstract)/$(slice).lef $(foreach corner,slow typ fast,$(abstract)/$(slice)_$(corner).lib)
 
-# Inputs of every OpenROAD stage beside its script and database
+# Inputs of every OpenROAD stage beside its script and database, and of
+# those that report timing and clock trees
 openroad_inputs = flow/kit.tcl flow/load.tcl flow/$(1)/settings.tcl constraints/$(1).sdc
+report_inputs   = flow/report.tcl flow/clock.tcl
+
+# Views for the GDS
+platform_dir := $(FLOW_HOME)/platforms/ihp-sg13g2
+sram_dir     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+layer_map    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+kit_lefs     := $(platform_dir)/lef/sg13g2_tech.lef $(platform_dir)/lef/sg13g2_stdcell.lef
+kit_gds      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+bank         := RM_IHPSG13_1P_512x32_c2_bm_bist
+profile      := RM_IHPSG13_1P_256x64_c2_bm_bist
+lefs_channel_slice := $(kit_lefs) $(sram_dir)/lef/$(bank).lef
+gds_channel_slice  := $(kit_gds) $(sram_dir)/gds/$(bank).gds
+lefs_aggregator    := $(kit_lefs) $(sram_dir)/lef/$(profile).lef $(abstract)/$(slice).lef
+gds_aggregator     := $(kit_gds) $(sram_dir)/gds/$(profile).gds $(BUILD)/$(slice)/6_final.gds
 
 # A level's own script for a stage, else the shared one
 script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
@@ -38,7 +53,11 @@ script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
 run = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(2) > $(3) 2>&1 || { tail -n 40 $(3); exit 1; }
 openroad = $(OPENROAD) -exit -no_splash -threads $(THREADS)
 
-.PHONY: all synth place abstract check-floorplan ci-flow ci clean FORCE
+# Routing stages alone run on more threads, which they set themselves
+export ROUTE_THREADS ?= 8
+
+.PHONY: all synth place abstract route gds images signoff check-floorplan ci-flow ci clean FORCE
+.PHONY: flat-timing clock-report hold-buffers slice-channels tm2-spacing clock-slew
 .DELETE_ON_ERROR:
 
 all: place
@@ -46,6 +65,8 @@ all: place
 synth: $(BUILD)/$(slice)/1_synth.v $(BUILD)/$(top)/1_synth.v
 place: $(BUILD)/$(slice)/5_detail_place.odb $(BUILD)/$(top)/5_detail_place.odb
 abstract: $(top_views)
+route: $(BUILD)/$(slice)/6_final.odb $(BUILD)/$(top)/6_final.odb
+gds: $(BUILD)/$(slice)/6_final.gds $(BUILD)/$(top)/6_final.gds
 
 # Synthesis
 # $(1) level
@@ -73,18 +94,53 @@ $(foreach level,$(slice) $(top),$(eval $(call synth_stage,$(level))))
 $(eval $(call openroad_stage,$(slice),2,floorplan,$(BUILD)/$(slice)/1_synth.v))
 $(eval $(call openroad_stage,$(slice),3,pdn,$(BUILD)/$(slice)/2_floorplan.odb))
 $(eval $(call openroad_stage,$(slice),4,global_place,$(BUILD)/$(slice)/3_pdn.odb))
-$(eval $(call openroad_stage,$(slice),5,detail_place,$(BUILD)/$(slice)/4_global_place.odb))
+$(eval $(call openroad_stage,$(slice),4_1,scan_stitch,$(BUILD)/$(slice)/4_global_place.odb))
+$(eval $(call openroad_stage,$(slice),5,detail_place,$(BUILD)/$(slice)/4_1_scan_stitch.odb))
+$(eval $(call openroad_stage,$(slice),6_1,clock_tree,$(BUILD)/$(slice)/5_detail_place.odb,$(report_inputs)))
+$(eval $(call openroad_stage,$(slice),6_2,global_route,$(BUILD)/$(slice)/6_1_clock_tree.odb,$(report_inputs)))
+$(eval $(call openroad_stage,$(slice),6_3,detail_route,$(BUILD)/$(slice)/6_2_global_route.odb))
+$(eval $(call openroad_stage,$(slice),6_4,fill,$(BUILD)/$(slice)/6_3_detail_route.odb))
+$(eval $(call openroad_stage,$(slice),6,final,$(BUILD)/$(slice)/6_4_fill.odb,$(report_inputs)))
 
 $(eval $(call openroad_stage,$(top),2,floorplan,$(BUILD)/$(top)/1_synth.v,$(top_views)))
 $(eval $(call openroad_stage,$(top),3,pdn,$(BUILD)/$(top)/2_floorplan.odb,$(top_views)))
 $(eval $(call openroad_stage,$(top),4,global_place,$(BUILD)/$(top)/3_pdn.odb,$(top_views)))
-$(eval $(call openroad_stage,$(top),5,detail_place,$(BUILD)/$(top)/4_global_place.odb,$(top_views)))
+$(eval $(call openroad_stage,$(top),4_1,scan_stitch,$(BUILD)/$(top)/4_global_place.odb,$(top_views)))
+$(eval $(call openroad_stage,$(top),5,detail_place,$(BUILD)/$(top)/4_1_scan_stitch.odb,$(top_views)))
+$(eval $(call openroad_stage,$(top),6_1,clock_tree,$(BUILD)/$(top)/5_detail_place.odb,$(top_views) $(report_inputs)))
+$(eval $(call openroad_stage,$(top),6_2,global_route,$(BUILD)/$(top)/6_1_clock_tree.odb,$(top_views) $(report_inputs)))
+$(eval $(call openroad_stage,$(top),6_3,detail_route,$(BUILD)/$(top)/6_2_global_route.odb,$(top_views)))
+$(eval $(call openroad_stage,$(top),6_4,fill,$(BUILD)/$(top)/6_3_detail_route.odb,$(top_views)))
+$(eval $(call openroad_stage,$(top),6,final,$(BUILD)/$(top)/6_4_fill.odb,$(top_views) $(report_inputs)))
+
+# GDS
+# Cells and macros take their layouts from the kit, and the slice its own.
+# $(1) level
+define stream_stage
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb flow/stream.py $(filter $(BUILD)/%,$(lefs_$(1)) $(gds_$(1)))
+	$(call run,$(1),klayout -zz -rd design=$(1) -rd def_file=$(BUILD)/$(1)/6_final.def -rd lef_files="$(lefs_$(1))" \
+	    -rd gds_files="$(gds_$(1))" -rd layer_map=$(layer_map) -rd gds_file=$$@ -r flow/stream.py,$(BUILD)/$(1)/6_final_gds.log)
+endef
+
+$(foreach level,$(slice) $(top),$(eval $(call stream_stage,$(level))))
+
+# Layout pictures of the routed levels
+images: doc/images/$(slice)_routed.png doc/images/$(top)_routed.png
+
+doc/images/%_routed.png: $(BUILD)/%/6_final.gds flow/picture.py
+	klayout -zz -rd gds_file=$< -rd layer_props=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+	    -rd png_file=$@ -rd width=800 -r flow/picture.py
 
 # Slice abstract and timing views
 # Each corner is written in a session of its own, because with several
 # corners loaded the fast view takes the slow clock-to-output.
-$(abstract).sha: $(BUILD)/$(slice)/5_detail_place.odb FORCE
-	@flow/stamp.sh $@ flow/abstract.tcl $(call openroad_inputs,$(slice)) $(BUILD)/$(slice)/5_detail_place.odb
+# ABSTRACT_STAGE = 5_detail_place lets CI place the top without routing the
+# slice, since the outline and pins are fixed at the floorplan.
+ABSTRACT_STAGE ?= 6_final
+export ABSTRACT_STAGE
+
+$(abstract).sha: $(BUILD)/$(slice)/$(ABSTRACT_STAGE).odb FORCE
+	@flow/stamp.sh $@ flow/abstract.tcl $(call openroad_inputs,$(slice)) $(BUILD)/$(slice)/$(ABSTRACT_STAGE).odb
 
 $(top_views) &: $(abstract).sha
 	@mkdir -p $(abstract)
@@ -99,10 +155,148 @@ check-floorplan: $(BUILD)/$(slice)/5_detail_place.odb $(BUILD)/$(top)/5_detail_p
 	$(call run,$(top),$(openroad) flow/check_floorplan.tcl,$(BUILD)/$(top)/check_floorplan.log)
 	@grep -E '^(PASS|FAIL|NOTE)|passed, ' $(BUILD)/$(top)/check_floorplan.log
 
+# Scan flush
+# Both levels take one Verilator library of the slice netlist, which the
+# top's bench holds four times. SCAN_STAGE names the database whose netlist
+# is flushed.
+SCAN_STAGE  ?= 5_detail_place
+scan_sim    := $(BUILD)/scan_sim
+slice_model := $(scan_sim)/slice_model/lib$(slice).a
+scan_models := $(scan_sim)/cells.v tests/scan/sg13g2_slgcp_1.v
+
+# The C++ is compiled without optimization and DFG is left out, which
+# halves the build of the slice and leaves the flush fast enough.
+verilate = verilator -Wno-fatal -Wno-lint -Wno-style -fno-dfg -j $(THREADS) --output-split 4000 \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+
+.PHONY: scan-sim xprop-sim
+
+$(scan_sim)/cells.v: tests/scan/cells.tcl flow/kit.tcl
+	@mkdir -p $(scan_sim)
+	MODELS=$@ $(YOSYS) -q -c tests/scan/cells.tcl > $(scan_sim)/cells.log 2>&1 || { tail -n 40 $(scan_sim)/cells.log; exit 1; }
+
+$(scan_sim)/%.v: $(BUILD)/%/$(SCAN_STAGE).odb tests/scan/netlist.tcl
+	@mkdir -p $(scan_sim)
+	$(call run,$*,STAGE=$(SCAN_STAGE) NETLIST=$@ $(openroad) tests/scan/netlist.tcl,$(scan_sim)/$*_netlist.log)
+
+$(slice_model): $(scan_sim)/$(slice).v $(scan_models)
+	$(verilate) --cc --build --top-module $(slice) --lib-create $(slice) --Mdir $(@D) $^ \
+	    > $(scan_sim)/slice_model.log 2>&1 || { tail -n 40 $(scan_sim)/slice_model.log; exit 1; }
+
+$(scan_sim)/$(slice)_tb/scan_shift: tests/scan/scan_shift_tb.sv $(slice_model)
+	$(verilate) --binary --timing --top-module scan_shift_tb -DSCAN_DUT=$(slice) --Mdir $(@D) -o scan_shift \
+	    $< $(dir $(slice_model))$(slice).sv $(abspath $(slice_model)) > $(@D).log 2>&1 || { tail -n 40 $(@D).log; exit 1; }
+
+$(scan_sim)/$(top)_tb/scan_shift: tests/scan/scan_shift_tb.sv $(scan_sim)/$(top).v $(scan_models) $(slice_model)
+	$(verilate) --binary --timing --top-module scan_shift_tb -DSCAN_DUT=$(top) --Mdir $(@D) -o scan_shift \
+	    $(filter-out $(slice_model),$^) $(dir $(slice_model))$(slice).sv $(abspath $(slice_model)) > $(@D).log 2>&1 || { tail -n 40 $(@D).log; exit 1; }
+
+scan-sim: $(scan_sim)/$(slice)_tb/scan_shift $(scan_sim)/$(top)_tb/scan_shift
+	$(call run,$(slice),tests/scan/scan_sim.sh,$(scan_sim)/$(slice).log)
+	@grep -E '^(chain|SCAN)' $(scan_sim)/$(slice).log
+	$(call run,$(top),tests/scan/scan_sim.sh,$(scan_sim)/$(top).log)
+	@grep -E '^(chain|SCAN)' $(scan_sim)/$(top).log
+
+# Four-state reset check of the RTL
+# The kit's SRAM models start with unknown words and its clock gate model
+# needs the kit's primitives.
+xprop_sim    := $(BUILD)/xprop_sim
+xprop_models := $(foreach macro,$(bank) $(profile) RM_IHPSG13_1P_core_behavioral_bm_bist,$(sram_dir)/verilog/$(macro).v) \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+xprop-sim: tests/xprop/xprop_tb.sv $(rtl_aggregator)
+	@mkdir -p $(xprop_sim)
+	iverilog -g2012 -DFUNCTIONAL -s xprop_tb -o $(xprop_sim)/xprop_tb.vvp $^ $(xprop_models) \
+	    > $(xprop_sim)/build.log 2>&1 || { grep -v sorry $(xprop_sim)/build.log | tail -n 40; exit 1; }
+	vvp -n $(xprop_sim)/xprop_tb.vvp > $(xprop_sim)/xprop.log 2>&1 || { tail -n 40 $(xprop_sim)/xprop.log; exit 1; }
+	@grep -E '^XPROP' $(xprop_sim)/xprop.log
+
 # Slice through global placement, with the checks that gate a landing
 ci-flow: $(BUILD)/$(slice)/4_global_place.odb
 	$(call run,$(slice),$(openroad) flow/ci_checks.tcl,$(BUILD)/$(slice)/ci_checks.log)
 	@grep -E '^(PASS|FAIL|NOTE)|passed, ' $(BUILD)/$(slice)/ci_checks.log
+
+# Sign-off
+# Both levels to GDS, the sign-off runs of the slice and then the top, and
+# the project's own checks named in SIGNOFF_SCRIPTS. Every run goes ahead
+# when an earlier one fails, and the target fails if any did.
+SIGNOFF_CORES   ?= 4
+
+signoff: $(BUILD)/$(slice)/6_final.gds $(BUILD)/$(top)/6_final.gds
+	@status=0; \
+	signoff run -j $(SIGNOFF_CORES) signoff/$(slice).toml --out $(BUILD)/signoff-$(slice) || status=1; \
+	signoff run -j $(SIGNOFF_CORES) signoff/$(top).toml --out $(BUILD)/signoff-$(top) || status=1; \
+	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$script || status=1; done; \
+	exit $$status
+
+# Project sign-off scripts
+# The targets that the command leaves to the project, run by make signoff.
+# Flat timing, the clock report and the clock slew read each level's
+# sign-off output. SIGNOFF_STAGE names the database of the hold-buffer and
+# channel checks, so that they can also run on a placed level.
+SIGNOFF_SCRIPTS ?= flat-timing clock-report hold-buffers slice-channels tm2-spacing clock-slew
+SIGNOFF_STAGE   ?= 6_final
+STA             ?= sta
+KLAYOUT         ?= klayout
+export SIGNOFF_DIR_channel_slice ?= $(BUILD)/signoff-$(slice)
+export SIGNOFF_DIR_aggregator    ?= $(BUILD)/signoff-$(top)
+
+sta             = $(STA) -exit -no_splash -threads $(THREADS)
+signoff_modes   := func shift
+signoff_corners := slow fast
+flat_reports    := $(BUILD)/flat_timing
+
+# Run one session into its log, print its verdict lines and note a failure.
+# Every session of a target runs, and the target fails at the end.
+# $(1) environment and command, $(2) log
+session = $(1) > $(2) 2>&1 || failed=1; grep -E '^(PASS|FAIL|NOTE)|passed, |^Error' $(2);
+
+flat-timing:
+	@mkdir -p $(flat_reports); failed=0; \
+	for mode in $(signoff_modes); do for corner in $(signoff_corners); do \
+		$(call session,LEVEL=$(top) SIGNOFF_MODE=$$mode CORNER=$$corner REPORTS=$(flat_reports) \
+		    $(sta) flow/signoff/flat_timing.tcl,$(flat_reports)/$${mode}_$$corner.log) \
+	done; done; \
+	exit $$failed
+
+clock-report:
+	@mkdir -p $(flat_reports); failed=0; \
+	$(call session,LEVEL=$(top) SIGNOFF_MODE=func CORNER=slow CLOCK_REPORT=$(BUILD)/clock_report.txt \
+	    $(sta) flow/signoff/clock_report.tcl,$(flat_reports)/clock_report.log) \
+	exit $$failed
+
+hold-buffers:
+	@failed=0; \
+	for level in $(slice) $(top); do \
+		mkdir -p $(BUILD)/$$level; \
+		$(call session,LEVEL=$$level DATABASE=$(BUILD)/$$level/$(SIGNOFF_STAGE).odb \
+		    $(openroad) flow/signoff/hold_buffers.tcl,$(BUILD)/$$level/hold_buffers.log) \
+	done; \
+	exit $$failed
+
+slice-channels:
+	@mkdir -p $(BUILD)/$(top); failed=0; \
+	$(call session,LEVEL=$(top) DATABASE=$(BUILD)/$(top)/$(SIGNOFF_STAGE).odb \
+	    $(openroad) flow/signoff/slice_channels.tcl,$(BUILD)/$(top)/slice_channels.log) \
+	exit $$failed
+
+tm2-spacing:
+	@failed=0; \
+	for level in $(slice) $(top); do \
+		mkdir -p $(BUILD)/$$level; \
+		$(call session,GDS=$(BUILD)/$$level/6_final.gds TOP=$$level \
+		    $(KLAYOUT) -b -r flow/signoff/tm2_spacing.py,$(BUILD)/$$level/tm2_spacing.log) \
+	done; \
+	exit $$failed
+
+clock-slew:
+	@mkdir -p $(flat_reports); failed=0; \
+	for level in $(slice) $(top); do for mode in $(signoff_modes); do for corner in $(signoff_corners); do \
+		$(call session,LEVEL=$$level SIGNOFF_MODE=$$mode CORNER=$$corner \
+		    $(sta) flow/signoff/clock_slew.tcl,$(flat_reports)/clock_slew_$${level}_$${mode}_$$corner.log) \
+	done; done; done; \
+	exit $$failed
 
 # Landing checks: bench, mutants, flow through placement, early sign-off
 ci:

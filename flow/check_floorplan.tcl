@@ -76,45 +76,127 @@ check outline_pitches [expr {[on_grid $die_width_um 0.48] && [on_grid $die_heigh
     [format "%.2f x %.2f um on 0.48 x 0.42 um" $die_width_um $die_height_um]
 
 # Scan flops
-# Every flop is a scan flop from the first placement. Once the chains are
-# stitched, each scan input reaches a scan-in pin and each scan output is
-# driven by a flop.
-set scan_flops  0
+# Every flop is a scan flop from the first placement.
+set scan_flops  {}
 set plain_flops {}
-set stitched    0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_sdf* $master]} {
-        incr scan_flops
-        set net [[$inst findITerm SCD] getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            incr stitched
-        }
+        lappend scan_flops $inst
     } elseif {[string match sg13g2_df* $master]} {
         lappend plain_flops [$inst getName]
     }
 }
-check scan_flops [expr {$scan_flops > 0 && ![llength $plain_flops]}] \
-    "$scan_flops scan flops, [llength $plain_flops] plain flops"
-if {$stitched} {
-    set loose {}
-    foreach term [$block getBTerms] {
-        if {[string match scan_in* [$term getName]] || [string match scan_out* [$term getName]]} {
-            set flops 0
-            foreach iterm [[$term getNet] getITerms] {
-                if {[string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
-                    incr flops
-                }
+check scan_flops [expr {[llength $scan_flops] > 0 && ![llength $plain_flops]}] \
+    "[llength $scan_flops] scan flops, [llength $plain_flops] plain flops"
+
+# Pins and output ports that a net reaches through buffers
+proc loads {net} {
+    set found {}
+    foreach term [$net getBTerms] {
+        if {[$term getIoType] eq "OUTPUT"} {
+            lappend found [list port $term]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            set next [[$inst findITerm X] getNet]
+            if {$next ne "NULL"} {
+                lappend found {*}[loads $next]
             }
-            if {!$flops} {
-                lappend loose [$term getName]
+        } else {
+            lappend found [list pin $iterm]
+        }
+    }
+    return $found
+}
+
+# Scan enable
+set enabled 0
+foreach load [loads [[$block findBTerm scan_enable] getNet]] {
+    lassign $load kind pin
+    if {$kind eq "pin" && [[$pin getMTerm] getName] eq "SCE" && [string match sg13g2_sdf* [[[$pin getInst] getMaster] getName]]} {
+        incr enabled
+    }
+}
+check scan_enable [expr {$enabled == [llength $scan_flops]}] "$enabled of [llength $scan_flops] scan flops enabled from scan_enable"
+
+# Scan chains
+# Each chain is followed from its scan_in pin, from one flop's Q to the next
+# flop's SCD, to its scan_out pin or, at the top, to the scan_in pin of
+# u_slice0 and on from slice to slice. Every scan flop lies on one chain,
+# the clk chains 0 to 2 differ by one flop at most, and no chain ends on a
+# synchronizer's first stage.
+set first_stages {\.(meta(\[\d+\])?|stages\[0\])_reg$}
+set on_chain [dict create]
+set broken   {}
+set lengths  {}
+set ends     {}
+for {set chain 0} {$chain < 4} {incr chain} {
+    if {$level eq "channel_slice"} {
+        set finish [$block findBTerm scan_out\[$chain\]]
+    } else {
+        set finish [[$block findInst u_slice0] findITerm scan_in\[$chain\]]
+    }
+    set net    [[$block findBTerm scan_in\[$chain\]] getNet]
+    set length 0
+    set last   ""
+    while {1} {
+        set next {}
+        set done 0
+        foreach load [loads $net] {
+            lassign $load kind pin
+            if {$pin eq $finish} {
+                set done 1
+            } elseif {$kind eq "pin" && [[$pin getMTerm] getName] eq "SCD"} {
+                lappend next [$pin getInst]
+            }
+        }
+        if {$done && ![llength $next]} {
+            break
+        }
+        if {[llength $next] != 1 || $done || [dict exists $on_chain [lindex $next 0]]} {
+            lappend broken "$chain after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
+            break
+        }
+        set last [lindex $next 0]
+        dict set on_chain $last $chain
+        incr length
+        set net [[$last findITerm Q] getNet]
+        if {$net eq "NULL"} {
+            lappend broken "$chain at [$last getName]"
+            break
+        }
+    }
+    lappend lengths $length
+    if {$last ne "" && [regexp $first_stages [string map {\\ {}} [$last getName]]]} {
+        lappend ends "$chain [$last getName]"
+    }
+    if {$level eq "aggregator"} {
+        foreach from {u_slice0 u_slice1 u_slice2 u_slice3} to {u_slice1 u_slice2 u_slice3 ""} {
+            set net [[[$block findInst $from] findITerm scan_out\[$chain\]] getNet]
+            if {$to eq ""} {
+                set finish [$block findBTerm scan_out\[$chain\]]
+            } else {
+                set finish [[$block findInst $to] findITerm scan_in\[$chain\]]
+            }
+            if {$net eq "NULL" || [lsearch -exact -index 1 [loads $net] $finish] < 0} {
+                lappend broken "$chain after $from"
             }
         }
     }
-    check scan_chains [expr {![llength $loose]}] "$stitched flops on chains, [listed "scan ports without a flop" $loose]"
-} else {
-    puts "NOTE scan_chains: not stitched yet"
 }
+set off_chain [expr {[llength $scan_flops] - [dict size $on_chain]}]
+set clk_lengths [lsort -integer [lrange $lengths 0 2]]
+set balanced [expr {[lindex $clk_lengths end] - [lindex $clk_lengths 0] <= 1}]
+check scan_chains [expr {![llength $broken] && !$off_chain}] \
+    "lengths [join $lengths { }], $off_chain flops off the chains, [listed "chain breaks" $broken]"
+check scan_balance $balanced "clk chains [join [lrange $lengths 0 2] { }]"
+check scan_ends [expr {![llength $ends]}] [listed "chains ending on a synchronizer's first stage" $ends]
 
 # Keep-outs
 # No cell may stand inside the halo around a macro or hardened block.

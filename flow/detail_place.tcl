@@ -3,7 +3,7 @@
 # Electrical repair, legal placement and placed timing
 # ==========================================================================
 
-set design_input $::env(BUILD_DIR)/4_global_place.odb
+set design_input $::env(BUILD_DIR)/4_1_scan_stitch.odb
 source flow/load.tcl
 set reports $out/reports
 

@@ -16,18 +16,31 @@ foreach block $block_masters {
 }
 
 # Timing views
-# A stage reads the slow corner unless it names its own.
-if {[info exists ::env(CORNER)]} {
-    set timing_corner $::env(CORNER)
-} else {
-    set timing_corner slow
+# A stage reads the slow corner unless it names its own. Repair stages set
+# timing_corners to slow and fast, and the first corner is then the default.
+if {![info exists timing_corners]} {
+    if {[info exists ::env(CORNER)]} {
+        set timing_corners $::env(CORNER)
+    } else {
+        set timing_corners slow
+    }
 }
-read_liberty [cell_liberty $timing_corner]
-foreach macro $macro_masters {
-    read_liberty [macro_view $macro lib $timing_corner]
+set timing_corner [lindex $timing_corners 0]
+set corner_args {}
+if {[llength $timing_corners] > 1} {
+    define_corners {*}$timing_corners
 }
-foreach block $block_masters folder $block_dirs {
-    read_liberty $folder/${block}_$timing_corner.lib
+foreach corner $timing_corners {
+    if {[llength $timing_corners] > 1} {
+        set corner_args [list -corner $corner]
+    }
+    read_liberty {*}$corner_args [cell_liberty $corner]
+    foreach macro $macro_masters {
+        read_liberty {*}$corner_args [macro_view $macro lib $corner]
+    }
+    foreach block $block_masters folder $block_dirs {
+        read_liberty {*}$corner_args $folder/${block}_$corner.lib
+    }
 }
 
 # Design

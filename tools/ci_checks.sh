@@ -37,7 +37,7 @@ step top-function   signoff run signoff/aggregator.toml    -j "$jobs" --only loc
 step slice-place make ci-flow
 
 # Floorplan and scan targets, which also place the top
-step floorplan make check-floorplan
+step floorplan make check-floorplan ABSTRACT_STAGE=5_detail_place
 
 # Constraints before routing, on the placed databases
 step slice-early signoff run signoff/channel_slice.toml --early build/channel_slice/4_global_place.odb --out "$out/early-channel_slice"

@@ -42,4 +42,22 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 
+# Routing blockages
+# Metal4 over a profile SRAM holds its supply pins and obstructions with
+# gaps of a few microns, Metal5 the SRAM stripes and TopMetal1 the straps.
+# Global routing counts the gaps as free tracks, and wires that crossed the
+# SRAMs ended in shorts at detailed route. Signals go round the SRAMs on the
+# strips and through the hub. The blockages follow the grid, whose vias land
+# on the SRAMs' pins.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $profile_master} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach layer {Metal4 Metal5 TopMetal1} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+}
+
 write_db $out/3_pdn.odb

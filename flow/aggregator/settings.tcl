@@ -72,3 +72,42 @@ set profile_stripe_offset  6.00
 
 # Placement
 set place_density          0.50
+
+# Clock tree
+# The trunk carries clk about 2.8 mm from its pin to the root at the hub. The
+# builder makes only the top's own tree and the ring_clk tree, with the same
+# fanout limit as the slice.
+set trunk_buffer           sg13g2_buf_16
+set trunk_pitch            250.0
+set branch_buffer          sg13g2_buf_16
+set leaf_buffer            sg13g2_buf_8
+set delay_buffer           sg13g2_buf_2
+set match_tolerance        0.06
+set clock_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size     8
+set clock_cluster_diameter 60
+set clock_buffer_distance  100
+set clock_split_buffer     sg13g2_buf_8
+
+# Timing repair
+set setup_margin           0.05
+set hold_margin            0.05
+set hold_buffer_percent    10
+
+# Global route
+# The top routes up to TopMetal1, and Metal2 keeps the least of its capacity.
+# Wires longer than 400 um are split. Nets between the strips above and
+# below a profile SRAM go round it, and detailed route made them twice as
+# long as global route had estimated.
+set layer_adjustments      {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set max_wire_length        400
+set antenna_cell           sg13g2_antennanp
+set antenna_iterations     5
+set antenna_margin         10
+
+# Detailed route
+set route_iterations       64
+set antenna_rounds         2
+
+# Fill
+set fill_cells             {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

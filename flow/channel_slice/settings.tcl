@@ -51,3 +51,32 @@ set bank_stripe_offset     6.00
 
 # Placement
 set place_density          0.60
+
+# Clock tree
+# The kit's fanout limit of 8 holds on the clock too, so no cluster of sinks
+# is larger and the root is buffered every 100 um.
+set clock_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size     8
+set clock_cluster_diameter 60
+set clock_buffer_distance  100
+set clock_split_buffer     sg13g2_buf_8
+
+# Timing repair
+set setup_margin           0.05
+set hold_margin            0.05
+set hold_buffer_percent    10
+
+# Global route
+# Metal2 is the most crowded layer and keeps the least of its capacity.
+set layer_adjustments      {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set max_wire_length        200
+set antenna_cell           sg13g2_antennanp
+set antenna_iterations     5
+set antenna_margin         10
+
+# Detailed route
+set route_iterations       64
+set antenna_rounds         2
+
+# Fill
+set fill_cells             {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,8 @@
+run,date,commit,level,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,cell_area_um2
+s01,2026-12-24,9c12b11+,channel_slice,6_1_clock_tree,0.000,0.000,0.045,,,352400
+s02,2026-12-24,9c12b11+,channel_slice,6_final,0.000,0.000,0.012,0,0,352636
+t01,2026-12-24,35a88f2+,aggregator,6_2_global_route,0.000,0.000,0.052,0,,187636
+s03,2026-12-24,35a88f2+,channel_slice,6_final,0.000,0.000,0.013,0,0,352685
+s04,2026-12-24,b91f83a+,channel_slice,6_final,0.000,0.000,0.014,0,0,361037
+t02,2026-12-24,b91f83a+,aggregator,6_3_detail_route,,,,0,0,192121
+t03,2026-12-24,b91f83a+,aggregator,6_final,-0.987,-28.098,0.039,0,0,191753
