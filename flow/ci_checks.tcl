@@ -42,6 +42,12 @@ foreach line [split $report "\n"] {
         if {$inst ne "NULL" && [[$inst findITerm $pin] getNet] eq "NULL"} {
             continue
         }
+        # A pin reached only from an unclocked input under set_max_delay is
+        # listed by check_setup, yet it has a bound and a finite slack.
+        set slack [get_property [get_pins $name/$pin] slack_max]
+        if {[string is double -strict $slack] && abs($slack) < 1e6} {
+            continue
+        }
         lappend findings $name/$pin
     } elseif {[regexp {^\s+(\S+)$} $line -> name] && $heading ne ""} {
         lappend findings $name
