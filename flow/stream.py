@@ -3,16 +3,22 @@
 # GDS of a routed level, with cell and macro layouts
 # ==========================================================================
 
+import os
 import sys
 
 import pya
 
 # Inputs
 # KLayout passes design, def_file, lef_files, gds_files, layer_map and
-# gds_file as variables.
+# gds_file as variables. The LEF paths are made absolute, since KLayout
+# reads relative ones from the DEF's folder, and a macro whose LEF it misses
+# becomes an empty outline that turns about the wrong origin.
 options = pya.LoadLayoutOptions()
-options.lefdef_config.map_file = layer_map
-options.lefdef_config.lef_files = lef_files.split()
+options.lefdef_config.map_file = os.path.abspath(layer_map)
+options.lefdef_config.lef_files = [os.path.abspath(lef) for lef in lef_files.split()]
+for lef in options.lefdef_config.lef_files:
+    if not os.path.exists(lef):
+        sys.exit(f"ERROR: no LEF {lef}")
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.produce_lef_pins = True
 options.lefdef_config.produce_pins = True

@@ -6,3 +6,4 @@ s03,2026-12-24,35a88f2+,channel_slice,6_final,0.000,0.000,0.013,0,0,352685
 s04,2026-12-24,b91f83a+,channel_slice,6_final,0.000,0.000,0.014,0,0,361037
 t02,2026-12-24,b91f83a+,aggregator,6_3_detail_route,,,,0,0,192121
 t03,2026-12-24,b91f83a+,aggregator,6_final,-0.987,-28.098,0.039,0,0,191753
+t04,2026-12-24,b91f83a+,aggregator,6_final,0.000,0.000,0.039,0,0,219542

@@ -29,6 +29,17 @@ cell area                           191,753 um2, hold buffers 2.1%
 GDS                                 233 cells, none without layout
 =================================== ===================================
 
+What sign-off said
+==================
+
+``signoff run signoff/aggregator.toml --only timing,layout`` passed
+placement, antenna, grid, parasitics, corners, routing, macros, power, ir,
+constrained, exceptions and sdc, and failed three groups::
+
+    fail setup/func/slow_1p08V_125C: -1.7108 ns (at least 0), u_crossbar.valid[1]_reg/Q to u_accumulator3.sum_i[15]_reg/D; 65 of 3546 endpoints miss
+    fail slew/func/slow_1p08V_125C: 14 pins over; worst _08177_/B1 2.983 ns (at most 2.507)
+    fail slew/func/typ_1p20V_25C: 188.81 ps (at most 150), ring_data[4]_reg/CLK; 4 of 1471 pins over
+
 Diagnosis
 =========
 

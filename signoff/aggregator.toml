@@ -21,10 +21,11 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
-name = "channel_slice"
-lef  = "build/channel_slice/abstract/channel_slice.lef"
-gds  = "build/channel_slice/6_final.gds"
-lib  = { slow = "build/channel_slice/abstract/channel_slice_slow.lib", typical = "build/channel_slice/abstract/channel_slice_typ.lib", fast = "build/channel_slice/abstract/channel_slice_fast.lib" }
+name   = "channel_slice"
+report = "build/signoff-channel_slice/report.json"
+lef    = "build/channel_slice/abstract/channel_slice.lef"
+gds    = "build/channel_slice/6_final.gds"
+lib    = { slow = "build/channel_slice/abstract/channel_slice_slow.lib", typical = "build/channel_slice/abstract/channel_slice_typ.lib", fast = "build/channel_slice/abstract/channel_slice_fast.lib" }
 
 # Port budgets
 # Scan ports and the shift mode take the slice's 40% share; the locked

@@ -30,8 +30,8 @@ step() {
 jobs=${CI_JOBS:-8}
 
 # Function, bench and mutants
-step slice-function signoff run signoff/channel_slice.toml -j "$jobs" --only lock,design,bench,mutants --out "$out/signoff-channel_slice"
-step top-function   signoff run signoff/aggregator.toml    -j "$jobs" --only lock,design,bench,mutants --out "$out/signoff-aggregator"
+step slice-function signoff run signoff/channel_slice.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out "$out/signoff-channel_slice"
+step top-function   signoff run signoff/aggregator.toml    -j "$jobs" --only lock,design,bench,mutants,coverage --out "$out/signoff-aggregator"
 
 # Slice through global placement
 step slice-place make ci-flow

@@ -9,34 +9,42 @@ output scaler, trajectory sequencer and register ring). The specification is
 `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, and the
 review findings are in `doc/design_review.rst`.
 
-![Placed top](doc/images/aggregator_placed.png)
+![Routed top](doc/images/aggregator_routed.png)
 
-The picture shows the placed top (commit 9c12b11): the four slices as
-abstracts, the spine with the hub logic and the two profile SRAMs.
+The picture shows the routed top of run t04: the four slices with their bank
+rows along the north and south edges, and the spine with the hub logic and
+the two profile SRAMs.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized at full size
-and placed on the designed floorplan. Clock trees, routing, GDS and the full
-sign-off run are in progress and not yet on record.
+The design is **not signed off**. Both levels are routed to GDS with no
+router or antenna violations. The slice has had a whole sign-off run (run
+s02, on the layout before long wires were split), and the top has had
+`--only timing,layout` (run t04). Every open item is listed in
+`signoff/pending`. RTL is frozen at commit 9c12b11: every RTL change after it
+needs a reason from a report, a review or a failing test.
 
-The table gives each target against its measured figure and the run behind it.
+The table gives each target against its measured figure and the run behind
+it. Runs are described in `runs/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Output interval per port | 8 cycles | 8 | bench `test=workload`, signoff `--only bench`, commit 0e2bfb1 |
+| Output interval per port | 8 cycles | 8 | bench `test=workload`, commit 9de35c3 |
 | Latency beyond the programmed delay | at most 28 cycles | 26 | same run |
 | Latency spread over the 32 pairs | 0 | 0 | same run |
-| Port accumulator add and restart | one cycle | one cycle | bench `test=accumulator`, commit 0e2bfb1 |
+| Port accumulator add and restart | one cycle | one cycle | bench `test=accumulator`, commit 9de35c3 |
 | Slice size (logic cells, no buffers or ties) | about 17,000 | 16,648 at `PHASOR_ENTRIES` = 512 | `make synth`, commit 9c12b11 |
 | Top size (logic cells) | about 12,000 | 6,841 | `make synth`, commit 9c12b11 |
 | Slice starting utilization | 53% | 52.8% | `make check-floorplan`, commit 9c12b11 |
-| Channel between slices | at most 50 um | 40.3 um | `make check-floorplan`, commit 9c12b11 |
+| Plain channels between slices | at most 50 um | 40.3 um | `make slice-channels` and `check-floorplan` |
 | Placed setup WNS, slow corner, ideal clocks | at least -0.43 ns | slice +0.66 ns, top +2.37 ns | `make place`, commit 9c12b11 |
-| Flat insertion delay | at most 5.1 ns | not measured yet | needs the clock trees |
-| Flat skew | at most 0.8 ns | not measured yet | needs the clock trees |
-| Hold buffers | under 10% of cell area per level | not measured yet | needs hold repair |
-| Static IR drop | 1.5% per level | not measured yet | needs the routed grid |
+| Slice setup and hold, extracted | 0 ns | setup -0.081 ns, hold +0.014 ns | run s04, sign-off `--only timing,layout` |
+| Top setup and hold, extracted, slice by its views | 0 ns | setup +1.174 ns, hold +0.039 ns | run t04 |
+| Insertion delay, every flop and SRAM clock pin | at most 5.1 ns | 3.47 ns | run t04, the top's tree report with the slice's timing views (not yet the flat script) |
+| Skew over all core-clock sinks | at most 0.8 ns | about 0.31 ns | same report |
+| Hold buffers | under 10% of cell area | slice 1.8% (s04), top 2.1% (t03) | `make hold-buffers` |
+| Static IR drop | 1.5% per level | slice pass, top pass | sign-off `ir`, runs s02 and t04 |
+| DRC and LVS | clean | slice clean (s02), top not run | sign-off `drc`, `lvs` |
 
 `PHASOR_ENTRIES` is 512, the legal value (128 to 512) that brings the slice
 nearest the planned 17,000 cells: 256 entries gave 16,232. The top's own logic
@@ -65,7 +73,7 @@ The test command that CI runs is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on both levels, the
+It runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the
 slice through global placement with the checks on unconstrained endpoints,
 unmatched constraints, illegal macros and unconnected supplies,
 `signoff run --early` on both levels, and the floorplan and scan check. It
@@ -78,8 +86,32 @@ Other targets:
 | `make synth` | both netlists and their cell counts (`build/<level>/synth_stat.txt`) |
 | `make place` | both levels placed, with timing reports under `build/<level>/reports/` |
 | `make check-floorplan` | floorplan and scan targets of the placed levels |
+| `make route`, `make gds` | both levels routed, and their GDS |
+| `make scan-sim` | shift of a pattern through every scan chain of both levels |
+| `make xprop-sim` | four-state simulation: no control output unknown after reset |
+| `make signoff` | every level to GDS, `signoff run` on both, then the scripts below |
+| `make flat-timing`, `clock-report`, `hold-buffers`, `slice-channels`, `tm2-spacing`, `clock-slew` | the project's own checks of the targets that the sign-off command does not measure |
 
 `build/` is a scratch folder. Every result is rebuilt from committed files.
+
+## Own checks
+
+Each of the project's own checks was run once on a deliberately wrong input
+and failed there.
+
+| Check | Wrong input | Result |
+|---|---|---|
+| `ci-flow` | input delays of `in_*` removed | 27 unconstrained endpoints |
+| `ci-flow` | an SDC name that matches nothing, an overlapping bank, a disconnected VDD pin | each fails |
+| `check-floorplan` | utilization 0.60, a broken scan chain, an unbalanced chain | each fails |
+| `scan-sim` | a chain broken in the netlist | 261 of 513 bits wrong |
+| `xprop-sim` | the reset of `out_data` removed | 59 unknowns |
+| `clock-report` | a top with no clock tree | insertion 6.04 ns, skew 2.14 ns |
+| `hold-buffers` | cells renamed as hold buffers | 38.6% |
+| `slice-channels` | `u_slice3` moved 20 um east | 60.5 um |
+| `tm2-spacing` | two 10 um TopMetal2 lines 3 um apart | fails |
+| `clock-slew` | an SDC with a clock-path limit of 0.30 ns | 8 pins over |
+| `flat-timing` | a slice SPEF with nets removed | 22 unannotated drivers |
 
 ## Layout of the repository
 
