@@ -1,4 +1,7 @@
 run,date,commit,level,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,cell_area_um2
+p01,2026-12-24,eb1af7f+,channel_slice,5_detail_place,-1.830,-90.600,,,,
+p02,2026-12-24,9c12b11,channel_slice,5_detail_place,0.660,0.000,,,,
+p03,2026-12-24,9c12b11,aggregator,5_detail_place,2.370,0.000,,,,
 s01,2026-12-24,9c12b11+,channel_slice,6_1_clock_tree,0.000,0.000,0.045,,,352400
 s02,2026-12-24,9c12b11+,channel_slice,6_final,0.000,0.000,0.012,0,0,352636
 t01,2026-12-24,35a88f2+,aggregator,6_2_global_route,0.000,0.000,0.052,0,,187636
