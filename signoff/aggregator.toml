@@ -48,7 +48,43 @@ sdc  = ["constraints/aggregator.sdc"]
 
 # Scan
 [[inserted]]
-hold   = { scan_enable = 0, scan_mode = 0 }
+hold   = { scan_enable = 0, scan_mode = 0, "u_slice0/scan_in[0]" = 0, "u_slice0/scan_in[1]" = 0, "u_slice0/scan_in[2]" = 0, "u_slice0/scan_in[3]" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched by the flow after synthesis"
+reason = "scan flops are swapped in and stitched by the flow after synthesis; u_slice0's scan inputs now come from the top's own chain segments and are read only in shift, so holding them leaves out just the scan path, which make scan-sim flushes"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n"]
+to     = ["u_core_reset.stages[*]_reg"]
+reason = "core reset, asserted asynchronously and released after two clk edges"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.stages[*]_reg"]
+reason = "ring reset, asserted asynchronously and released after two ring_clk edges"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.stages[1]_reg"]
+reason = "the synchronized core reset tells the ring side that the core is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["release_request[*]_reg", "u_ring.loaded_flags[*]_reg", "u_ring.u_status_crossing.ack_reg", "u_ring.u_status_crossing.req_reg", "u_ring.u_write_crossing.ack_reg", "u_ring.u_write_crossing.req_reg"]
+reason = "release requests and loaded flags as levels, and the four-phase handshakes of the write and status crossings"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.u_status_crossing.word[*]_reg"]
+to     = ["u_ring.mirror[*]_reg"]
+reason = "held status word, captured by the ring side only on the synchronized status request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["sram_write_data[*]_reg", "sram_write_address[*]_reg", "u_ring.u_write_crossing.word[*]_reg"]
+reason = "held write word (address and data), used by the core only on the synchronized write request"
