@@ -10,3 +10,4 @@ s04,2026-12-24,b91f83a+,channel_slice,6_final,0.000,0.000,0.014,0,0,361037
 t02,2026-12-24,b91f83a+,aggregator,6_3_detail_route,,,,0,0,192121
 t03,2026-12-24,b91f83a+,aggregator,6_final,-0.987,-28.098,0.039,0,0,191753
 t04,2026-12-24,b91f83a+,aggregator,6_final,0.000,0.000,0.039,0,0,219542
+t05,2026-12-24,2d98283,aggregator,signoff,0.000,0.000,,0,,219542
