@@ -30,4 +30,7 @@ at 200 um cleared the load limit and cost this setup. The fix belongs in
 placement: each bank's input and output registers are to be held in a
 region at the bank's pin edge, and both levels rerun.
 
-The DRC of this run had not finished when these notes were written.
+Of 29 checks, 26 passed, drc, lvs, ir, power, gatesim and mutants among
+them. Electrical failed only because two pending rows for the bank 3 load
+no longer matched a failure, and those rows were removed. Slack and record
+stay open.

@@ -18,9 +18,9 @@ the two profile SRAMs.
 ## Status
 
 The design is **not signed off**. Both levels are routed to GDS with no
-router or antenna violations. The slice has had a whole sign-off run (run
-s02, on the layout before long wires were split, 24 checks passed), and the
-top a whole run on the layout of t04 (run t05, 20 checks passed, slack met
+router or antenna violations. The slice has had a whole sign-off run on its
+current layout (run s05, 26 of 29 checks passed, DRC and LVS clean, with one
+setup item of -0.081 ns open), and the top a whole run on the layout of t04 (run t05, 20 checks passed, slack met
 at every mode and corner). Every open item is listed in `signoff/pending`.
 RTL is frozen at commit 9c12b11: every RTL change after it needs a reason
 from a report, a review or a failing test.
@@ -39,13 +39,13 @@ it. Runs are described in `runs/`.
 | Slice starting utilization | 53% | 52.8% | `make check-floorplan`, commit 9c12b11 |
 | Plain channels between slices | at most 50 um | 40.3 um | `make slice-channels` and `check-floorplan` |
 | Placed setup WNS, slow corner, ideal clocks | at least -0.43 ns | slice +0.66 ns, top +2.37 ns | `make place`, commit 9c12b11 |
-| Slice setup and hold, extracted | 0 ns | setup -0.081 ns, hold +0.014 ns | run s04, sign-off `--only timing,layout` |
+| Slice setup and hold, extracted | 0 ns | setup -0.081 ns, hold +0.014 ns | runs s04 and s05 |
 | Top setup and hold, extracted, slice by its views | 0 ns | setup +1.174 ns, hold +0.039 ns | run t04, sign-off slack passed in run t05 |
 | Insertion delay, every flop and SRAM clock pin | at most 5.1 ns | 3.47 ns | run t04, the top's tree report with the slice's timing views (not yet the flat script) |
 | Skew over all core-clock sinks | at most 0.8 ns | about 0.31 ns | same report |
 | Hold buffers | under 10% of cell area | slice 1.8% (s04), top 2.1% (t03) | `make hold-buffers` |
 | Static IR drop | 1.5% per level | slice pass, top pass | sign-off `ir`, runs s02 and t04 |
-| DRC and LVS | clean | slice clean (s02), top not yet judged (t05) | sign-off `drc`, `lvs` |
+| DRC and LVS | clean | slice clean (s05), top not yet judged (t05) | sign-off `drc`, `lvs` |
 
 `PHASOR_ENTRIES` is 512, the legal value (128 to 512) that brings the slice
 nearest the planned 17,000 cells: 256 entries gave 16,232. The top's own logic
