@@ -93,7 +93,7 @@ $(foreach level,$(slice) $(top),$(eval $(call synth_stage,$(level))))
 
 $(eval $(call openroad_stage,$(slice),2,floorplan,$(BUILD)/$(slice)/1_synth.v))
 $(eval $(call openroad_stage,$(slice),3,pdn,$(BUILD)/$(slice)/2_floorplan.odb))
-$(eval $(call openroad_stage,$(slice),4,global_place,$(BUILD)/$(slice)/3_pdn.odb))
+$(eval $(call openroad_stage,$(slice),4,global_place,$(BUILD)/$(slice)/3_pdn.odb,flow/pin_registers.tcl))
 $(eval $(call openroad_stage,$(slice),4_1,scan_stitch,$(BUILD)/$(slice)/4_global_place.odb))
 $(eval $(call openroad_stage,$(slice),5,detail_place,$(BUILD)/$(slice)/4_1_scan_stitch.odb))
 $(eval $(call openroad_stage,$(slice),6_1,clock_tree,$(BUILD)/$(slice)/5_detail_place.odb,$(report_inputs)))
@@ -104,7 +104,7 @@ $(eval $(call openroad_stage,$(slice),6,final,$(BUILD)/$(slice)/6_4_fill.odb,$(r
 
 $(eval $(call openroad_stage,$(top),2,floorplan,$(BUILD)/$(top)/1_synth.v,$(top_views)))
 $(eval $(call openroad_stage,$(top),3,pdn,$(BUILD)/$(top)/2_floorplan.odb,$(top_views)))
-$(eval $(call openroad_stage,$(top),4,global_place,$(BUILD)/$(top)/3_pdn.odb,$(top_views)))
+$(eval $(call openroad_stage,$(top),4,global_place,$(BUILD)/$(top)/3_pdn.odb,$(top_views) flow/pin_registers.tcl))
 $(eval $(call openroad_stage,$(top),4_1,scan_stitch,$(BUILD)/$(top)/4_global_place.odb,$(top_views)))
 $(eval $(call openroad_stage,$(top),5,detail_place,$(BUILD)/$(top)/4_1_scan_stitch.odb,$(top_views)))
 $(eval $(call openroad_stage,$(top),6_1,clock_tree,$(BUILD)/$(top)/5_detail_place.odb,$(top_views) $(report_inputs)))

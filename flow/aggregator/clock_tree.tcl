@@ -216,6 +216,10 @@ set slice_insertion [expr {[tcl::mathop::+ {*}$slice_insertion] / [llength $slic
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 
+# Long clock nets, judged with the clocks propagated
+estimate_parasitics -placement
+split_slow_clock_nets $clock_slew_limit $clock_span $clock_span_buffer
+
 proc clock_gap {} {
     set times {}
     dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {

@@ -88,6 +88,12 @@ set clock_cluster_size     8
 set clock_cluster_diameter 60
 set clock_buffer_distance  100
 set clock_split_buffer     sg13g2_buf_8
+# A clock net whose slowest sink passes 0.18 ns at the slow corner, about
+# the 150 ps limit at the typical one, gets a buffer for its sinks beyond
+# 300 um.
+set clock_slew_limit       0.18
+set clock_span             300.0
+set clock_span_buffer      sg13g2_buf_16
 
 # Timing repair
 set setup_margin           0.05
