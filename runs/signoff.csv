@@ -1,0 +1,19 @@
+name,figure,value
+channel_slice,bench_latency_cycles,26
+channel_slice,bench_latency_spread_cycles,0
+channel_slice,bench_output_interval_cycles,8
+channel_slice,bench_workload_end_ns,245828
+channel_slice,bench_workload_start_ns,165081
+channel_slice,cell_area_um2,360926
+channel_slice,core_area_um2,1.13756e+06
+channel_slice,die_area_um2,1.15718e+06
+channel_slice,excepted_endpoints,68
+channel_slice,exceptions,7
+channel_slice,hold_slack_ns,0.00627
+channel_slice,max_delays_ns,8.68
+channel_slice,period_ns,8.68
+channel_slice,power_mw,15.7635
+channel_slice,setup_slack_ns,0.328296
+channel_slice,synth_cells,17740
+channel_slice,timed_endpoints,9886
+channel_slice,wire_length_um,857284
