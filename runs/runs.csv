@@ -13,3 +13,4 @@ t04,2026-12-24,b91f83a+,aggregator,6_final,0.000,0.000,0.039,0,0,219542
 t05,2026-12-24,2d98283,aggregator,signoff,0.000,0.000,,0,,219542
 s05,2026-12-24,19e4c6a,channel_slice,signoff,-0.081,-0.104,0.014,0,,361037
 s06,2026-12-24,049f311,channel_slice,signoff,0.328,0.000,0.006,0,0,360926
+s07,2026-12-24,31db295,channel_slice,signoff,0.328,0.000,0.006,0,0,360926
