@@ -86,7 +86,7 @@ $(BUILD)/$(1)/$(2)_$(3).sha: $(4) $(5) FORCE
 
 $(BUILD)/$(1)/$(2)_$(3).odb: $(BUILD)/$(1)/$(2)_$(3).sha
 	@mkdir -p $(BUILD)/$(1)/reports
-	$(call run,$(1),$(openroad) $(call script,$(1),$(3)),$(BUILD)/$(1)/$(2)_$(3).log)
+	$(call run,$(1),STAGE_INPUT=$(4) $(openroad) $(call script,$(1),$(3)),$(BUILD)/$(1)/$(2)_$(3).log)
 endef
 
 $(foreach level,$(slice) $(top),$(eval $(call synth_stage,$(level))))
@@ -110,7 +110,8 @@ $(eval $(call openroad_stage,$(top),5,detail_place,$(BUILD)/$(top)/4_1_scan_stit
 $(eval $(call openroad_stage,$(top),6_1,clock_tree,$(BUILD)/$(top)/5_detail_place.odb,$(top_views) $(report_inputs)))
 $(eval $(call openroad_stage,$(top),6_2,global_route,$(BUILD)/$(top)/6_1_clock_tree.odb,$(top_views) $(report_inputs)))
 $(eval $(call openroad_stage,$(top),6_3,detail_route,$(BUILD)/$(top)/6_2_global_route.odb,$(top_views)))
-$(eval $(call openroad_stage,$(top),6_4,fill,$(BUILD)/$(top)/6_3_detail_route.odb,$(top_views)))
+$(eval $(call openroad_stage,$(top),6_3_1,eco,$(BUILD)/$(top)/6_3_detail_route.odb,$(top_views) flow/extract.tcl))
+$(eval $(call openroad_stage,$(top),6_4,fill,$(BUILD)/$(top)/6_3_1_eco.odb,$(top_views)))
 $(eval $(call openroad_stage,$(top),6,final,$(BUILD)/$(top)/6_4_fill.odb,$(top_views) $(report_inputs)))
 
 # GDS

@@ -54,12 +54,32 @@ proc pin_arrival {pin corner} {
 # The tree builder does not see the routing blockages over the profile SRAMs
 # and can leave one buffer driving sinks on both sides of an SRAM, 500 um
 # and more away (run t04: 207 ps at a ring_clk pin at the typical corner,
-# against 150). Where a clock net's slowest sink is over the limit at the
-# first corner, the sinks further than span from its driver get a buffer of
-# their own at their centre. Only the builder's nets (clknet_*) are split:
-# the trunk and the H-tree are drawn by hand and balanced as drawn.
-proc split_slow_clock_nets {limit span buffer} {
+# against 150). Only the builder's nets (clknet_*) are split: the trunk and
+# the H-tree are drawn by hand and balanced as drawn. The sinks of such a net
+# that lie across a blocked macro from its driver, so that the wire must go
+# round it, get a buffer of their own at their centre. Failing that, where
+# the net's slowest sink is over the limit at the first corner, the sinks
+# further than span from the driver get one.
+proc across_macro {x1 y1 x2 y2 boxes} {
+    foreach box $boxes {
+        lassign $box left bottom right top
+        if {min($x1, $x2) >= $left && max($x1, $x2) <= $right &&
+            ((max($y1, $y2) >= $top && min($y1, $y2) <= $bottom))} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc split_slow_clock_nets {limit span buffer masters} {
     set block [ord::get_db_block]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $masters} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} {
             continue
@@ -71,6 +91,7 @@ proc split_slow_clock_nets {limit span buffer} {
         lassign [$driver getAvgXY] found driver_x driver_y
         set worst 0.0
         set far {}
+        set across {}
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
@@ -80,21 +101,31 @@ proc split_slow_clock_nets {limit span buffer} {
                 set worst $slew
             }
             lassign [$iterm getAvgXY] found x y
+            set load [list $x $y [$iterm getName]]
+            if {[across_macro $driver_x $driver_y $x $y $boxes]} {
+                lappend across $load
+            }
             if {[ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > $span} {
-                lappend far [list $x $y [$iterm getName]]
+                lappend far $load
             }
         }
-        if {$worst <= $limit || ![llength $far]} {
+        if {[llength $across]} {
+            set group $across
+            set reason "across a macro"
+        } elseif {$worst > $limit && [llength $far]} {
+            set group $far
+            set reason "beyond $span um"
+        } else {
             continue
         }
-        set x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 0}]] / [llength $far]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]
+        set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
         set name clkspan_[llength [$block getInsts]]
-        set pins [lmap load $far {get_pins [lindex $load 2]}]
+        set pins [lmap load $group {get_pins [lindex $load 2]}]
         insert_buffer -buffer_cell $buffer -net [$net getName] -load_pins $pins \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name $name -net_name ${name}_net
-        puts [format "Clock net %s: %.3f ns at its slowest sink, %d sinks beyond %.0f um behind %s" \
-            [$net getName] $worst [llength $far] $span $name]
+        puts [format "Clock net %s: %.3f ns at its slowest sink, %d sinks %s behind %s" \
+            [$net getName] $worst [llength $group] $reason $name]
     }
 }

@@ -4,7 +4,8 @@
 # ==========================================================================
 
 set ::clock_tree_built 1
-set design_input $::env(BUILD_DIR)/6_3_detail_route.odb
+# The routed database: the detailed route, or at the top its setup ECO
+set design_input $::env(STAGE_INPUT)
 source flow/load.tcl
 
 # Fill

@@ -218,7 +218,7 @@ read_sdc constraints/$level.sdc
 
 # Long clock nets, judged with the clocks propagated
 estimate_parasitics -placement
-split_slow_clock_nets $clock_slew_limit $clock_span $clock_span_buffer
+split_slow_clock_nets $clock_slew_limit $clock_span $clock_span_buffer $macro_masters
 
 proc clock_gap {} {
     set times {}

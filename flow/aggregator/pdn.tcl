@@ -44,20 +44,20 @@ foreach net {VDD VSS} {
 
 # Routing blockages
 # Metal4 over a profile SRAM holds its supply pins and obstructions with
-# gaps of a few microns, and Metal5 the SRAM stripes. Global routing counts
-# the gaps as free tracks, and wires that crossed the SRAMs there ended in
-# shorts at detailed route, so both layers are blocked over the SRAMs. The
-# blockages follow the grid, whose vias land on the SRAMs' pins. TopMetal1
-# stays open: its straps leave about 14 free tracks in every 50.4 um, and a
-# net between the strips above and below an SRAM crosses it there. Blocked
-# as well (run t04), such nets went round the SRAM, and a ring_clk net broke
-# the clock slew limit.
+# gaps of a few microns, Metal5 the SRAM stripes and TopMetal1 the straps.
+# Global routing counts the gaps as free tracks, and wires that crossed the
+# SRAMs ended in shorts at detailed route. Signals go round the SRAMs on the
+# strips and through the hub. The blockages follow the grid, whose vias land
+# on the SRAMs' pins. With TopMetal1 left open over the SRAMs (commit
+# 049f311), detailed route stalled at 351 violations, 302 of them on
+# TopMetal1, so it stays blocked; long clock nets are split instead (see
+# flow/clock.tcl).
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $profile_master} {
         continue
     }
     set box [$inst getBBox]
-    foreach layer {Metal4 Metal5} {
+    foreach layer {Metal4 Metal5 TopMetal1} {
         odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
             [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     }

@@ -1,0 +1,147 @@
+# ==========================================================================
+# eco.tcl
+# Setup ECO on the routed top
+# ==========================================================================
+#
+# The flow's own extraction reads the top's slowest paths about 0.45 ns
+# better than sign-off does at the slow corner (run t06: +0.441 ns against
+# -0.013 ns on results[106]_reg, whose path crosses the hub on several
+# long wires behind small drivers). So, on the routed database, every path
+# within eco_setup_margin of its limit by the flow's own extraction has its
+# slow-slewing drivers raised one drive strength. The resized cells are
+# legalised, and the nets of every cell that changed or moved are routed
+# again. The ECO changes nothing where no path is that close.
+
+# The flow's extraction reads the slowest paths about 0.45 ns better than
+# sign-off (run t06), so paths within 0.7 ns are mended: drivers on them
+# whose output slews past 0.25 ns go one drive up.
+set eco_setup_margin 0.7
+set eco_slew         0.25
+
+set ::clock_tree_built 1
+set timing_corners {slow}
+set design_input $::env(BUILD_DIR)/6_3_detail_route.odb
+source flow/load.tcl
+set_thread_count $::env(ROUTE_THREADS)
+set reports $out/reports
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $signal_layers -]
+
+proc eco_slack {} {
+    return [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]]
+}
+
+# Extracted timing of the routed top
+# Extraction would change the open database's wires, so it runs in a session
+# of its own (flow/extract.tcl), and this one reads its SPEF.
+set ::env(EXTRACT_INPUT) $design_input
+set ::env(EXTRACT_SPEF)  $out/6_3_1_eco_before.spef
+exec openroad -exit -no_splash -threads $::env(THREADS) flow/extract.tcl > $out/6_3_1_eco_extract.log 2>@1
+read_spef $out/6_3_1_eco_before.spef
+puts "ECO: worst setup slack [eco_slack] ns by the flow's extraction, margin $eco_setup_margin ns"
+
+# Drivers to raise
+# A cell on a close path whose output slews slower than eco_slew goes to
+# the next drive strength of the same function, where the kit has one.
+proc stronger {master} {
+    if {![regexp {^(.*_)([0-9]+)$} $master all base drive]} {
+        return ""
+    }
+    foreach next {2 4 8 16} {
+        if {$next > $drive && [[ord::get_db] findMaster $base$next] ne "NULL"} {
+            set name $base$next
+            if {[llength [get_lib_cells -quiet */$name]] && $name ni $::dont_use_cells} {
+                return $name
+            }
+        }
+    }
+    return ""
+}
+
+set chosen [dict create]
+set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $eco_setup_margin -sort_by_slack]
+foreach path $paths {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $eco_slew} {
+            continue
+        }
+        set name [get_full_name [get_cells -of_objects $pin]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [dict exists $chosen $name]} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {[string match *dff* $master] || [string match *sdf* $master]} {
+            continue
+        }
+        set next [stronger $master]
+        if {$next ne ""} {
+            dict set chosen $name [list $master $next $slew]
+        }
+    }
+}
+puts "ECO: [llength $paths] paths within the margin, [dict size $chosen] drivers to raise"
+
+if {[dict size $chosen]} {
+    # Positions before, to find the cells that the legaliser moves
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [$inst getLocation]
+    }
+    dict for {name change} $chosen {
+        lassign $change master next slew
+        puts [format "ECO: %s %s to %s (output slew %.3f ns)" $name $master $next $slew]
+        [$block findInst $name] swapMaster [[ord::get_db] findMaster $next]
+    }
+    detailed_placement
+    check_placement -verbose
+    global_connect
+
+    # Nets to route again: every net of a resized or moved cell
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $chosen $name] && [string equal [dict get $before $name] [$inst getLocation]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    puts "ECO: [dict size $touched] nets to route again"
+    global_route -start_incremental
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    set route_args [list -output_drc $reports/6_3_1_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1]
+    detailed_route {*}$route_args
+    if {[check_antennas -report_file $reports/6_3_1_eco_antennas.txt]} {
+        repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+        global_connect
+        detailed_route {*}$route_args
+    }
+
+    write_db $out/6_3_1_eco.odb
+
+    # Timing after the ECO, by the same extraction
+    set ::env(EXTRACT_INPUT) $out/6_3_1_eco.odb
+    set ::env(EXTRACT_SPEF)  $out/6_3_1_eco_after.spef
+    exec openroad -exit -no_splash -threads $::env(THREADS) flow/extract.tcl > $out/6_3_1_eco_extract.log 2>@1
+    read_spef $out/6_3_1_eco_after.spef
+    puts "ECO: worst setup slack [eco_slack] ns after the ECO"
+} else {
+    write_db $out/6_3_1_eco.odb
+}
