@@ -15,3 +15,4 @@ s05,2026-12-24,19e4c6a,channel_slice,signoff,-0.081,-0.104,0.014,0,,361037
 s06,2026-12-24,049f311,channel_slice,signoff,0.328,0.000,0.006,0,0,360926
 s07,2026-12-24,31db295,channel_slice,signoff,0.328,0.000,0.006,0,0,360926
 t06,2026-12-24,978818a+,aggregator,signoff --only,-0.013,-0.013,0.027,0,,223396
+t07,2026-12-25,f3022d2,aggregator,signoff,0.457,0.000,0.027,0,0,223420
