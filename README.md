@@ -93,8 +93,8 @@ figure.
 
 Verification on record: coverage 100% of lines and branches at both levels,
 mutants 30 of 30 (20 of 20 in control logic) at the top and 28 of 30 (19 of 20)
-at the slice (`signoff --only bench,mutants`, after the crossings run was
-extended). The slice's survivors are listed below.
+at the slice (sign-off `coverage` and `mutants` in the whole runs s07 and
+t07). The slice's survivors are listed below.
 
 | Survivor | Why no test catches it |
 |---|---|
