@@ -76,7 +76,13 @@ checks read every netlist and SPEF, passed. A flow change that removes
 load-less buffers after stitching was built in a scratch folder: it
 removed the four, but the relaid top read -7 ps of hold at the fast corner
 by the flow's extraction, so it was not carried to sign-off in this
-session and the layout of record is this one.
+session and the layout of record is this one. A second attempt removed the
+four in the ECO stage on the routed top, which kept the rest of the layout
+and its timing as they were (+0.871 ns by the flow's extraction), but flat
+timing then found three more load-less buffers, max_length7341, wire7336 and
+wire7346, that had fed the four. The removal has to repeat until no such
+buffer is left; that and the whole top run it needs (about 65 minutes, 50
+of them DRC) did not fit this session, so neither change is committed.
 
 The top's own tree spreads 0.418 ns, over the plan's budget of 0.25 ns for
 that part; the flat skew over all sinks, which is the requirement, is

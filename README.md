@@ -31,7 +31,9 @@ four buffers (`wire1870` to `wire1873`) that timing-driven placement put on
 the top's `scan_in` ports and that scan stitching left driving nothing. Their
 timing, insertion and skew items all pass. A flow change that removes such
 buffers was tried on a scratch build; the relaid top read a 7 ps hold miss
-by the flow's extraction and was not carried to sign-off (run t07, "Open").
+by the flow's extraction; removing them in the routed top's ECO stage kept
+the layout but showed three more load-less buffers that fed them. Neither
+change is carried to sign-off yet (run t07, "Open").
 
 RTL is frozen at commit 9c12b11: every RTL change after it needs a reason
 from a report, a review or a failing test. None was made.
