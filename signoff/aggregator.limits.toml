@@ -59,3 +59,7 @@ max = 28
 [[goal]]
 figure = "bench_latency_spread_cycles"     # largest minus smallest latency over the 32 stream-port pairs
 max = 0
+
+[[goal]]
+figure = "die_area_um2"                    # 3,689.28 x 1,844.64 um 2:1 outline around the four slices at RTL freeze
+max = 6805400

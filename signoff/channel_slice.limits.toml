@@ -27,3 +27,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0                 # scan shift at 25 MHz in both domains
 uncertainty_ns = [0.05, 0.26]
+
+[[goal]]
+figure = "die_area_um2"                    # 1,779.84 x 650.16 um outline, from the 53% starting utilization at RTL freeze
+max = 1157200
