@@ -94,8 +94,8 @@ $(foreach level,$(slice) $(top),$(eval $(call synth_stage,$(level))))
 $(eval $(call openroad_stage,$(slice),2,floorplan,$(BUILD)/$(slice)/1_synth.v))
 $(eval $(call openroad_stage,$(slice),3,pdn,$(BUILD)/$(slice)/2_floorplan.odb))
 $(eval $(call openroad_stage,$(slice),4,global_place,$(BUILD)/$(slice)/3_pdn.odb,flow/pin_registers.tcl))
-$(eval $(call openroad_stage,$(slice),4_1,scan_stitch,$(BUILD)/$(slice)/4_global_place.odb))
-$(eval $(call openroad_stage,$(slice),5,detail_place,$(BUILD)/$(slice)/4_1_scan_stitch.odb))
+$(eval $(call openroad_stage,$(slice),4_1,scan_stitch,$(BUILD)/$(slice)/4_global_place.odb,flow/loadless.tcl))
+$(eval $(call openroad_stage,$(slice),5,detail_place,$(BUILD)/$(slice)/4_1_scan_stitch.odb,flow/loadless.tcl))
 $(eval $(call openroad_stage,$(slice),6_1,clock_tree,$(BUILD)/$(slice)/5_detail_place.odb,$(report_inputs)))
 $(eval $(call openroad_stage,$(slice),6_2,global_route,$(BUILD)/$(slice)/6_1_clock_tree.odb,$(report_inputs)))
 $(eval $(call openroad_stage,$(slice),6_3,detail_route,$(BUILD)/$(slice)/6_2_global_route.odb))
@@ -105,12 +105,12 @@ $(eval $(call openroad_stage,$(slice),6,final,$(BUILD)/$(slice)/6_4_fill.odb,$(r
 $(eval $(call openroad_stage,$(top),2,floorplan,$(BUILD)/$(top)/1_synth.v,$(top_views)))
 $(eval $(call openroad_stage,$(top),3,pdn,$(BUILD)/$(top)/2_floorplan.odb,$(top_views)))
 $(eval $(call openroad_stage,$(top),4,global_place,$(BUILD)/$(top)/3_pdn.odb,$(top_views) flow/pin_registers.tcl))
-$(eval $(call openroad_stage,$(top),4_1,scan_stitch,$(BUILD)/$(top)/4_global_place.odb,$(top_views)))
-$(eval $(call openroad_stage,$(top),5,detail_place,$(BUILD)/$(top)/4_1_scan_stitch.odb,$(top_views)))
+$(eval $(call openroad_stage,$(top),4_1,scan_stitch,$(BUILD)/$(top)/4_global_place.odb,$(top_views) flow/loadless.tcl))
+$(eval $(call openroad_stage,$(top),5,detail_place,$(BUILD)/$(top)/4_1_scan_stitch.odb,$(top_views) flow/loadless.tcl))
 $(eval $(call openroad_stage,$(top),6_1,clock_tree,$(BUILD)/$(top)/5_detail_place.odb,$(top_views) $(report_inputs)))
 $(eval $(call openroad_stage,$(top),6_2,global_route,$(BUILD)/$(top)/6_1_clock_tree.odb,$(top_views) $(report_inputs)))
 $(eval $(call openroad_stage,$(top),6_3,detail_route,$(BUILD)/$(top)/6_2_global_route.odb,$(top_views)))
-$(eval $(call openroad_stage,$(top),6_3_1,eco,$(BUILD)/$(top)/6_3_detail_route.odb,$(top_views) flow/extract.tcl))
+$(eval $(call openroad_stage,$(top),6_3_1,eco,$(BUILD)/$(top)/6_3_detail_route.odb,$(top_views) flow/extract.tcl flow/loadless.tcl))
 $(eval $(call openroad_stage,$(top),6_4,fill,$(BUILD)/$(top)/6_3_1_eco.odb,$(top_views)))
 $(eval $(call openroad_stage,$(top),6,final,$(BUILD)/$(top)/6_4_fill.odb,$(top_views) $(report_inputs)))
 
@@ -220,14 +220,21 @@ ci-flow: $(BUILD)/$(slice)/4_global_place.odb
 
 # Sign-off
 # Both levels to GDS, the sign-off runs of the slice and then the top, and
-# the project's own checks named in SIGNOFF_SCRIPTS. Every run goes ahead
-# when an earlier one fails, and the target fails if any did.
+# the project's own checks named in SIGNOFF_SCRIPTS. The slice's run goes
+# alongside the top's layout, and the top's run reads the slice's result.
+# Every run goes ahead when an earlier one fails, and the target fails if
+# any did. SIGNOFF_FLAGS takes --record and --release.
 SIGNOFF_CORES   ?= 4
+SIGNOFF_FLAGS   ?=
 
-signoff: $(BUILD)/$(slice)/6_final.gds $(BUILD)/$(top)/6_final.gds
+signoff: $(BUILD)/$(slice)/6_final.gds
 	@status=0; \
-	signoff run -j $(SIGNOFF_CORES) signoff/$(slice).toml --out $(BUILD)/signoff-$(slice) || status=1; \
-	signoff run -j $(SIGNOFF_CORES) signoff/$(top).toml --out $(BUILD)/signoff-$(top) || status=1; \
+	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/$(slice).toml --out $(BUILD)/signoff-$(slice) \
+	    > $(BUILD)/signoff-$(slice).log 2>&1 & slice_run=$$!; \
+	$(MAKE) --no-print-directory $(BUILD)/$(top)/6_final.gds || status=1; \
+	wait $$slice_run || status=1; \
+	tail -n 40 $(BUILD)/signoff-$(slice).log; \
+	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/$(top).toml --out $(BUILD)/signoff-$(top) || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$script || status=1; done; \
 	exit $$status
 
@@ -298,6 +305,96 @@ clock-slew:
 		    $(sta) flow/signoff/clock_slew.tcl,$(flat_reports)/clock_slew_$${level}_$${mode}_$$corner.log) \
 	done; done; done; \
 	exit $$failed
+
+# Hand-off views
+# GDS, abstract, timing models, netlists, parasitics and constraints of both
+# levels from the signed-off databases and sign-off outputs, each level in
+# a folder of its own. Each model corner runs in a session of its own, since
+# with several corners loaded the fast model takes the slow clock-to-output,
+# and the top's model reads the slice's of the same corner and mode. Models
+# are written without port drivers, which the model would otherwise count
+# into every arc of the clock port.
+views          := $(BUILD)/views
+view_logs      := $(views)/logs
+view_corners   := slow typ fast
+view_slow      := slow_1p08V_125C
+view_typ       := typ_1p20V_25C
+view_fast      := fast_1p32V_m40C
+view_models     = $(foreach corner,$(view_corners),$(foreach mode,$(signoff_modes),$(views)/$(1)/$(1)_$(corner)_$(mode).lib))
+view_files      = $(views)/$(1)/$(1).gds $(views)/$(1)/$(1)_gds_cells.txt $(views)/$(1)/$(1).lef \
+    $(views)/$(1)/$(1)_lef_check.txt $(call view_models,$(1)) $(views)/$(1)/$(1)_clock_insertion.txt \
+    $(views)/$(1)/$(1).v $(foreach corner,$(view_corners),$(views)/$(1)/$(1)_$(view_$(corner)).spef) \
+    $(foreach mode,$(signoff_modes),$(views)/$(1)/$(1)_$(mode).sdc)
+view_run        = LEVEL=$(1) VIEWS=$(views)/$(1) BUILD_DIR=$(BUILD)/$(1) $(2) > $(3) 2>&1 || { tail -n 40 $(3); exit 1; }
+
+.PHONY: views
+
+views: $(call view_files,$(slice)) $(call view_files,$(top)) $(views)/accuracy.txt
+
+# $(1) level
+define view_level
+$(views)/$(1)/$(1).gds: $(BUILD)/$(1)/6_final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(views)/$(1)/$(1)_gds_cells.txt: $(views)/$(1)/$(1).gds flow/views/gds_cells.py $(filter $(BUILD)/%,$(gds_$(1)))
+	@mkdir -p $(view_logs)
+	$(call view_run,$(1),$(KLAYOUT) -b -rd design=$(1) -rd gds_file=$$< -rd gds_files="$(gds_$(1))" -rd report=$$@ \
+	    -r flow/views/gds_cells.py,$(view_logs)/$(1)_gds_cells.log)
+
+$(views)/$(1)/$(1).lef: $(BUILD)/$(1)/6_final.odb flow/views/abstract.tcl
+	@mkdir -p $$(@D) $(view_logs)
+	$(call view_run,$(1),$(openroad) flow/views/abstract.tcl,$(view_logs)/$(1)_abstract.log)
+
+$(views)/$(1)/$(1)_lef_check.txt: $(views)/$(1)/$(1).lef flow/views/check_lef.tcl
+	$(call view_run,$(1),LEF=$$< $(openroad) flow/views/check_lef.tcl,$$@)
+	@grep -E '^(PASS|FAIL)|passed, ' $$@
+
+$(views)/$(1)/$(1).v: $(BUILD)/$(1)/6_final.odb flow/views/netlist.tcl $(if $(filter $(top),$(1)),$(views)/$(slice)/$(slice).v)
+	@mkdir -p $$(@D) $(view_logs)
+	$(call view_run,$(1),$(openroad) flow/views/netlist.tcl,$(view_logs)/$(1)_netlist.log)
+
+$(view_logs)/$(1)_model.sdc: constraints/$(1).sdc
+	@mkdir -p $$(@D)
+	sed '/^\s*set_driving_cell/d' $$< > $$@
+
+$(views)/$(1)/$(1)_clock_insertion.txt: $(call view_models,$(1))
+	@{ echo "Clock insertion of $(1) from the clock port to its registers in ns, by corner and mode"; \
+	   echo "Min and max are the registers' extremes, mean their mean arrival, at the sign-off parasitics."; echo; \
+	   printf "%-6s %-6s %-9s %6s %8s %8s %8s\n" Corner Mode Clock Sinks Min Mean Max; \
+	   cat $(foreach corner,$(view_corners),$(foreach mode,$(signoff_modes),$(view_logs)/$(1)_clock_$(corner)_$(mode).txt)); } > $$@
+
+$(foreach mode,$(signoff_modes),$(views)/$(1)/$(1)_$(mode).sdc): $(views)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/6_final.odb \
+    flow/views/constraints.tcl constraints/$(1).sdc $(if $(filter $(top),$(1)),$(views)/$(slice)/$(slice)_slow_%.lib)
+	@mkdir -p $$(@D) $(view_logs)
+	$(call view_run,$(1),SIGNOFF_MODE=$$* $(openroad) flow/views/constraints.tcl,$(view_logs)/$(1)_$$*_sdc.log)
+endef
+
+# $(1) level, $(2) corner
+define view_corner
+$(views)/$(1)/$(1)_$(view_$(2)).spef: $(SIGNOFF_DIR_$(1))/parasitics/$(view_$(2)).spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(foreach mode,$(signoff_modes),$(views)/$(1)/$(1)_$(2)_$(mode).lib): $(views)/$(1)/$(1)_$(2)_%.lib: $(BUILD)/$(1)/6_final.odb \
+    $(SIGNOFF_DIR_$(1))/parasitics/$(view_$(2)).spef $(view_logs)/$(1)_model.sdc flow/views/timing_model.tcl \
+    $(if $(filter $(top),$(1)),$(views)/$(slice)/$(slice)_$(2)_%.lib)
+	@mkdir -p $$(@D)
+	$(call view_run,$(1),CORNER=$(2) SIGNOFF_MODE=$$* MODEL_SDC=$(view_logs)/$(1)_model.sdc \
+	    CLOCK_REPORT=$(view_logs)/$(1)_clock_$(2)_$$*.txt $(openroad) flow/views/timing_model.tcl,$(view_logs)/$(1)_$(2)_$$*.log)
+endef
+
+$(foreach level,$(slice) $(top),$(eval $(call view_level,$(level))))
+$(foreach level,$(slice) $(top),$(foreach corner,$(view_corners),$(eval $(call view_corner,$(level),$(corner)))))
+
+# Model accuracy
+# Boundary paths of the top from its slow func model against flat timing of
+# the hand-off netlist and parasitics.
+$(views)/accuracy.txt: flow/views/accuracy.tcl $(views)/$(top)/$(top)_slow_func.lib $(views)/$(top)/$(top).v \
+    $(views)/$(top)/$(top)_$(view_slow).spef $(views)/$(slice)/$(slice)_$(view_slow).spef $(view_logs)/$(top)_model.sdc
+	LEVEL=$(top) CORNER=slow SIGNOFF_MODE=func VIEWS=$(views) MODEL_SDC=$(view_logs)/$(top)_model.sdc ACCURACY=$@ \
+	    $(sta) flow/views/accuracy.tcl > $(view_logs)/accuracy.log 2>&1 || { tail -n 40 $(view_logs)/accuracy.log; exit 1; }
+	@cat $@
 
 # Landing checks: bench, mutants, flow through placement, early sign-off
 ci:

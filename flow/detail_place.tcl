@@ -48,4 +48,8 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_b
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 3 \
     > $reports/5_detail_place_paths.txt
 
+# No cell may drive nothing once the chains are stitched
+source flow/loadless.tcl
+check_loadless $block 5_detail_place
+
 write_db $out/5_detail_place.odb

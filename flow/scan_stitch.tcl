@@ -225,6 +225,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
 }
 
+# Cells left driving nothing
+# Placement may have buffered a chain end's synthesised net, which now has
+# no load. Such cells go, and then any cell that only fed them, until none
+# is left; the next stage refuses any that remain.
+source flow/loadless.tcl
+set removed [remove_loadless $block]
+puts "Scan stitch: [llength $removed] cells without a load removed[expr {[llength $removed] ? ": [join $removed {, }]" : ""}]"
+
 # Chain report
 set file [open $reports/scan_chains.txt w]
 puts $file [format "%-6s %-9s %7s %10s  %-60s %s" chain domain length "wire (um)" first last]

@@ -1,6 +1,6 @@
 # ==========================================================================
 # eco.tcl
-# Setup ECO on the routed top
+# Setup and hold ECO on the routed top
 # ==========================================================================
 #
 # The flow's own extraction reads the top's slowest paths about 0.45 ns
@@ -11,6 +11,14 @@
 # slow-slewing drivers raised one drive strength. The resized cells are
 # legalised, and the nets of every cell that changed or moved are routed
 # again. The ECO changes nothing where no path is that close.
+#
+# Hold: the flow repairs hold at global route with a margin of 0.05 ns on
+# estimated wires; routing then takes up to 0.06 ns of it at the fast
+# corner, most on scan shift paths between the top's own flops, whose clock
+# tree spreads 0.42 ns (run t07: +0.022 ns by the flow's extraction, +0.010
+# ns flat). Every endpoint within eco_hold_margin at the fast corner by the
+# flow's extraction gets a delay cell in front of its pin, where its setup
+# slack leaves room for the cell, in the same legalisation and route.
 
 # The flow's extraction reads the slowest paths about 0.45 ns better than
 # sign-off (run t06), so paths within 0.7 ns are mended: drivers on them
@@ -18,8 +26,14 @@
 set eco_setup_margin 0.7
 set eco_slew         0.25
 
+# Hold: endpoints within 0.04 ns at the fast corner, which leaves about
+# 0.03 ns in flat timing, get sg13g2_dlygate4sd1_1 where their setup slack
+# exceeds 1.5 ns, else sg13g2_buf_1 where it exceeds 0.5 ns.
+set eco_hold_margin  0.04
+set eco_hold_cells   {sg13g2_dlygate4sd1_1 1.5 sg13g2_buf_1 0.5}
+
 set ::clock_tree_built 1
-set timing_corners {slow}
+set timing_corners {slow fast}
 set design_input $::env(BUILD_DIR)/6_3_detail_route.odb
 source flow/load.tcl
 set_thread_count $::env(ROUTE_THREADS)
@@ -27,8 +41,17 @@ set reports $out/reports
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -]
 
-proc eco_slack {} {
-    return [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]]
+source flow/loadless.tcl
+
+proc eco_slack {{kind max}} {
+    return [format %.3f [expr {[sta::worst_slack_cmd $kind] * 1e9}]]
+}
+
+# The flow's extraction has one set of rules; it is read for both corners.
+proc eco_read_spef {spef} {
+    foreach corner $::timing_corners {
+        read_spef -corner $corner $spef
+    }
 }
 
 # Extracted timing of the routed top
@@ -37,8 +60,9 @@ proc eco_slack {} {
 set ::env(EXTRACT_INPUT) $design_input
 set ::env(EXTRACT_SPEF)  $out/6_3_1_eco_before.spef
 exec openroad -exit -no_splash -threads $::env(THREADS) flow/extract.tcl > $out/6_3_1_eco_extract.log 2>@1
-read_spef $out/6_3_1_eco_before.spef
+eco_read_spef $out/6_3_1_eco_before.spef
 puts "ECO: worst setup slack [eco_slack] ns by the flow's extraction, margin $eco_setup_margin ns"
+puts "ECO: worst hold slack [eco_slack min] ns by the flow's extraction, margin $eco_hold_margin ns"
 
 # Drivers to raise
 # A cell on a close path whose output slews slower than eco_slew goes to
@@ -59,7 +83,7 @@ proc stronger {master} {
 }
 
 set chosen [dict create]
-set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $eco_setup_margin -sort_by_slack]
 foreach path $paths {
     foreach point [get_property $path points] {
@@ -71,9 +95,9 @@ foreach path $paths {
         if {$slew eq "" || $slew <= $eco_slew} {
             continue
         }
-        set name [get_full_name [get_cells -of_objects $pin]]
-        set inst [$block findInst $name]
-        if {$inst eq "NULL" || [dict exists $chosen $name]} {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set name [$inst getName]
+        if {[dict exists $chosen $name]} {
             continue
         }
         set master [[$inst getMaster] getName]
@@ -88,7 +112,38 @@ foreach path $paths {
 }
 puts "ECO: [llength $paths] paths within the margin, [dict size $chosen] drivers to raise"
 
-if {[dict size $chosen]} {
+# Hold endpoints
+# One delay cell in front of each endpoint pin within the margin, chosen by
+# the pin's setup slack; a pin without room for either is reported.
+set delays [dict create]
+set hold_paths [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $eco_hold_margin -sort_by_slack]
+# A pin's setup slack starts a new search, which frees the paths found, so
+# the endpoints are listed first.
+set endpoints {}
+foreach path $hold_paths {
+    lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+foreach endpoint $endpoints {
+    lassign $endpoint name hold
+    set pin [get_pins $name]
+    set setup [get_property $pin slack_max]
+    set cell ""
+    foreach {candidate floor} $eco_hold_cells {
+        if {[string is double -strict $setup] && $setup > $floor} {
+            set cell $candidate
+            break
+        }
+    }
+    if {$cell eq ""} {
+        puts [format "ECO: hold %.3f ns at %s left, setup slack %s ns" $hold $name $setup]
+        continue
+    }
+    dict set delays $name [list $cell $hold $setup]
+}
+puts "ECO: [llength $hold_paths] hold endpoints within the margin, [dict size $delays] delay cells to insert"
+
+if {[dict size $chosen] || [dict size $delays]} {
     # Positions before, to find the cells that the legaliser moves
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -99,6 +154,22 @@ if {[dict size $chosen]} {
         puts [format "ECO: %s %s to %s (output slew %.3f ns)" $name $master $next $slew]
         [$block findInst $name] swapMaster [[ord::get_db] findMaster $next]
     }
+    # Delay cells are named eco_hold<N>, at their endpoint's cell
+    set count 0
+    dict for {name change} $delays {
+        lassign $change cell hold setup
+        set pin [get_pins $name]
+        set net [get_nets -of_objects $pin]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set location [$inst getLocation]
+        set x [ord::dbu_to_microns [lindex $location 0]]
+        set y [ord::dbu_to_microns [lindex $location 1]]
+        puts [format "ECO: %s in front of %s (hold %.3f ns, setup slack %.3f ns)" $cell $name $hold $setup]
+        insert_buffer -buffer_cell $cell -net $net -load_pins [list $pin] -location [list $x $y] \
+            -buffer_name eco_hold$count -net_name eco_hold_net$count
+        incr count
+    }
+    puts "ECO: Inserted $count hold buffers"
     detailed_placement
     check_placement -verbose
     global_connect
@@ -107,7 +178,8 @@ if {[dict size $chosen]} {
     set touched [dict create]
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $chosen $name] && [string equal [dict get $before $name] [$inst getLocation]]} {
+        if {[dict exists $before $name] && ![dict exists $chosen $name]
+            && [string equal [dict get $before $name] [$inst getLocation]]} {
             continue
         }
         foreach iterm [$inst getITerms] {
@@ -134,14 +206,17 @@ if {[dict size $chosen]} {
         detailed_route {*}$route_args
     }
 
+    check_loadless $block 6_3_1_eco
     write_db $out/6_3_1_eco.odb
 
     # Timing after the ECO, by the same extraction
     set ::env(EXTRACT_INPUT) $out/6_3_1_eco.odb
     set ::env(EXTRACT_SPEF)  $out/6_3_1_eco_after.spef
     exec openroad -exit -no_splash -threads $::env(THREADS) flow/extract.tcl > $out/6_3_1_eco_extract.log 2>@1
-    read_spef $out/6_3_1_eco_after.spef
+    eco_read_spef $out/6_3_1_eco_after.spef
     puts "ECO: worst setup slack [eco_slack] ns after the ECO"
+    puts "ECO: worst hold slack [eco_slack min] ns after the ECO"
 } else {
+    check_loadless $block 6_3_1_eco
     write_db $out/6_3_1_eco.odb
 }

@@ -19,7 +19,8 @@ set block [ord::get_db_block]
 
 # Cell area
 # Macros, slices, fill and decap are left out, as in the flow's own area
-# figures. Hold repair names each buffer that it inserts hold<N>.
+# figures. Hold repair names each buffer that it inserts hold<N>, and the
+# top's ECO stage its delay cells eco_hold<N>.
 set area      0.0
 set hold_area 0.0
 set hold_count 0
@@ -30,7 +31,7 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     set area [expr {$area + $cell_area}]
-    if {[regexp {^hold\d+$} [$inst getName]]} {
+    if {[regexp {^(eco_)?hold\d+$} [$inst getName]]} {
         set hold_area [expr {$hold_area + $cell_area}]
         incr hold_count
     }
