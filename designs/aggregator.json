@@ -73,7 +73,9 @@
       "+test=handover",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=crossings"
+      "+test=crossings",
+      "+test=marker +bank_fault_slice=0 +bank_fault_bank=0 +bank_fault_address=15 +bank_fault_ns=37000",
+      "+test=phasor"
     ],
     "defines": {
       "TB_PHASOR_ENTRIES": 512

@@ -245,6 +245,10 @@ module aggregator_tb;
   int          sb_releases;
   int          sb_commit_lag [8];
 
+  // Delay bank word with a wrong marker, as a sample index per stream
+  int          sb_marked [STREAMS];
+  int          sb_marked_reads;
+
   // Sticky status
   logic [1:0]  sb_top_status;
   logic [3:0]  sb_slice_status [SLICES];
@@ -252,6 +256,20 @@ module aggregator_tb;
   // Outputs
   logic [159:0] sb_out_queue [$];
   logic [127:0] sb_last_out;
+
+  // Interpolated values of the last window, for the phasor probe
+  int           sb_v_i [PAIRS];
+  int           sb_v_q [PAIRS];
+
+  // Phasor probe: each window's output for tables of 128, 256 and 512 entries
+  localparam int SIZES = 3;
+
+  bit           probe_active = 1'b0;
+  logic [415:0] probe_queue [$];
+  int           probe_windows;
+  int           probe_telling;
+  int           probe_matches [SIZES];
+  bit           probe_named;
 
   // Register values read back from the mirrors
   localparam int H_CONTROL = 0;
@@ -345,8 +363,10 @@ module aggregator_tb;
     sb_top_status     = '0;
     sb_last_out       = '0;
     sb_out_queue.delete();
-    for (int s = 0; s < STREAMS; s++)
+    for (int s = 0; s < STREAMS; s++) begin
       sb_newest_ok[s] = 1'b0;
+      sb_marked[s]    = -1;
+    end
     for (int k = 0; k < PAIRS; k++) begin
       sb_delay[k] = 0;
       sb_rate[k]  = 0;
@@ -427,6 +447,23 @@ module aggregator_tb;
     end
   endfunction
 
+  // Sample of a stream as a read returns it. A sample from the banks whose word carries a
+  // wrong marker reads as zero and sets MARKER_ERROR; the frame register has no marker.
+  function automatic void sb_sample(input int stream, input int index, input bit banked,
+                                    output int value_i, output int value_q);
+    value_i = 0;
+    value_q = 0;
+    if (index < 0)
+      return;
+    if (banked && index == sb_marked[stream]) begin
+      sb_slice_status[stream / 2][2] = 1'b1;
+      sb_marked_reads++;
+      return;
+    end
+    value_i = sb_hist_i[stream][index % 2048];
+    value_q = sb_hist_q[stream][index % 2048];
+  endfunction
+
   function automatic void sb_start_window(input longint edge_, input bit commit);
     int          n;
     int          target;
@@ -490,12 +527,12 @@ module aggregator_tb;
       whole   = sb_delay[k] >> 14;
       f       = (sb_delay[k] >> 6) & 8'hFF;
       a_index = n - whole;
-      ai      = (a_index >= 0) ? sb_hist_i[stream][a_index % 2048] : 0;
-      aq      = (a_index >= 0) ? sb_hist_q[stream][a_index % 2048] : 0;
-      bi      = (a_index >= 1) ? sb_hist_i[stream][(a_index - 1) % 2048] : 0;
-      bq      = (a_index >= 1) ? sb_hist_q[stream][(a_index - 1) % 2048] : 0;
+      sb_sample(stream, a_index, whole != 0, ai, aq);
+      sb_sample(stream, a_index - 1, 1'b1, bi, bq);
       vi      = interpolate(ai, bi, f);
       vq      = interpolate(aq, bq, f);
+      sb_v_i[k] = vi;
+      sb_v_q[k] = vq;
       phasor(sb_phase[k], c, s);
       sb_contrib_i[k]   = apply_gain(rotate_i(vi, vq, c, s), sb_gain[k]);
       sb_contrib_q[k]   = apply_gain(rotate_q(vi, vq, c, s), sb_gain[k]);
@@ -509,6 +546,69 @@ module aggregator_tb;
                word, edge_ + LATENCY - 1);
     sb_out_queue.push_back({32'(edge_ + LATENCY - 1), word});
     expected_from_model(edge_ + LATENCY - 1, word);
+    if (probe_active)
+      probe_window(edge_ + LATENCY - 1);
+  endfunction
+
+  function automatic int size_entries(input int size);
+    return 128 << size;
+  endfunction
+
+  function automatic logic [127:0] sized_word(input int entries);
+    int           c;
+    int           s;
+    int           sum_i [PORTS];
+    int           sum_q [PORTS];
+    logic [127:0] word;
+    for (int p = 0; p < PORTS; p++) begin
+      sum_i[p] = 0;
+      sum_q[p] = 0;
+    end
+    for (int k = 0; k < PAIRS; k++) begin
+      phasor_sized(entries, sb_phase[k], c, s);
+      sum_i[k % PORTS] += apply_gain(rotate_i(sb_v_i[k], sb_v_q[k], c, s), sb_gain[k]);
+      sum_q[k % PORTS] += apply_gain(rotate_q(sb_v_i[k], sb_v_q[k], c, s), sb_gain[k]);
+    end
+    for (int p = 0; p < PORTS; p++)
+      word[32 * p +: 32] = {16'(scale(sum_i[p], sb_out_shift)), 16'(scale(sum_q[p], sb_out_shift))};
+    return word;
+  endfunction
+
+  function automatic void probe_window(input longint edge_);
+    logic [415:0] entry;
+    entry[415:384] = 32'(edge_);
+    for (int size = 0; size < SIZES; size++)
+      entry[128 * size +: 128] = sized_word(size_entries(size));
+    probe_queue.push_back(entry);
+  endfunction
+
+  // Which table sizes give the output just seen; the first that differs from the bench's is named
+  function automatic void probe_output(input logic [127:0] word);
+    logic [415:0] entry;
+    bit           telling;
+    int           seen;
+    while (probe_queue.size() != 0 && longint'(probe_queue[0][415:384]) < cycle)
+      void'(probe_queue.pop_front());
+    if (probe_queue.size() == 0 || longint'(probe_queue[0][415:384]) != cycle)
+      return;
+    entry = probe_queue.pop_front();
+    probe_windows++;
+    telling = (entry[127:0] != entry[255:128] || entry[255:128] != entry[383:256]);
+    if (!telling)
+      return;
+    probe_telling++;
+    seen = 0;
+    for (int size = 0; size < SIZES; size++) begin
+      if (word == entry[128 * size +: 128]) begin
+        probe_matches[size]++;
+        seen = size_entries(size);
+      end
+    end
+    if (seen != ENTRIES && !probe_named) begin
+      probe_named = 1'b1;
+      fail($sformatf("the output matches a phasor table of %0s entries, the bench is built for %0d (TB_PHASOR_ENTRIES)",
+                     (seen == 0) ? "no known number of" : $sformatf("%0d", seen), ENTRIES));
+    end
   endfunction
 
   function automatic void sb_frame_end(input longint edge_);
@@ -601,6 +701,8 @@ module aggregator_tb;
         void'(sb_out_queue.pop_front());
       end
       checks++;
+      if (probe_active && out_valid != 0)
+        probe_output(out_data);
       if (out_valid !== want_valid)
         fail($sformatf("out_valid %b, expected %b", out_valid, want_valid));
       else if (out_data !== want)
@@ -2081,11 +2183,213 @@ module aggregator_tb;
   endtask
 
   // ==========================================================================
+  // Test: delay bank marker check
+  // ==========================================================================
+
+  // Sample 30 of stream 0 is slice 0's stream A, so it lies in bank 0 at address 15
+  localparam int MARK_SLICE   = 0;
+  localparam int MARK_STREAM  = 0;
+  localparam int MARK_SAMPLE  = 30;
+  localparam int MARK_BANK    = MARK_SAMPLE % 2;
+  localparam int MARK_ADDRESS = (MARK_SAMPLE / 2) % 512;
+
+  // The delay bank SRAM model inverts the marker at the time that the run states
+  function automatic real fault_time();
+    int  slice;
+    int  bank;
+    int  address;
+    real at_ns;
+    if (!$value$plusargs("bank_fault_ns=%f", at_ns) || !$value$plusargs("bank_fault_slice=%d", slice) ||
+        !$value$plusargs("bank_fault_bank=%d", bank) || !$value$plusargs("bank_fault_address=%d", address)) begin
+      fail("the marker run needs +bank_fault_ns, +bank_fault_slice, +bank_fault_bank and +bank_fault_address");
+      return 0.0;
+    end
+    if (slice != MARK_SLICE || bank != MARK_BANK || address != MARK_ADDRESS)
+      fail($sformatf("the fault is placed at slice %0d bank %0d address %0d, the test reads slice %0d bank %0d address %0d",
+                     slice, bank, address, MARK_SLICE, MARK_BANK, MARK_ADDRESS));
+    return at_ns;
+  endfunction
+
+  task automatic test_marker();
+    real    at_ns;
+    longint when;
+    int     reads;
+
+    at_ns = fault_time();
+    bring_up();
+    set_step_frames(4000);
+
+    // Stream 0 reads sample 30 as a and as b after window 40, at fractions 0.5, 0.25 and 0.75
+    for (int w = 0; w < 32; w++)
+      profile[w] = profile_word(random_range(0, 15 * 16384), 0, random_range(0, 65535), random_range(64, 1023));
+    profile[0] = profile_word(delay_code(10.5), 0, 16'h0400, 700);
+    profile[1] = profile_word(delay_code(12.25), 0, 16'h2000, 900);
+    profile[2] = profile_word(delay_code(9.75), 0, 16'h0000, 1000);
+    profile[3] = profile_word(delay_code(0.5), 0, 16'h7000, 600);
+    load_words(0, 0, 32, profile);
+    set_flag(0, K_ACCEPT);
+    set_control(1'b1, 1);
+
+    // Forty windows written and read with good markers
+    stream.frames(40);
+    drain();
+    check_status_all();
+    for (int k = 0; k < SLICES; k++)
+      read_reg(k + 1, A_SLICE_ST, 64'h0, 64'hF, K_ACCEPT);
+
+    // Marker inverted between windows 39 and 40, while the stream is idle
+    if ($realtime >= at_ns)
+      fail($sformatf("the bank fault at %0.1f ns comes before window 39 has been read (now %0.1f ns)",
+                     at_ns, $realtime));
+    while ($realtime < at_ns)
+      @(negedge clk);
+    when = cycle;
+    sync_clk();
+    $display("marker: the delay bank SRAM model inverts the marker of slice %0d bank %0d address %0d at %0.1f ns",
+             MARK_SLICE, MARK_BANK, MARK_ADDRESS, at_ns);
+    sb_marked[MARK_STREAM] = MARK_SAMPLE;
+    sb_marked_reads        = 0;
+
+    // Five reads meet the word: each gives zero for its sample and sets MARKER_ERROR in slice 0 alone
+    stream.frames(16);
+    drain();
+    reads = sb_marked_reads;
+    if (reads != 5)
+      fail($sformatf("the corrupted word was read %0d times, expected 5", reads));
+    read_reg(MARK_SLICE + 1, A_SLICE_ST, 64'h4, 64'hF, K_ACCEPT);
+    if (op_accepted && !op_result[2])
+      fail("MARKER_ERROR is clear: the delay bank SRAM model in use did not take the marker fault");
+    for (int k = 0; k < SLICES; k++)
+      if (k != MARK_SLICE)
+        read_reg(k + 1, A_SLICE_ST, 64'h0, 64'hF, K_ACCEPT);
+    check_status_all();
+
+    // MARKER_ERROR stays clear once no read meets the word
+    write_reg(MARK_SLICE + 1, A_SLICE_ST, 64'h4, K_ACCEPT);
+    sb_slice_status[MARK_SLICE][2] = 1'b0;
+    stream.frames(8);
+    drain();
+    read_reg(MARK_SLICE + 1, A_SLICE_ST, 64'h0, 64'hF, K_ACCEPT);
+    check_status_all();
+    $display("marker: slice %0d bank %0d address %0d faulted at %0.1f ns (falling clk edge of cycle %0d), %0d reads gave zero, %0d outputs checked",
+             MARK_SLICE, MARK_BANK, MARK_ADDRESS, at_ns, when, reads, out_seen);
+  endtask
+
+  // ==========================================================================
+  // Test: phasor table size at the outputs
+  // ==========================================================================
+
+  // One pair per port, with gain 1, no delay and its own phase step; every other gain is zero
+  task automatic test_phasor();
+    logic [15:0] steps [PORTS];
+    int          matched;
+
+    steps = '{16'h0000, 16'h0123, 16'h3FFF, 16'h8E39};
+    bring_up();
+    set_step_frames(4000);
+    for (int w = 0; w < 32; w++)
+      profile[w] = profile_word(random_range(0, 15 * 16384), 0, random_range(0, 65535), 0);
+    for (int p = 0; p < PORTS; p++)
+      profile[p] = profile_word(0, 0, steps[p], 512);
+    load_words(0, 0, 32, profile);
+    set_flag(0, K_ACCEPT);
+    set_control(1'b1, 0);
+
+    probe_windows = 0;
+    probe_telling = 0;
+    for (int size = 0; size < SIZES; size++)
+      probe_matches[size] = 0;
+    probe_named  = 1'b0;
+    probe_active = 1'b1;
+    for (int f = 0; f < 24; f++) begin
+      stream.sample(0, {12'(random_range(-2048, 2047)), 12'(random_range(-2048, 2047))});
+      for (int tag = 1; tag < 8; tag++)
+        stream.sample(tag, random_word());
+    end
+    drain();
+    probe_active = 1'b0;
+
+    matched = -1;
+    for (int size = 0; size < SIZES; size++)
+      if (probe_telling != 0 && probe_matches[size] == probe_telling)
+        matched = size_entries(size);
+    if (probe_telling < 12)
+      fail($sformatf("only %0d of %0d outputs tell the table sizes apart", probe_telling, probe_windows));
+    else if (matched != ENTRIES)
+      fail($sformatf("the outputs show a phasor table of %0s entries, the bench is built for %0d (TB_PHASOR_ENTRIES); outputs matching 128, 256 and 512 entries: %0d, %0d, %0d of %0d",
+                     (matched < 0) ? "no known number of" : $sformatf("%0d", matched), ENTRIES,
+                     probe_matches[0], probe_matches[1], probe_matches[2], probe_telling));
+    $display("phasor: %0d of %0d outputs tell the sizes apart, and they match a table of %0d entries",
+             probe_telling, probe_windows, matched);
+  endtask
+
+  // ==========================================================================
+  // Phasor table size
+  // ==========================================================================
+
+  // The top instantiates the slice without parameters, so the default in its source is the
+  // size of every RTL run and of every netlist synthesized from it. The phasor run checks
+  // the netlists through their outputs.
+  localparam string SLICE_SOURCE = "rtl/slice/channel_slice.sv";
+  localparam string TOP_SOURCE   = "rtl/top/aggregator.sv";
+
+  function automatic bit has_text(input string line, input string part);
+    for (int i = 0; i + part.len() <= line.len(); i++)
+      if (line.substr(i, i + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // PHASOR_ENTRIES of the slice, or a negative code: -1 unreadable, -2 not found, -3 set twice,
+  // -4 overridden at the top
+  function automatic int source_entries();
+    int    file;
+    int    value;
+    int    found;
+    string line;
+    found = -2;
+    file  = $fopen(SLICE_SOURCE, "r");
+    if (file == 0)
+      return -1;
+    while ($fgets(line, file) != 0) begin
+      if ($sscanf(line, " parameter int PHASOR_ENTRIES = %d", value) == 1)
+        found = (found == -2) ? value : -3;
+    end
+    $fclose(file);
+    file = $fopen(TOP_SOURCE, "r");
+    if (file == 0)
+      return -1;
+    while ($fgets(line, file) != 0) begin
+      if (has_text(line, "PHASOR_ENTRIES") || (has_text(line, "channel_slice") && has_text(line, "#")))
+        found = -4;
+    end
+    $fclose(file);
+    return found;
+  endfunction
+
+  // At time zero, before any stimulus
+  function automatic void check_table_size();
+    int rtl_entries;
+    rtl_entries = source_entries();
+    if (rtl_entries < 0)
+      fail($sformatf("PHASOR_ENTRIES of the slice cannot be read from %s and %s (code %0d)",
+                     SLICE_SOURCE, TOP_SOURCE, rtl_entries));
+    else if (rtl_entries != ENTRIES)
+      fail($sformatf("the bench is built for a phasor table of %0d entries (TB_PHASOR_ENTRIES), the slice has %0d (PHASOR_ENTRIES in %s)",
+                     ENTRIES, rtl_entries, SLICE_SOURCE));
+    else if (ENTRIES != 128 && ENTRIES != 256 && ENTRIES != 512)
+      fail($sformatf("the bench has no model vectors for a phasor table of %0d entries", ENTRIES));
+    if (errors != 0)
+      $finish;
+  endfunction
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
   initial begin
     int unsigned mixed;
+    check_table_size();
     build_phasor_table();
     for (int which = 0; which < H_COUNT; which++)
       hist_count[which] = 0;
@@ -2113,6 +2417,8 @@ module aggregator_tb;
       "handover":    test_handover();
       "resets":      test_resets();
       "crossings":   test_crossings();
+      "marker":      test_marker();
+      "phasor":      test_phasor();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -3,8 +3,10 @@
 // Reference arithmetic for the aggregator testbench
 // ============================================================================
 
+// The bench is built for one phasor table size and has no default, so a
+// build without the define stops here rather than checking the wrong table.
 `ifndef TB_PHASOR_ENTRIES
-`define TB_PHASOR_ENTRIES 256
+`TB_PHASOR_ENTRIES_is_not_defined
 `endif
 
 package cae_tb_pkg;
@@ -27,12 +29,15 @@ package cae_tb_pkg;
 
   int phasor_table [ENTRIES];
 
-  function automatic void build_phasor_table();
+  function automatic int table_entry(int entries, int j);
     real value;
-    for (int j = 0; j < ENTRIES; j++) begin
-      value = 2047.0 * $sin(3.14159265358979323846 / 2.0 * (real'(j) + 0.5) / real'(ENTRIES));
-      phasor_table[j] = $rtoi(value + 0.5);
-    end
+    value = 2047.0 * $sin(3.14159265358979323846 / 2.0 * (real'(j) + 0.5) / real'(entries));
+    return $rtoi(value + 0.5);
+  endfunction
+
+  function automatic void build_phasor_table();
+    for (int j = 0; j < ENTRIES; j++)
+      phasor_table[j] = table_entry(ENTRIES, j);
   endfunction
 
   function automatic int sext12(logic [11:0] value);
@@ -56,6 +61,24 @@ package cae_tb_pkg;
     index    = (phase >> (14 - INDEX_BITS)) & (ENTRIES - 1);
     near     = phasor_table[index];
     far      = phasor_table[ENTRIES - 1 - index];
+    case (quadrant)
+      0:       begin c = far;   s = near;  end
+      1:       begin c = -near; s = far;   end
+      2:       begin c = -far;  s = -near; end
+      default: begin c = near;  s = -far;  end
+    endcase
+  endfunction
+
+  // Phasor of a table of any size, for telling the sizes apart at the outputs
+  function automatic void phasor_sized(int entries, int phase, output int c, output int s);
+    int quadrant;
+    int index;
+    int near;
+    int far;
+    quadrant = (phase >> 14) & 3;
+    index    = (phase >> (14 - $clog2(entries))) & (entries - 1);
+    near     = table_entry(entries, index);
+    far      = table_entry(entries, entries - 1 - index);
     case (quadrant)
       0:       begin c = far;   s = near;  end
       1:       begin c = -near; s = far;   end
