@@ -42,6 +42,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -]
 
 source flow/loadless.tcl
+source flow/routed.tcl
 
 proc eco_slack {{kind max}} {
     return [format %.3f [expr {[sta::worst_slack_cmd $kind] * 1e9}]]
@@ -149,11 +150,16 @@ if {[dict size $chosen] || [dict size $delays]} {
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [$inst getLocation]
     }
+
+    # The router follows the edits from here, so the nets that they create
+    # are routed too.
+    global_route -start_incremental
     dict for {name change} $chosen {
         lassign $change master next slew
         puts [format "ECO: %s %s to %s (output slew %.3f ns)" $name $master $next $slew]
         [$block findInst $name] swapMaster [[ord::get_db] findMaster $next]
     }
+
     # Delay cells are named eco_hold<N>, at their endpoint's cell
     set count 0
     dict for {name change} $delays {
@@ -190,7 +196,6 @@ if {[dict size $chosen] || [dict size $delays]} {
         }
     }
     puts "ECO: [dict size $touched] nets to route again"
-    global_route -start_incremental
     dict for {name net} $touched {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -207,6 +212,7 @@ if {[dict size $chosen] || [dict size $delays]} {
     }
 
     check_loadless $block 6_3_1_eco
+    check_routed $block 6_3_1_eco
     write_db $out/6_3_1_eco.odb
 
     # Timing after the ECO, by the same extraction
@@ -218,5 +224,6 @@ if {[dict size $chosen] || [dict size $delays]} {
     puts "ECO: worst hold slack [eco_slack min] ns after the ECO"
 } else {
     check_loadless $block 6_3_1_eco
+    check_routed $block 6_3_1_eco
     write_db $out/6_3_1_eco.odb
 }
