@@ -57,7 +57,7 @@ openroad = $(OPENROAD) -exit -no_splash -threads $(THREADS)
 export ROUTE_THREADS ?= 8
 
 .PHONY: all synth place abstract route gds images signoff check-floorplan ci-flow ci clean FORCE
-.PHONY: flat-timing clock-report hold-buffers slice-channels tm2-spacing clock-slew
+.PHONY: flat-timing clock-report cell-counts hold-buffers slice-channels tm2-spacing clock-slew
 .DELETE_ON_ERROR:
 
 all: place
@@ -110,7 +110,7 @@ $(eval $(call openroad_stage,$(top),5,detail_place,$(BUILD)/$(top)/4_1_scan_stit
 $(eval $(call openroad_stage,$(top),6_1,clock_tree,$(BUILD)/$(top)/5_detail_place.odb,$(top_views) $(report_inputs)))
 $(eval $(call openroad_stage,$(top),6_2,global_route,$(BUILD)/$(top)/6_1_clock_tree.odb,$(top_views) $(report_inputs)))
 $(eval $(call openroad_stage,$(top),6_3,detail_route,$(BUILD)/$(top)/6_2_global_route.odb,$(top_views)))
-$(eval $(call openroad_stage,$(top),6_3_1,eco,$(BUILD)/$(top)/6_3_detail_route.odb,$(top_views) flow/extract.tcl flow/loadless.tcl))
+$(eval $(call openroad_stage,$(top),6_3_1,eco,$(BUILD)/$(top)/6_3_detail_route.odb,$(top_views) flow/extract.tcl flow/loadless.tcl flow/routed.tcl))
 $(eval $(call openroad_stage,$(top),6_4,fill,$(BUILD)/$(top)/6_3_1_eco.odb,$(top_views)))
 $(eval $(call openroad_stage,$(top),6,final,$(BUILD)/$(top)/6_4_fill.odb,$(top_views) $(report_inputs)))
 
@@ -243,7 +243,7 @@ signoff: $(BUILD)/$(slice)/6_final.gds
 # Flat timing, the clock report and the clock slew read each level's
 # sign-off output. SIGNOFF_STAGE names the database of the hold-buffer and
 # channel checks, so that they can also run on a placed level.
-SIGNOFF_SCRIPTS ?= flat-timing clock-report hold-buffers slice-channels tm2-spacing clock-slew
+SIGNOFF_SCRIPTS ?= flat-timing clock-report cell-counts hold-buffers slice-channels tm2-spacing clock-slew
 SIGNOFF_STAGE   ?= 6_final
 STA             ?= sta
 KLAYOUT         ?= klayout
@@ -270,8 +270,20 @@ flat-timing:
 
 clock-report:
 	@mkdir -p $(flat_reports); failed=0; \
-	$(call session,LEVEL=$(top) SIGNOFF_MODE=func CORNER=slow CLOCK_REPORT=$(BUILD)/clock_report.txt \
-	    $(sta) flow/signoff/clock_report.tcl,$(flat_reports)/clock_report.log) \
+	for corner in $(signoff_corners); do \
+		$(call session,LEVEL=$(top) SIGNOFF_MODE=func CORNER=$$corner CLOCK_REPORT=$(BUILD)/clock_report_$$corner.txt \
+		    $(sta) flow/signoff/clock_report.tcl,$(flat_reports)/clock_report_$$corner.log) \
+	done; \
+	exit $$failed
+
+cell-counts:
+	@failed=0; \
+	for level in $(slice) $(top); do \
+		mkdir -p $(BUILD)/$$level; \
+		$(call session,LEVEL=$$level DATABASE=$(BUILD)/$$level/$(SIGNOFF_STAGE).odb CELL_COUNTS=$(BUILD)/$$level/cell_counts.txt \
+		    $(openroad) flow/signoff/cell_counts.tcl,$(BUILD)/$$level/cell_counts.log) \
+		cat $(BUILD)/$$level/cell_counts.txt; \
+	done; \
 	exit $$failed
 
 hold-buffers:

@@ -1,0 +1,9 @@
+# ==========================================================================
+# abstract.tcl
+# Abstract LEF of one level for hand-off
+# ==========================================================================
+
+# Every layer that the level occupies is obstructed over the whole core,
+# TopMetal2 straps included, and the supply pins are kept.
+read_db $::env(BUILD_DIR)/6_final.odb
+write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/$::env(LEVEL).lef
