@@ -220,6 +220,31 @@ foreach pin [lsort -dictionary [concat $sram_pins $absent]] {
     }
     puts $channel [format "%-56s %10s" $pin $shown]
 }
+# Slice clock pins
+# The arrival at the first cells on each slice's clock net splits the
+# insertion between the top's trunk and H-tree and the slice's own tree.
+puts $channel "\nSlice clock pins, at the first cells inside each slice"
+puts $channel [format "%-12s %-43s %10s" Instance Pin "Arrival ns"]
+foreach inst $block_instances {
+    set name  [get_full_name $inst]
+    set roots 0
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name/$clock]] {
+        if {[get_full_name $pin] eq "$name/$clock" || [get_property $pin direction] ne "input"} {
+            continue
+        }
+        set late  [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {![string is double -strict $late] || ![string is double -strict $early]} {
+            lappend unread "[get_full_name $pin] '$late $early'"
+            continue
+        }
+        puts $channel [format "%-12s %-43s %10.3f" $name [get_full_name $pin] [expr {($late + $early) / 2.0}]]
+        incr roots
+    }
+    if {!$roots} {
+        lappend unread "$name/$clock 'no cell on the clock net'"
+    }
+}
 puts $channel "\nLimits: insertion $insertion_limit ns to every sink, skew $skew_limit ns over all sinks\n"
 close $channel
 
