@@ -85,7 +85,7 @@ are named by their plusargs (``aggregator_tb``).
        distance to the hub in all four instances.
      - Placed-top timing of every slice port in all four instances against
        the one slice budget set. Latency figure of ``test=workload``. Flat
-       timing of run t07 (``make flat-timing``): every boundary item of all
+       timing of run t08 (``make flat-timing``): every boundary item of all
        four instances met in both modes at both corners.
    * - R7
      - The profile SRAM clock pins sat on the equal H-tree branches (about
@@ -95,8 +95,8 @@ are named by their plusargs (``aggregator_tb``).
      - The profile SRAMs are clocked from the top's own tree, matched to the
        slices.
      - Flat clock report by instance and by SRAM, and the flat skew script
-       over all sinks. Run t07: the profile SRAM clock pins at 3.614 and
-       3.418 ns, all sinks within 3.341 to 3.889 ns, skew 0.548 ns.
+       over all sinks. Run t08: the profile SRAM clock pins at 3.634 and
+       3.402 ns, all sinks within 3.320 to 3.855 ns, skew 0.535 ns.
    * - R8
      - A 784 um profile SRAM fits neither between the die edge and a slice pin
        group nor between a pin group and the hub.

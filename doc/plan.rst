@@ -306,6 +306,13 @@ With 5% derate and 0.26 ns uncertainty the bank read takes about 7.3 ns of the
 address and 0.91 ns on the data (0.36 ns at the fast corner), so the inputs are
 registered next to the macro and take delay cells where needed.
 
+The registers that drive or capture an SRAM pin on a net of their own are
+placed beside the pin before global placement and held there. The smallest hold
+margin that this leaves is on the write data of bank 2 (``data_q[13]`` to
+``A_DIN[13]``) at the fast corner: +0.006 ns in the slice's own sign-off (run
+s08) and +0.010 ns in flat timing, equally in all four instances (run t08,
+``make flat-timing``). The banks' other data inputs keep 0.035 ns or more.
+
 5 Clocks, resets and modes
 ==========================
 
@@ -430,6 +437,44 @@ The slice's port edge is its south edge in its own frame. The north slices
 therefore face the spine as drawn, and the south slices are flipped about the
 x axis.
 
+6.2 Size as placed
+------------------
+
+The statement of work estimates about 17,000 cells for a slice, 12,000 for the
+top and 80,000 as placed for the block. The slice estimate was met at synthesis
+through the phasor table size ``PHASOR_ENTRIES`` (section 2.1). With 512
+entries the slice has 16,648 cells at synthesis, flops and synthesis buffers
+included, and 256 entries gave 16,232. The top's own logic is 6,841 cells at
+synthesis with every unit of section 2 present, so the top estimate was not
+met, and nothing was added to meet it.
+
+The cells of the final layouts are given below (``make cell-counts`` on the
+databases of runs s08 and t08). Physical cells (fill and antenna diodes) are
+not counted.
+
+=================================== ======== ======== =========== ========
+Kind                                Top      Slice    4 slices    Block
+=================================== ======== ======== =========== ========
+Standard cells as placed            12,770   23,065   92,260      105,030
+Logic, no buffers or inverters      4,600    12,334   49,336      53,936
+Flops                               1,471    2,348    9,392       10,863
+Clock gates                         0        25       100         100
+Tie cells                           1,889    2,792    11,168      13,057
+Buffers and inverters, all          4,810    5,566    22,264      27,074
+Buffers and inverters of synthesis  770      1,941    7,764       8,534
+Repair and timing buffers           3,063    2,311    9,244       12,307
+Clock tree cells                    407      722      2,888       3,295
+Hold buffers and delay cells        380      429      1,716       2,096
+Port buffers                        190      163      652         842
+=================================== ======== ======== =========== ========
+
+The block holds 105,030 standard cells as placed, 31% over the estimate of
+80,000. Two kinds of cell account for most of the difference. Each scan flop
+of the kit has a reset pin, so a flop without a reset takes a tie cell, and
+the tie cells are spread one to every few flops (13,057 in all). Electrical
+and timing repair, the clock trees and hold repair add 17,698 buffers to the
+8,534 of synthesis. Without the tie cells the block holds 91,973 cells.
+
 7 Clock distribution
 ====================
 
@@ -442,15 +487,29 @@ the flops on both sides of every boundary are clocked together. Each slice has
 its own tree from its centre pin to its flops and its four bank clock pins.
 
 The budgets below keep the flat targets of 5.1 ns insertion and 0.8 ns skew.
+The measured figures come from the flat clock report of run t08 at the slow
+corner (``make clock-report``). A slice's tree is measured from the first
+cells on its clock net to its flops and SRAM clock pins.
 
-=================================== ======================== ===========
-Part                                Insertion (slow corner)  Skew
-=================================== ======================== ===========
-trunk and H-tree to slice pins      2.5 ns                   0.1 ns
-slice tree                          1.8 ns                   0.25 ns
-top tree to its own flops and SRAMs matched to 4.3 ns        0.25 ns
-flat total                          4.3 ns                   0.6 ns
-=================================== ======================== ===========
+=================================== ============== ============== ======== ========
+Part                                Insertion      Measured       Skew     Measured
+=================================== ============== ============== ======== ========
+trunk and H-tree to slice pins      2.5 ns         2.36-2.42 ns   0.1 ns   0.06 ns
+slice tree                          1.8 ns         1.16-1.43 ns   0.25 ns  0.28 ns
+top tree to its own flops and SRAMs matched, 4.3   3.32-3.78 ns   0.25 ns  0.46 ns
+flat total                          4.3 ns         3.86 ns        0.6 ns   0.54 ns
+=================================== ============== ============== ======== ========
+
+Two parts exceed their skew budgets, and the flat figures still meet both
+budget and target. In each slice the latest sink is the clock pin of bank 2,
+about 0.11 ns after the slice's latest flop, and the slice's flops alone spread
+0.17 ns (run s08). The top's own tree spreads 0.46 ns because of the buffers
+that are added after the tree is built, where a leaf net reaches across a
+profile SRAM or runs beyond 300 um with a slow slew. The 112 leaf nets without
+such a buffer arrive within 0.18 ns of each other, and the 49 behind one or two
+of them up to 0.31 ns later. The tree is not balanced again after they are
+inserted. Flat timing meets setup and hold on every boundary path of all four
+instances (run t08).
 
 8 Power grid
 ============

@@ -4,19 +4,19 @@ aggregator,bench_latency_spread_cycles,0
 aggregator,bench_output_interval_cycles,8
 aggregator,bench_workload_end_ns,245828
 aggregator,bench_workload_start_ns,165081
-aggregator,cell_area_um2,223420
+aggregator,cell_area_um2,223449
 aggregator,core_area_um2,6.75987e+06
 aggregator,die_area_um2,6.80539e+06
 aggregator,excepted_endpoints,838
 aggregator,exceptions,7
-aggregator,hold_slack_ns,0.027447
+aggregator,hold_slack_ns,0.045501
 aggregator,max_delays_ns,8.68
 aggregator,period_ns,8.68
-aggregator,power_mw,79.7278
-aggregator,setup_slack_ns,0.457
+aggregator,power_mw,79.7535
+aggregator,setup_slack_ns,0.311887
 aggregator,synth_cells,7483
 aggregator,timed_endpoints,7379
-aggregator,wire_length_um,1.30922e+06
+aggregator,wire_length_um,1.30712e+06
 channel_slice,bench_latency_cycles,26
 channel_slice,bench_latency_spread_cycles,0
 channel_slice,bench_output_interval_cycles,8

@@ -36,7 +36,8 @@ reads the slice's PASS::
     setup  shift slow  +3.864 ns
     clock slew, typ    66.1 ps (limit 150)
     IR drop            VDD 0.082 %, VSS 0.073 % (limit 1.5 %)
-    power              79.7 mW on the workload, 63.1 mW of it in the SRAMs
+    power              79.7 mW on the workload, 63.1 mW of it in the macros
+                       (four slices at 15.76 mW each, and the profile SRAMs)
 
 Own checks on the same data
 ===========================

@@ -1,0 +1,77 @@
+.. ===========================================================================
+.. checks.rst
+.. Project checks and their failure on bad inputs
+.. ===========================================================================
+
+=======================
+Project checks
+=======================
+
+1 Checks
+========
+
+The ``signoff`` command judges the design. The project's own checks cover
+what the command does not measure, and each flow stage stops on the faults
+that it can see. Every check below was run once on a deliberately wrong input
+and failed there. The make targets are listed in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 43 35
+
+   * - Check
+     - Wrong input
+     - Result
+   * - ``ci-flow``
+     - input delays of ``in_*`` removed
+     - 27 unconstrained endpoints
+   * - ``ci-flow``
+     - an SDC name that matches nothing, an overlapping bank, a disconnected
+       ``VDD`` pin
+     - each fails
+   * - ``check-floorplan``
+     - utilization 0.60, a broken scan chain, an unbalanced chain
+     - each fails
+   * - ``scan-sim``
+     - a chain broken in the netlist
+     - 261 of 513 bits wrong
+   * - ``xprop-sim``
+     - the reset of ``out_data`` removed
+     - 59 unknowns
+   * - ``clock-report``
+     - a top with no clock tree
+     - insertion 6.04 ns, skew 2.14 ns
+   * - ``hold-buffers``
+     - cells renamed as hold buffers
+     - 38.6%
+   * - ``slice-channels``
+     - ``u_slice3`` moved 20 um east
+     - 60.5 um
+   * - ``tm2-spacing``
+     - two 10 um TopMetal2 lines 3 um apart
+     - fails
+   * - ``clock-slew``
+     - an SDC with a clock-path limit of 0.30 ns
+     - 8 pins over
+   * - ``flat-timing``
+     - a slice SPEF with nets removed
+     - 22 unannotated drivers
+   * - load-less cells (stages ``5_detail_place`` and ``6_3_1_eco``)
+     - the routed top of run t07, whose four ``scan_in`` buffers drive
+       nothing
+     - stops on ``wire1870`` to ``wire1873``
+   * - bench, table size at time zero
+     - ``TB_PHASOR_ENTRIES`` = 256 against the RTL's 512
+     - every run stops at time zero
+   * - bench, ``test=phasor``
+     - a slice built with 256 entries against a bench built for 512
+     - the outputs match a table of 256 entries, and the run fails
+   * - bench, ``test=marker``
+     - the slice's marker check held inactive (mutant of the interpolator)
+     - outputs and ``STATUS`` differ from the model
+   * - ``views``, LEF check
+     - the TopMetal2 obstruction removed and one pin renamed
+     - two items fail
+   * - pin table generator
+     - a database with an extra port in no interface group
+     - stops without writing

@@ -1,0 +1,480 @@
+.. ===========================================================================
+.. integration.rst
+.. Hard macro datasheet of the aggregator block
+.. ===========================================================================
+
+=============================================
+Colonsay-CAE aggregator hard macro datasheet
+=============================================
+
+1 Description
+=============
+
+The ``aggregator`` block is the Colonsay-CAE multi-beam channel aggregation
+engine, built in IHP SG13G2 and delivered to the chip as a hard macro. It
+takes eight carrier streams of 12-bit complex samples on one 24-bit input bus
+and delivers the summed beams on four 32-bit user ports, with a register ring
+for control. The macro is a complete layout that holds the four
+``channel_slice`` partitions with their 16 delay-bank SRAMs, the two profile
+SRAMs and the hub logic. Its function, ports and registers are given in the
+plan and in the interface specification.
+
+Figures measured on a layout are taken from the signed-off runs t07 (top) and
+s07 (slice), and each table of such figures names its run.
+
+2 Outline and orientation
+=========================
+
+The outline is given below. Coordinates in this datasheet are in um in the
+block's frame, with the origin at the lower-left corner of the outline in
+orientation R0.
+
+=========================== ================================================
+Item                        Value
+=========================== ================================================
+Outline                     3,689.28 x 1,844.64 um (6,805,393 um2)
+Routing grid of the outline 7,686 pitches of 0.48 um by 4,392 of 0.42 um
+Core inset                  4.80 um west and east, 3.78 um south and north
+Built orientation           R0
+Stream input pins           west edge, centred on the hub's height
+Port output pins            east edge, centred on the hub's height
+Ring, reset and scan pins   south edge, at the centre
+``clk`` pin                 south edge, near the southwest corner
+=========================== ================================================
+
+The slices stand two above and two below a horizontal spine, which holds the
+hub and the two profile SRAMs (plan, section 6). The block's tracks on Metal1
+to Metal5 start at the origin with pitches of 0.48 um (x) and 0.42 um (y), and
+every signal pin lies on them. The chip therefore places the origin on its
+tracks, at a multiple of 0.48 um in x and 0.42 um in y. R0, MX, MY and R180
+keep each pin and strap on its layer's preferred direction. A 90 degree
+rotation does not, and is not supported.
+
+3 Pins
+======
+
+Signal pins are rectangles on Metal3 on the west and east edges and on Metal4
+on the south edge. A pin's position is the centre of its edge on the outline.
+The tables are grouped by interface in the order of the interface
+specification, section 1, and are written from the layout database.
+
+.. include:: pin_table.rst
+
+4 Power
+=======
+
+4.1 Supply pins and grid
+------------------------
+
+The block has one supply domain with the nets ``VDD`` and ``VSS``. The SRAMs'
+array and periphery supplies are joined to ``VDD`` inside the block. The
+supply pins are the TopMetal2 straps of section 3.8, with ``VSS`` and
+``VDD`` alternating at 20.16 um.
+
+The grid inside the block is given below.
+
+========== ================================================= ======= =========
+Layer      Use                                               Width   Pitch
+========== ================================================= ======= =========
+Metal1     cell rails of the top and the slices              0.44 um cell rows
+Metal5     stripes over the SRAMs' Metal4 supply pins        2.00 um 24.00 um
+TopMetal1  vertical straps of the top and the slices, which  2.20 um 50.40 um
+           are the slices' supply pins
+TopMetal2  horizontal straps of the top, which are the       4.00 um 40.32 um
+           block's supply pins
+========== ================================================= ======= =========
+
+The top's TopMetal2 straps cross the slices and join the slices' TopMetal1
+straps. No TopMetal2 line is wider than 5 um, so the wide-line spacing rule of
+TopMetal2 does not apply inside the block.
+
+4.2 Connection to the chip grid
+-------------------------------
+
+TopMetal2 is the kit's top metal, so no chip layer crosses the block to reach
+its pins. The chip's TopMetal2 straps meet the block's straps in line at the
+west and east edges, at the same centres and with the same width. A chip grid
+of horizontal TopMetal2 straps on the block's 40.32 um pitch and offset
+therefore runs straight through the block. The block's straps end 4.80 um
+inside the outline (section 3.8), so a chip strap runs across that margin
+onto the end of the pin, or lies over the whole pin on the same net.
+
+4.3 IR drop
+-----------
+
+The specification gives a static IR-drop limit of 3% per rail, shared as
+1.5% for the slice and 1.5% for the top, each measured from its supply
+pins. Sign-off computes the drop with each pin shape held at the supply
+along its whole length. The drop from the chip's supply to the block's
+TopMetal2 pins, including the drop along those straps from where the chip
+feeds them, is outside the block's figures and is left to the chip.
+
+The measured figures are given below. Power is that of the bench run
+``test=workload`` at the typical corner.
+
+=========================================== ========= ====== =====
+Figure                                      Value     Limit  Run
+=========================================== ========= ====== =====
+Static IR drop, top, ``VDD``                0.082%    1.5%   t07
+Static IR drop, top, ``VSS``                0.073%    1.5%   t07
+Static IR drop, slice, ``VDD``              0.056%    1.5%   s07
+Static IR drop, slice, ``VSS``              0.051%    1.5%   s07
+Power of the block                          79.7 mW          t07
+Power of one slice, included above          15.8 mW          s07
+=========================================== ========= ====== =====
+
+5 Routing layers
+================
+
+Signals inside the block are routed on Metal2 to TopMetal1, and TopMetal2
+carries the supply straps alone. The LEF abstract blocks all layers from
+Metal1 to TopMetal2 across the block, so no chip wire crosses it.
+Chip signals reach the pins from outside the outline, on Metal3 at the west
+and east edges and on Metal4 at the south edge.
+
+The signal wire length by layer is given below.
+
+=========== ===================== =====
+Layer       Wire length (um)      Run
+=========== ===================== =====
+Metal1      0                     t07
+Metal2      262,397               t07
+Metal3      552,533               t07
+Metal4      122,747               t07
+Metal5      369,673               t07
+TopMetal1   1,873                 t07
+TopMetal2   0                     t07
+=========== ===================== =====
+
+6 Clocks
+========
+
+6.1 Core clock ``clk``
+----------------------
+
+The clock enters at the ``clk`` pin near the southwest corner. A buffered
+trunk of about 2.8 mm carries it to the root at the hub, an H-tree drives the
+four slice clock pins, and the top's tree to its flops and the profile
+SRAMs branches from the same root (plan, section 7). The Liberty views carry
+the insertion delay in their arcs from the ``clk`` pin.
+
+The block was signed off with the clock below, and the chip's clock keeps
+its jitter within the uncertainties given. The pin was timed as driven by the
+cell named, which sets the transition that the chip's clock delivers at the
+pin.
+
+================================= ==================== ====================
+Item                              Mode ``func``        Mode ``shift``
+================================= ==================== ====================
+Period                            8.680 ns (115.2 MHz) 40.0 ns (25 MHz)
+Setup uncertainty                 0.26 ns              0.26 ns
+Hold uncertainty                  0.05 ns              0.05 ns
+Driver of the pin                 ``sg13g2_buf_4``     ``sg13g2_buf_4``
+Clock-path slew limit in block    150 ps, typ corner   150 ps, typ corner
+================================= ==================== ====================
+
+The insertion delays and the pin figures are given below. Arrivals are the
+mean of early and late. The port budgets of section 9 count from the mean
+arrival at the top's registers. The flat figures cover all flop and SRAM
+clock pins of the block, slices included.
+
+========================================= =========== =========== =========== =====
+Figure                                    Slow        Typ         Fast        Run
+========================================= =========== =========== =========== =====
+Mean arrival at the top's registers       3.442 ns    2.216 ns    1.553 ns    t07
+Earliest sink, flat                       3.341 ns                1.509 ns    t07
+Latest sink, flat                         3.889 ns                1.722 ns    t07
+Mean arrival over all sinks, flat         3.672 ns                1.625 ns    t07
+Skew over all sinks, flat                 0.548 ns                0.213 ns    t07
+Skew of the top's tree alone, flat        0.418 ns                0.213 ns    t07
+Worst clock-path slew in the top                      66.1 ps                 t07
+Load on the ``clk`` pin                   17.7 fF                 19.8 fF     t07
+Transition at the pin, rise and fall      50, 40 ps               20, 20 ps   t07
+========================================= =========== =========== =========== =====
+
+6.2 Ring clock ``ring_clk``
+---------------------------
+
+``ring_clk`` runs at 20 MHz (50 ns) in ``func`` and is asynchronous to
+``clk``, so the chip may drive it from an unrelated source. Every transfer
+between the two clocks passes a crossing inside the block (plan, section 5.2),
+and the block bounds those paths to 8.68 ns with no hold check. The chip
+times the ring pins against ``ring_clk`` alone. In ``shift`` it runs at 40 ns,
+and its uncertainties are those of ``clk``.
+
+The ring clock figures are given below.
+
+========================================= =========== =========== =========== =====
+Figure                                    Slow        Typ         Fast        Run
+========================================= =========== =========== =========== =====
+Mean arrival at the top's registers       1.259 ns    0.798 ns    0.543 ns    t07
+Load on the ``ring_clk`` pin              145 fF                  126 fF      t07
+Transition at the pin, rise and fall      240, 200 ps             90, 70 ps   t07
+========================================= =========== =========== =========== =====
+
+7 Resets
+========
+
+Each clock domain has its own active-low reset. Both are asserted
+asynchronously and released inside the block through a two-stage synchronizer
+of their clock, so the chip may release them at any time relative to the
+clocks. A glitch on a reset pin asserts that reset.
+
+The resets are given below (plan, section 5.1).
+
+============== ============ ======================================================
+Pin            Clock        Effect of this reset alone
+============== ============ ======================================================
+``rst_n``      ``clk``      clears every core register, the frame tracking and the
+                            sequencer, and keeps the SRAM contents and the ring
+``ring_rst_n`` ``ring_clk`` clears the ring nodes, the ring registers with both
+                            loaded flags, and the ring side of every crossing
+============== ============ ======================================================
+
+Both resets must be held low for at least 8 ``ring_clk`` periods (400 ns).
+This minimum counts clock edges of the synchronizers and of the register stage
+to the slices, so both clocks run while a reset is low. At power-up both
+resets are held low together for at least this time. The specification sets
+no order between them. Either may be asserted alone, and the first transfer
+that each port accepts after a release is given in the interface
+specification, section 4.1. In ``shift``, ``scan_mode`` holds both
+synchronizers inactive.
+
+8 Scan
+======
+
+The block has four scan chains, one on each ``scan_in`` and ``scan_out`` pin.
+Chains 0 to 2 are ``clk`` chains and chain 3 is the ``ring_clk`` chain. Each
+chain runs through the top's segment and then through ``u_slice0`` to
+``u_slice3`` in order. No chain crosses a clock domain, so no lockup latches
+are needed, and the two clocks may shift from separate sources.
+
+The settings of the scan control pins are given below. Both clocks shift at
+the ``shift`` period of section 6.1.
+
+=============== =================== ===================
+Pin             Functional use      Shift
+=============== =================== ===================
+``scan_enable`` 0                   1
+``scan_mode``   0                   1
+=============== =================== ===================
+
+The chain lengths are given below, counted in scan flops.
+
+======= ============ ============ ============ ========== ==========
+Chain   Clock        Top segment  Each slice   Total      Run
+======= ============ ============ ============ ========== ==========
+0       ``clk``      410          762          3,458      t07, s07
+1       ``clk``      410          762          3,458      t07, s07
+2       ``clk``      410          762          3,458      t07, s07
+3       ``ring_clk`` 241          62           489        t07, s07
+======= ============ ============ ============ ========== ==========
+
+9 Port budgets
+==============
+
+The block was timed with the port budgets below, from its constraints and the
+specification's limits. Each delay counts from the mean arrival of the named
+clock at the top's registers (section 6). An input budget is the latest
+time after that edge at which the chip's data arrives at the pin, and the
+minimum is the earliest time at which it may change. An output budget is the
+time that the chip's path from the pin to its capturing register takes, setup
+included, and the minimum is the hold-side budget of the same path. Every
+input is timed as driven by a ``sg13g2_buf_4`` and each output with a load of
+20 fF.
+
+====================== ============ ====== ============ ============ =========
+Pins                   Clock        Way    Max, func    Max, shift   Min
+====================== ============ ====== ============ ============ =========
+``in_*``               ``clk``      input  3.5 ns       3.5 ns       0.0 ns
+``out_*``              ``clk``      output 4.3 ns       4.3 ns       0.0 ns
+``ring_in_*``          ``ring_clk`` input  22.0 ns      22.0 ns      0.0 ns
+``ring_out_*``         ``ring_clk`` output 22.0 ns      22.0 ns      0.0 ns
+``scan_in[2:0]``       ``clk``      input  3.472 ns     16.0 ns      0.0 ns
+``scan_out[2:0]``      ``clk``      output 3.472 ns     16.0 ns      0.0 ns
+``scan_in[3]``         ``ring_clk`` input  20.0 ns      16.0 ns      0.0 ns
+``scan_out[3]``        ``ring_clk`` output 20.0 ns      16.0 ns      0.0 ns
+====================== ============ ====== ============ ============ =========
+
+The scan budgets are 40% of the clock's period. ``rst_n`` and ``ring_rst_n``
+have no budget against a clock. Each is bounded to 8.68 ns from its pin to its
+synchronizer, with no hold check. ``scan_enable`` and ``scan_mode`` are
+constant in each mode.
+
+10 Corners and modes
+====================
+
+The corners signed off are given below. The SRAM views name their fast corner
+at -55 C, the cell views at -40 C. The extraction rules of the kit are
+nominal, and the maximum and minimum RC take their capacitance times 1.12 and
+0.88. Every corner carries 5% on-chip variation on cell and net delays.
+
+=================== ======= =========== ====== ==========================================
+Corner              Supply  Temperature RC     Checks
+=================== ======= =========== ====== ==========================================
+``slow_1p08V_125C`` 1.08 V  125 C       max    setup, hold, slew, capacitance, fanout
+``typ_1p20V_25C``   1.20 V  25 C        nom    the same, power and clock-path slew
+``fast_1p32V_m40C`` 1.32 V  -40 C       min    setup, hold, slew, capacitance, fanout
+=================== ======= =========== ====== ==========================================
+
+The modes are given below. Both are timed at all three corners.
+
+========= =============================== ======================================
+Mode      Settings                        Use
+========= =============================== ======================================
+``func``  ``scan_enable`` and             normal operation
+          ``scan_mode`` low
+``shift`` ``scan_enable`` and             scan shift, clock gates open,
+          ``scan_mode`` high              asynchronous resets held inactive
+========= =============================== ======================================
+
+The worst slacks are given below. The hierarchical figures time the slices by
+their Liberty views, and the flat figures time both levels' netlists and
+parasitics together.
+
+================== ================== ========= ========= =====
+Mode and corner    Timing             Setup     Hold      Run
+================== ================== ========= ========= =====
+``func``, slow     hierarchical       +0.457 ns +0.202 ns t07
+``func``, typ      hierarchical       +3.339 ns +0.099 ns t07
+``func``, fast     hierarchical       +3.840 ns +0.027 ns t07
+``shift``, slow    hierarchical       +3.864 ns +0.202 ns t07
+``shift``, typ     hierarchical       +5.779 ns +0.099 ns t07
+``shift``, fast    hierarchical       +6.872 ns +0.027 ns t07
+``func``, slow     flat               +0.457 ns           t07
+``func``, fast     flat                         +0.010 ns t07
+``shift``, slow    flat               +3.864 ns           t07
+``shift``, fast    flat                         +0.010 ns t07
+================== ================== ========= ========= =====
+
+11 Views
+========
+
+``make views`` writes the views of both levels under ``build/views/<level>/``
+from the signed-off databases and the parasitics that sign-off extracted.
+Those of ``aggregator`` are listed below, with ``<corner>`` one of ``slow``,
+``typ`` and ``fast`` and ``<mode>`` one of ``func`` and ``shift``. The
+slice's views stand under ``build/views/channel_slice/`` with the same names,
+and a flat analysis reads the slice's parasitics beside the top's.
+
+======================= ========================================== ==========================================
+View                    File under ``build/views/aggregator/``     Contents
+======================= ========================================== ==========================================
+Layout                  ``aggregator.gds``                         the whole block, slices and SRAMs included
+Layout sources          ``aggregator_gds_cells.txt``               the source of every cell of the layout
+LEF abstract            ``aggregator.lef``                         outline, pins, supply pins, obstructions
+LEF check               ``aggregator_lef_check.txt``               the abstract read back against the layout
+Liberty                 ``aggregator_<corner>_<mode>.lib``         six timing models
+Clock insertion         ``aggregator_clock_insertion.txt``         ``clk`` and ``ring_clk`` at the registers
+Netlist                 ``aggregator.v``                           top and slice modules
+Netlist with supplies   ``aggregator_pg.v``                        the same with ``VDD`` and ``VSS``
+Parasitics              ``aggregator_slow_1p08V_125C.spef``        top, slow corner
+Parasitics              ``aggregator_typ_1p20V_25C.spef``          top, typical corner
+Parasitics              ``aggregator_fast_1p32V_m40C.spef``        top, fast corner
+Constraints             ``aggregator_<mode>.sdc``                  clocks, port delays and exceptions
+======================= ========================================== ==========================================
+
+The abstract obstructs Metal1 to TopMetal2 from the west to the east edge and
+from the south edge to 3.15 um below the north edge, where the block has no
+shapes. The Liberty models are written one corner and mode to a session,
+from the constraints without port drivers, and the top's model reads the
+slice's model of the same corner and mode. The constraints by mode are the
+block's own, written out by the timing tool. Their output and input delays
+count from internal register clock pins (section 9), which exist in the
+netlists but not in the Liberty models, so a chip timed by the models takes
+the mean insertion delay of section 6 for them.
+
+11.1 Layout sources
+-------------------
+
+The top's layout is merged from its own routed layout, the kit's standard
+cell and profile SRAM layouts, and the slice's layout, which in turn holds
+the kit's bank SRAM layout. The cells by source are given below (run t08).
+
+=========================================== =====
+Source                                      Cells
+=========================================== =====
+the top's routed layout (vias and the top)  16
+the kit's standard cells                    51
+the kit's profile SRAM                      133
+the slice's layout                          34
+=========================================== =====
+
+The two SRAM layouts share 72 cell names, and the merged layout keeps the
+profile SRAM's copy of each, which the bank SRAMs inside the slices then
+use. Sixteen of these copies hold the same shapes under another hierarchy,
+and three differ only on the placement boundary layer (189/4) and on layer
+235/4, which no rule deck of the kit reads. DRC and LVS were run on the
+merged layout.
+
+11.2 Accuracy of the timing models
+----------------------------------
+
+The Liberty models carry no on-chip variation, while sign-off and the flat
+timing apply a derate of 5% to cell and wire delays. Some boundary paths of
+the top are compared below at the slow corner in ``func`` (run t08,
+``build/views/accuracy.txt``). Error is the model's figure less the flat
+figure, and a negative error is optimistic.
+
+================== =============== ======== ======== ========
+Port               Figure          Model    Flat     Error
+================== =============== ======== ======== ========
+``in_valid``       setup           -2.110   -1.892   -0.219
+``in_valid``       hold            2.477    2.685    -0.208
+``in_data[0]``     setup           -2.208   -2.000   -0.208
+``ring_in_frame``  setup           3.222    3.463    -0.241
+``out_valid[0]``   clock to output 4.047    4.154    -0.107
+``ring_out_frame`` clock to output 2.094    2.108    -0.014
+================== =============== ======== ======== ========
+
+The models read the input setup and hold requirements about 0.2 ns and the
+clock-to-output times up to 0.11 ns better than flat timing. A chip that
+times the block by its models adds 0.25 ns to each port's requirement, or
+times the block flat from the netlists and parasitics above.
+
+12 Limitations and open items
+=============================
+
+The items below are open at the runs named in this datasheet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Effect on the chip
+   * - The top's tree alone spreads more than the plan's part budget of
+       0.25 ns at the slow corner (section 6.1). The flat skew over all sinks
+       meets its limit of 0.8 ns.
+     - None at the pins. The port budgets count from the mean arrival.
+   * - No capture mode is signed off. A capture cycle with ``scan_mode``
+       high and ``scan_enable`` low is timed by neither mode.
+     - The chip's test flow times the capture cycles.
+   * - The LEF abstracts that the flow writes carry no antenna areas, and
+       sign-off could not check the antenna rule at the slice inputs for
+       that reason.
+     - The chip's antenna check cannot judge its wires into the block's
+       pins from the abstract.
+   * - Sign-off does not check metal density.
+     - The chip's density check covers the block's area in the merged
+       layout.
+   * - The TopMetal2 supply pins end 4.80 um inside the outline, and the
+       abstract blocks TopMetal2 from edge to edge.
+     - The chip's grid tool connects its straps onto the pin ends
+       across that margin (section 4.2).
+   * - The static IR figures hold each supply pin shape at the supply along
+       its whole length.
+     - The drop along the straps from where the chip feeds them is the
+       chip's to analyse (section 4.3).
+   * - The Liberty models carry no on-chip variation. Against flat timing
+       with the 5% derate of sign-off, their input setup and hold arcs read
+       about 0.2 ns and their clock-to-output arcs up to 0.11 ns better
+       (section 11.2).
+     - The chip times the block's ports with that margin added, or flat
+       with the netlists and parasitics of section 11.
+   * - The two SRAM macros' layouts share 72 cell names. The merged layout
+       keeps one copy of each, so the bank SRAMs use the profile SRAM's
+       copies. Three of them differ from the bank SRAM's own, on the
+       placement boundary layer and on layer 235/4, which no rule deck of
+       the kit reads.
+     - None on DRC or LVS, which were run on the merged layout.

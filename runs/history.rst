@@ -1,0 +1,59 @@
+=====================================
+Closure history
+=====================================
+
+1 Runs
+======
+
+The table of every run is ``runs.csv``, and each run that decided something
+has a record of its own in this folder. The steps below are those that
+changed the layout on the way to sign-off.
+
+2 Slice
+=======
+
+The first whole runs of the slice (s02 to s04) were clean in DRC, LVS and
+antennas, and the slice's tree gave 1.28 to 1.46 ns of insertion with 0.18 ns
+of skew. Splitting the long wires from the bank read-data pins cleared a
+66 fF output load of s02 but left the bank 3 read path 0.081 ns short of
+setup at the slow corner (s04, s05). The capture registers had been placed
+300 um to 1 mm from the macro.
+
+Registers that capture or drive an SRAM pin on a net of their own are now
+placed beside that pin before global placement and held there
+(``flow/pin_registers.tcl``, 172 at the slice and 278 at the top). Run s06
+closed setup with +0.328 ns, and s07 was the first ``SIGNOFF PASS`` of the
+slice.
+
+3 Top
+=====
+
+The top's first routed runs (t03, t04) met timing only after the ring port
+budgets were corrected, and showed a profile SRAM data-input slew of 0.75 ns
+against 0.595 ns and a ``ring_clk`` pin slew of 207 ps against 150 ps. Both
+came from nets that detour round the routing blockages over the profile
+SRAMs, which the placer does not see.
+
+The pin-register placement of the slice cured the input slew. Builder clock
+nets with sinks across a profile SRAM from their driver, or beyond 300 um
+when slow, get a buffer for those sinks (``split_slow_clock_nets`` in
+``flow/clock.tcl``), which brought the clock slew to 66 ps. Opening
+TopMetal1 over the profile SRAMs was tried first and stopped detailed
+routing at 351 violations, so the blockage stays.
+
+Sign-off then found one setup miss of 0.0125 ns that the flow's extraction
+read about 0.45 ns better (t06). The scripted ECO stage on the routed top
+(``flow/aggregator/eco.tcl``, stage ``6_3_1_eco``) raises slow-slewing drivers
+on paths within 0.7 ns, and t07 was the first ``SIGNOFF PASS`` of the top.
+
+4 Load-less scan buffers
+========================
+
+Timing-driven placement buffered the top's ``scan_in`` nets towards
+``u_slice0``, and scan stitching then moved the slice pins onto the chains,
+which left four buffers driving nothing in t07. Flat timing and the clock
+report refused them, because a net without a load has no wire to annotate.
+Scan stitching now removes every such cell, and then any cell that only fed
+one, and the stages after it stop on any that remain. The relaid top needed
+hold repair on ten scan shift endpoints, which the ECO stage now gives by a
+delay cell in front of each pin within 0.04 ns at the fast corner (t08).
