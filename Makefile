@@ -270,10 +270,11 @@ flat-timing:
 
 clock-report:
 	@mkdir -p $(flat_reports); failed=0; \
-	for corner in $(signoff_corners); do \
-		$(call session,LEVEL=$(top) SIGNOFF_MODE=func CORNER=$$corner CLOCK_REPORT=$(BUILD)/clock_report_$$corner.txt \
-		    $(sta) flow/signoff/clock_report.tcl,$(flat_reports)/clock_report_$$corner.log) \
-	done; \
+	for mode in $(signoff_modes); do for corner in $(signoff_corners); do \
+		$(call session,LEVEL=$(top) SIGNOFF_MODE=$$mode CORNER=$$corner \
+		    CLOCK_REPORT=$(BUILD)/clock_report_$${mode}_$$corner.txt \
+		    $(sta) flow/signoff/clock_report.tcl,$(flat_reports)/clock_report_$${mode}_$$corner.log) \
+	done; done; \
 	exit $$failed
 
 cell-counts:

@@ -19,8 +19,9 @@ for control. The macro is a complete layout that holds the four
 SRAMs and the hub logic. Its function, ports and registers are given in the
 plan and in the interface specification.
 
-Figures measured on a layout are taken from the signed-off runs t07 (top) and
-s07 (slice), and each table of such figures names its run.
+Figures measured on a layout are taken from the signed-off runs t08 (top) and
+s08 (slice) of the release build, and each table of such figures names its
+run.
 
 2 Outline and orientation
 =========================
@@ -115,12 +116,12 @@ The measured figures are given below. Power is that of the bench run
 =========================================== ========= ====== =====
 Figure                                      Value     Limit  Run
 =========================================== ========= ====== =====
-Static IR drop, top, ``VDD``                0.082%    1.5%   t07
-Static IR drop, top, ``VSS``                0.073%    1.5%   t07
-Static IR drop, slice, ``VDD``              0.056%    1.5%   s07
-Static IR drop, slice, ``VSS``              0.051%    1.5%   s07
-Power of the block                          79.7 mW          t07
-Power of one slice, included above          15.8 mW          s07
+Static IR drop, top, ``VDD``                0.079%    1.5%   t08
+Static IR drop, top, ``VSS``                0.074%    1.5%   t08
+Static IR drop, slice, ``VDD``              0.056%    1.5%   s08
+Static IR drop, slice, ``VSS``              0.051%    1.5%   s08
+Power of the block                          79.8 mW          t08
+Power of one slice, included above          15.8 mW          s08
 =========================================== ========= ====== =====
 
 5 Routing layers
@@ -137,13 +138,13 @@ The signal wire length by layer is given below.
 =========== ===================== =====
 Layer       Wire length (um)      Run
 =========== ===================== =====
-Metal1      0                     t07
-Metal2      262,397               t07
-Metal3      552,533               t07
-Metal4      122,747               t07
-Metal5      369,673               t07
-TopMetal1   1,873                 t07
-TopMetal2   0                     t07
+Metal1      0                     t08
+Metal2      260,203               t08
+Metal3      548,840               t08
+Metal4      124,624               t08
+Metal5      371,733               t08
+TopMetal1   1,721                 t08
+TopMetal2   0                     t08
 =========== ===================== =====
 
 6 Clocks
@@ -181,15 +182,13 @@ clock pins of the block, slices included.
 ========================================= =========== =========== =========== =====
 Figure                                    Slow        Typ         Fast        Run
 ========================================= =========== =========== =========== =====
-Mean arrival at the top's registers       3.442 ns    2.216 ns    1.553 ns    t07
-Earliest sink, flat                       3.341 ns                1.509 ns    t07
-Latest sink, flat                         3.889 ns                1.722 ns    t07
-Mean arrival over all sinks, flat         3.672 ns                1.625 ns    t07
-Skew over all sinks, flat                 0.548 ns                0.213 ns    t07
-Skew of the top's tree alone, flat        0.418 ns                0.213 ns    t07
-Worst clock-path slew in the top                      66.1 ps                 t07
-Load on the ``clk`` pin                   17.7 fF                 19.8 fF     t07
-Transition at the pin, rise and fall      50, 40 ps               20, 20 ps   t07
+Mean arrival at the top's registers       3.423 ns    2.203 ns    1.545 ns    t08
+Earliest sink, flat                       3.320 ns                1.499 ns    t08
+Latest sink, flat                         3.855 ns                1.733 ns    t08
+Mean arrival over all sinks, flat         3.636 ns                1.607 ns    t08
+Skew over all sinks, flat                 0.535 ns                0.234 ns    t08
+Skew of the top's tree alone, flat        0.460 ns                0.234 ns    t08
+Worst clock-path slew in the top                      62.3 ps                 t08
 ========================================= =========== =========== =========== =====
 
 6.2 Ring clock ``ring_clk``
@@ -207,9 +206,7 @@ The ring clock figures are given below.
 ========================================= =========== =========== =========== =====
 Figure                                    Slow        Typ         Fast        Run
 ========================================= =========== =========== =========== =====
-Mean arrival at the top's registers       1.259 ns    0.798 ns    0.543 ns    t07
-Load on the ``ring_clk`` pin              145 fF                  126 fF      t07
-Transition at the pin, rise and fall      240, 200 ps             90, 70 ps   t07
+Mean arrival at the top's registers       1.259 ns    0.798 ns    0.542 ns    t08
 ========================================= =========== =========== =========== =====
 
 7 Resets
@@ -264,10 +261,10 @@ The chain lengths are given below, counted in scan flops.
 ======= ============ ============ ============ ========== ==========
 Chain   Clock        Top segment  Each slice   Total      Run
 ======= ============ ============ ============ ========== ==========
-0       ``clk``      410          762          3,458      t07, s07
-1       ``clk``      410          762          3,458      t07, s07
-2       ``clk``      410          762          3,458      t07, s07
-3       ``ring_clk`` 241          62           489        t07, s07
+0       ``clk``      410          762          3,458      t08, s08
+1       ``clk``      410          762          3,458      t08, s08
+2       ``clk``      410          762          3,458      t08, s08
+3       ``ring_clk`` 241          62           489        t08, s08
 ======= ============ ============ ============ ========== ==========
 
 9 Port budgets
@@ -335,16 +332,16 @@ parasitics together.
 ================== ================== ========= ========= =====
 Mode and corner    Timing             Setup     Hold      Run
 ================== ================== ========= ========= =====
-``func``, slow     hierarchical       +0.457 ns +0.202 ns t07
-``func``, typ      hierarchical       +3.339 ns +0.099 ns t07
-``func``, fast     hierarchical       +3.840 ns +0.027 ns t07
-``shift``, slow    hierarchical       +3.864 ns +0.202 ns t07
-``shift``, typ     hierarchical       +5.779 ns +0.099 ns t07
-``shift``, fast    hierarchical       +6.872 ns +0.027 ns t07
-``func``, slow     flat               +0.457 ns           t07
-``func``, fast     flat                         +0.010 ns t07
-``shift``, slow    flat               +3.864 ns           t07
-``shift``, fast    flat                         +0.010 ns t07
+``func``, slow     hierarchical       +0.312 ns +0.225 ns t08
+``func``, typ      hierarchical       +3.569 ns +0.116 ns t08
+``func``, fast     hierarchical       +4.182 ns +0.046 ns t08
+``shift``, slow    hierarchical       +3.750 ns +0.225 ns t08
+``shift``, typ     hierarchical       +5.717 ns +0.116 ns t08
+``shift``, fast    hierarchical       +6.841 ns +0.046 ns t08
+``func``, slow     flat               +0.312 ns +0.077 ns t08
+``func``, fast     flat               +3.655 ns +0.010 ns t08
+``shift``, slow    flat               +3.750 ns +0.077 ns t08
+``shift``, fast    flat               +6.841 ns +0.010 ns t08
 ================== ================== ========= ========= =====
 
 11 Views

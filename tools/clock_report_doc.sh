@@ -10,7 +10,7 @@ build=${BUILD:-build}
 out=doc/clock_report.rst
 
 for corner in slow fast; do
-    report=$build/clock_report_$corner.txt
+    report=$build/clock_report_func_$corner.txt
     [ -f "$report" ] || { echo "$report is missing" >&2; exit 1; }
     grep -q '^FAIL' "$report" && { echo "$report holds a FAIL" >&2; exit 1; }
     grep -q '^SRAM clock pins, 18 expected' "$report" || { echo "$report has no SRAM table" >&2; exit 1; }
@@ -43,7 +43,7 @@ done
         echo
         echo "::"
         echo
-        sed -e 's/^/    /' -e 's/ *$//' "$build/clock_report_$corner.txt"
+        sed -e 's/^/    /' -e 's/ *$//' "$build/clock_report_func_$corner.txt"
         number=$((number + 1))
     done
 } > "$out"
