@@ -60,6 +60,25 @@ and failed there. The make targets are listed in the README.
      - the routed top of run t07, whose four ``scan_in`` buffers drive
        nothing
      - stops on ``wire1870`` to ``wire1873``
+   * - nets without wires (stage ``6_3_1_eco``)
+     - the top's ECO database in which the delay cells' new nets were never
+       routed
+     - stops on ten nets, ``eco_hold_net0`` first
+   * - ``clock-report``, SRAM and instance items
+     - a top netlist without ``u_slice3``
+     - three instances found, 14 of 18 SRAM clock pins
+   * - ``clock-report``, parasitics
+     - a slice folder without its fast SPEF
+     - the session fails and the report holds the reason
+   * - ``flat-timing``, endpoints by instance
+     - ``u_slice2`` with its clock pin left open
+     - its four bank SRAMs have no endpoint
+   * - ``cell-counts``
+     - a missing database, and a top without the slice's database beside it
+     - each fails, and no total is formed
+   * - clock report document
+     - a clock report that holds a FAIL
+     - refuses to write
    * - bench, table size at time zero
      - ``TB_PHASOR_ENTRIES`` = 256 against the RTL's 512
      - every run stops at time zero

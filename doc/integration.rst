@@ -21,7 +21,7 @@ plan and in the interface specification.
 
 Figures measured on a layout are taken from the signed-off runs t08 (top) and
 s08 (slice) of the release build, and each table of such figures names its
-run.
+run. The release runs t09 and s09 gave the same figures on the same layout.
 
 2 Outline and orientation
 =========================

@@ -18,3 +18,5 @@ t06,2026-12-24,978818a+,aggregator,signoff --only,-0.013,-0.013,0.027,0,,223396
 t07,2026-12-25,f3022d2,aggregator,signoff,0.457,0.000,0.027,0,0,223420
 s08,2026-12-25,cb81a88,channel_slice,signoff,0.328,0.000,0.006,0,0,360926
 t08,2026-12-25,cb81a88,aggregator,signoff,0.312,0.000,0.046,0,0,223449
+s09,2026-12-25,4f2043e,channel_slice,signoff --release,0.328,0.000,0.006,0,0,360926
+t09,2026-12-25,4f2043e,aggregator,signoff --release,0.312,0.000,0.046,0,0,223449
