@@ -50,7 +50,8 @@ Known limitations, none of which fails a check (details in
 ## Targets
 
 Each target is given against its measured figure and the run behind it.
-Runs are described in `runs/`.
+Runs are described in `runs/`. The release runs s09 and t09 repeated every
+sign-off figure of s08 and t08 on the same layouts.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -62,6 +63,7 @@ Runs are described in `runs/`.
 | Top size | about 12,000 cells | 6,841 at synthesis, 12,770 as placed | same |
 | Block size as placed | about 80,000 cells, 18 SRAMs | 105,030 standard cells (13,057 of them tie cells), 18 SRAMs | `make cell-counts`, run t08 |
 | Die area | slice 1,157,200 um2, top 6,805,400 um2 | 1,157,181 and 6,805,394 um2 | sign-off `goals`, runs s08 and t08 |
+| Slice starting utilization | 53% | 52.8% at the floorplan | `make check-floorplan` in `make ci`, commit 97f73f0 |
 | Plain channels between slices | at most 50 um | 40.32 um | `make slice-channels`, run t08 |
 | Slice setup and hold, extracted | 0 ns | +0.328 ns, +0.006 ns | sign-off `slack`, run s08 |
 | Top setup and hold, slice by its views | 0 ns | +0.312 ns, +0.046 ns | sign-off `slack`, run t08 |
@@ -70,7 +72,7 @@ Runs are described in `runs/`.
 | Skew over all core-clock sinks, flat | at most 0.8 ns | 0.535 ns slow, 0.234 ns fast | same |
 | Clock-path slew | 150 ps | slice 62.6 ps, top 62.3 ps | sign-off `clocks`, runs s08 and t08 |
 | Hold buffers | under 10% of cell area | slice 1.94%, top 2.77% | `make hold-buffers`, run t08 |
-| Static IR drop | 1.5% per level | slice 0.056%, top 0.079% | sign-off `ir`, runs s08 and t08 |
+| Static IR drop | 3% per rail, 1.5% at each level | slice 0.056%, top 0.079% | sign-off `ir`, runs s08 and t08 |
 | TopMetal2 wide-line spacing | 5 um beside lines over 5 um | no line over 5 um (91 lines) | `make tm2-spacing`, run t08 |
 | DRC and LVS | clean | clean at both levels | sign-off `drc`, `lvs`, runs s08 and t08 |
 | Coverage and mutants | every line and branch, mutants caught | 100% at both levels; mutants 30 of 30 at the top, 29 of 30 at the slice | sign-off `coverage`, `mutants`, runs s08 and t08 |
