@@ -68,8 +68,19 @@ accuracy against flat timing is given in the integration datasheet, section
 11.2. ``doc/clock_report.rst`` was generated from this run's clock reports by
 ``tools/clock_report_doc.sh t09``.
 
+Fresh clone
+===========
+
+A fresh clone of 4f2043e, built as the README gives it with an empty
+``HOME``, passed ``make ci`` (6 passed, 0 failed) and built both levels with
+``make gds`` in 47 minutes. Its routed and final databases of both levels are
+byte-identical to those of the release build. A clean clone of the release
+documents' commit (97f73f0) passed ``.ci/run`` in 9 minutes.
+
 Not run
 =======
 
 The kit's extra DRC rules at the release (they ran in s08 and t08), and metal
-density, which the command does not check at either level.
+density, which the command does not check at either level. The fresh clone
+was not taken through ``make signoff`` and ``make views``; its databases are
+those that the release runs judged.
