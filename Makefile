@@ -8,6 +8,8 @@ BUILD    ?= build
 RTL      ?= rtl
 YOSYS    ?= yosys
 OPENROAD ?= openroad
+STA      ?= sta
+PYTHON   ?= python3
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
@@ -26,7 +28,7 @@ rtl_aggregator    := $(rtl_channel_slice) $(sort $(wildcard $(RTL)/top/*.sv))
 
 # Slice views at the top
 abstract  := $(BUILD)/$(slice)/abstract
-top_views := $(abstract)/$(slice).lef $(foreach corner,slow typ fast,$(abstract)/$(slice)_$(corner).lib)
+top_views := $(abstract)/$(slice).lef $(foreach corner,slow typ fast,$(abstract)/$(slice)_$(corner).lib) $(abstract)/model_error.txt
 
 # Inputs of every OpenROAD stage beside its script and database, and of
 # those that report timing and clock trees
@@ -52,6 +54,7 @@ script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
 # Run a tool on a level, with its log beside the results
 run = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(2) > $(3) 2>&1 || { tail -n 40 $(3); exit 1; }
 openroad = $(OPENROAD) -exit -no_splash -threads $(THREADS)
+sta      = $(STA) -exit -no_splash -threads $(THREADS)
 
 # Routing stages alone run on more threads, which they set themselves
 export ROUTE_THREADS ?= 8
@@ -132,22 +135,57 @@ doc/images/%_routed.png: $(BUILD)/%/6_final.gds flow/picture.py
 	klayout -zz -rd gds_file=$< -rd layer_props=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
 	    -rd png_file=$@ -rd width=800 -r flow/picture.py
 
-# Slice abstract and timing views
-# Each corner is written in a session of its own, because with several
-# corners loaded the fast view takes the slow clock-to-output.
+# Slice abstract and timing models
+# Each corner's model is written in a session of its own, because with
+# several corners loaded the fast model takes the slow clock-to-output. The
+# model carries no on-chip variation, so it is fitted to flat timing of the
+# slice in both modes, and every arc is then checked against flat timing.
 # ABSTRACT_STAGE = 5_detail_place lets CI place the top without routing the
 # slice, since the outline and pins are fixed at the floorplan.
 ABSTRACT_STAGE ?= 6_final
 export ABSTRACT_STAGE
 
-$(abstract).sha: $(BUILD)/$(slice)/$(ABSTRACT_STAGE).odb FORCE
-	@flow/stamp.sh $@ flow/abstract.tcl $(call openroad_inputs,$(slice)) $(BUILD)/$(slice)/$(ABSTRACT_STAGE).odb
+abstract_raw     := $(abstract)/raw
+abstract_corners := slow typ fast
+signoff_modes    := func shift
+model_scripts    := flow/views/port_timing.tcl flow/views/model_wrapper.py flow/views/model_fit.py flow/views/model_error.py
 
-$(top_views) &: $(abstract).sha
-	@mkdir -p $(abstract)
-	$(call run,$(slice),CORNER=slow $(openroad) flow/abstract.tcl,$(abstract)/slow.log)
-	$(call run,$(slice),CORNER=typ $(openroad) flow/abstract.tcl,$(abstract)/typ.log)
-	$(call run,$(slice),CORNER=fast $(openroad) flow/abstract.tcl,$(abstract)/fast.log)
+$(abstract).sha: $(BUILD)/$(slice)/$(ABSTRACT_STAGE).odb FORCE
+	@flow/stamp.sh $@ flow/abstract.tcl $(model_scripts) $(call openroad_inputs,$(slice)) $(BUILD)/$(slice)/$(ABSTRACT_STAGE).odb
+
+$(abstract)/$(slice).lef $(abstract_raw)/$(slice).v: $(abstract_raw)/slow.lib
+
+# $(1) corner
+define abstract_corner
+$(abstract_raw)/$(1).lib: $(abstract).sha
+	@mkdir -p $(abstract_raw)
+	$(call run,$(slice),CORNER=$(1) $(openroad) flow/abstract.tcl,$(abstract_raw)/$(1).log)
+
+$(foreach mode,$(signoff_modes),$(abstract_raw)/$(1)_$(mode)_flat.txt): $(abstract_raw)/$(1)_%_flat.txt: \
+    $(abstract_raw)/$(1).lib $(abstract_raw)/$(slice).v
+	$(call run,$(slice),CORNER=$(1) SIGNOFF_MODE=$$* SIDE=flat NETLISTS=$(abstract_raw)/$(slice).v \
+	    SPEFS=$(abstract_raw)/$(1).spef PORT_TIMING=$$@ $(sta) flow/views/port_timing.tcl,$$(@:.txt=.log))
+
+$(abstract)/$(slice)_$(1).lib: $(abstract_raw)/$(1).lib $(foreach mode,$(signoff_modes),$(abstract_raw)/$(1)_$(mode)_flat.txt)
+	$(call run,$(slice),$(PYTHON) flow/views/model_fit.py --level $(slice) --corner $(1) --model $$< \
+	    --flat $(foreach mode,$(signoff_modes),$(mode)=$(abstract_raw)/$(1)_$(mode)_flat.txt) \
+	    --output $$@ --work $(abstract_raw)/fit_$(1),$(abstract_raw)/fit_$(1).log)
+
+$(foreach mode,$(signoff_modes),$(abstract_raw)/$(1)_$(mode)_model.txt): $(abstract_raw)/$(1)_%_model.txt: \
+    $(abstract)/$(slice)_$(1).lib
+	$(PYTHON) flow/views/model_wrapper.py $$< $(slice) $(abstract_raw)/$(slice)_wrapper_$(1)_$$*.v
+	$(call run,$(slice),CORNER=$(1) SIGNOFF_MODE=$$* SIDE=model MODEL_LIB=$$< WRAPPER=$(abstract_raw)/$(slice)_wrapper_$(1)_$$*.v \
+	    PORT_TIMING=$$@ $(sta) flow/views/port_timing.tcl,$$(@:.txt=.log))
+endef
+
+$(foreach corner,$(abstract_corners),$(eval $(call abstract_corner,$(corner))))
+
+abstract_runs := $(foreach corner,$(abstract_corners),$(foreach mode,$(signoff_modes),\
+    $(corner):$(mode):$(abstract_raw)/$(corner)_$(mode)_flat.txt:$(abstract_raw)/$(corner)_$(mode)_model.txt))
+
+$(abstract)/model_error.txt: $(foreach run,$(abstract_runs),$(word 3,$(subst :, ,$(run))) $(word 4,$(subst :, ,$(run))))
+	$(PYTHON) flow/views/model_error.py --level $(slice) --runs $(abstract_runs) --table $@ \
+	    --summary $(abstract)/model_summary.txt
 
 # Floorplan and scan targets of the placed levels
 check-floorplan: $(BUILD)/$(slice)/5_detail_place.odb $(BUILD)/$(top)/5_detail_place.odb
@@ -245,13 +283,10 @@ signoff: $(BUILD)/$(slice)/6_final.gds
 # channel checks, so that they can also run on a placed level.
 SIGNOFF_SCRIPTS ?= flat-timing clock-report cell-counts hold-buffers slice-channels tm2-spacing clock-slew
 SIGNOFF_STAGE   ?= 6_final
-STA             ?= sta
 KLAYOUT         ?= klayout
 export SIGNOFF_DIR_channel_slice ?= $(BUILD)/signoff-$(slice)
 export SIGNOFF_DIR_aggregator    ?= $(BUILD)/signoff-$(top)
 
-sta             = $(STA) -exit -no_splash -threads $(THREADS)
-signoff_modes   := func shift
 signoff_corners := slow fast
 flat_reports    := $(BUILD)/flat_timing
 
@@ -326,7 +361,8 @@ clock-slew:
 # with several corners loaded the fast model takes the slow clock-to-output,
 # and the top's model reads the slice's of the same corner and mode. Models
 # are written without port drivers, which the model would otherwise count
-# into every arc of the clock port.
+# into every arc of the clock port, and then fitted to flat timing, since
+# they carry no on-chip variation.
 views          := $(BUILD)/views
 view_logs      := $(views)/logs
 view_corners   := slow typ fast
@@ -335,14 +371,15 @@ view_typ       := typ_1p20V_25C
 view_fast      := fast_1p32V_m40C
 view_models     = $(foreach corner,$(view_corners),$(foreach mode,$(signoff_modes),$(views)/$(1)/$(1)_$(corner)_$(mode).lib))
 view_files      = $(views)/$(1)/$(1).gds $(views)/$(1)/$(1)_gds_cells.txt $(views)/$(1)/$(1).lef \
-    $(views)/$(1)/$(1)_lef_check.txt $(call view_models,$(1)) $(views)/$(1)/$(1)_clock_insertion.txt \
+    $(views)/$(1)/$(1)_lef_check.txt $(call view_models,$(1)) $(views)/$(1)/$(1)_model_error.txt \
+    $(views)/$(1)/$(1)_clock_insertion.txt \
     $(views)/$(1)/$(1).v $(foreach corner,$(view_corners),$(views)/$(1)/$(1)_$(view_$(corner)).spef) \
     $(foreach mode,$(signoff_modes),$(views)/$(1)/$(1)_$(mode).sdc)
 view_run        = LEVEL=$(1) VIEWS=$(views)/$(1) BUILD_DIR=$(BUILD)/$(1) $(2) > $(3) 2>&1 || { tail -n 40 $(3); exit 1; }
 
 .PHONY: views
 
-views: $(call view_files,$(slice)) $(call view_files,$(top)) $(views)/accuracy.txt
+views: $(call view_files,$(slice)) $(call view_files,$(top))
 
 # $(1) level
 define view_level
@@ -371,7 +408,7 @@ $(view_logs)/$(1)_model.sdc: constraints/$(1).sdc
 	@mkdir -p $$(@D)
 	sed '/^\s*set_driving_cell/d' $$< > $$@
 
-$(views)/$(1)/$(1)_clock_insertion.txt: $(call view_models,$(1))
+$(views)/$(1)/$(1)_clock_insertion.txt: $(foreach corner,$(view_corners),$(foreach mode,$(signoff_modes),$(view_logs)/$(1)_$(corner)_$(mode)_raw.lib))
 	@{ echo "Clock insertion of $(1) from the clock port to its registers in ns, by corner and mode"; \
 	   echo "Min and max are the registers' extremes, mean their mean arrival, at the sign-off parasitics."; echo; \
 	   printf "%-6s %-6s %-9s %6s %8s %8s %8s\n" Corner Mode Clock Sinks Min Mean Max; \
@@ -389,25 +426,57 @@ $(views)/$(1)/$(1)_$(view_$(2)).spef: $(SIGNOFF_DIR_$(1))/parasitics/$(view_$(2)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(foreach mode,$(signoff_modes),$(views)/$(1)/$(1)_$(2)_$(mode).lib): $(views)/$(1)/$(1)_$(2)_%.lib: $(BUILD)/$(1)/6_final.odb \
-    $(SIGNOFF_DIR_$(1))/parasitics/$(view_$(2)).spef $(view_logs)/$(1)_model.sdc flow/views/timing_model.tcl \
-    $(if $(filter $(top),$(1)),$(views)/$(slice)/$(slice)_$(2)_%.lib)
+$(foreach mode,$(signoff_modes),$(view_logs)/$(1)_$(2)_$(mode)_raw.lib): $(view_logs)/$(1)_$(2)_%_raw.lib: \
+    $(BUILD)/$(1)/6_final.odb $(SIGNOFF_DIR_$(1))/parasitics/$(view_$(2)).spef $(view_logs)/$(1)_model.sdc \
+    flow/views/timing_model.tcl $(if $(filter $(top),$(1)),$(views)/$(slice)/$(slice)_$(2)_%.lib)
 	@mkdir -p $$(@D)
-	$(call view_run,$(1),CORNER=$(2) SIGNOFF_MODE=$$* MODEL_SDC=$(view_logs)/$(1)_model.sdc \
+	$(call view_run,$(1),CORNER=$(2) SIGNOFF_MODE=$$* MODEL_SDC=$(view_logs)/$(1)_model.sdc MODEL=$$@ \
 	    CLOCK_REPORT=$(view_logs)/$(1)_clock_$(2)_$$*.txt $(openroad) flow/views/timing_model.tcl,$(view_logs)/$(1)_$(2)_$$*.log)
+
+$(foreach mode,$(signoff_modes),$(view_logs)/$(1)_$(2)_$(mode)_flat.txt): $(view_logs)/$(1)_$(2)_%_flat.txt: \
+    $(views)/$(1)/$(1).v $(view_spefs_$(1)_$(2)) flow/views/port_timing.tcl
+	@mkdir -p $$(@D)
+	$(call view_run,$(1),CORNER=$(2) SIGNOFF_MODE=$$* SIDE=flat NETLISTS=$(views)/$(1)/$(1).v \
+	    SPEFS="$(view_spef_list_$(1)_$(2))" PORT_TIMING=$$@ $(sta) flow/views/port_timing.tcl,$$(@:.txt=.log))
+
+$(foreach mode,$(signoff_modes),$(views)/$(1)/$(1)_$(2)_$(mode).lib): $(views)/$(1)/$(1)_$(2)_%.lib: \
+    $(view_logs)/$(1)_$(2)_%_raw.lib $(view_logs)/$(1)_$(2)_%_flat.txt flow/views/model_fit.py flow/views/model_wrapper.py
+	$(call view_run,$(1),$(PYTHON) flow/views/model_fit.py --level $(1) --corner $(2) --model $$< \
+	    --flat $$*=$(view_logs)/$(1)_$(2)_$$*_flat.txt --output $$@ --work $(view_logs)/fit_$(1)_$(2)_$$*,$(view_logs)/fit_$(1)_$(2)_$$*.log)
+
+$(foreach mode,$(signoff_modes),$(view_logs)/$(1)_$(2)_$(mode)_model.txt): $(view_logs)/$(1)_$(2)_%_model.txt: \
+    $(views)/$(1)/$(1)_$(2)_%.lib flow/views/port_timing.tcl
+	$(PYTHON) flow/views/model_wrapper.py $$< $(1) $(view_logs)/$(1)_wrapper_$(2)_$$*.v
+	$(call view_run,$(1),CORNER=$(2) SIGNOFF_MODE=$$* SIDE=model MODEL_LIB=$$< WRAPPER=$(view_logs)/$(1)_wrapper_$(2)_$$*.v \
+	    PORT_TIMING=$$@ $(sta) flow/views/port_timing.tcl,$$(@:.txt=.log))
 endef
+
+# Parasitics of a level for flat timing, its own first and then each block's
+# $(1) level, $(2) corner
+view_spefs      = $(views)/$(1)/$(1)_$(view_$(2)).spef $(if $(filter $(top),$(1)),$(views)/$(slice)/$(slice)_$(view_$(2)).spef)
+view_spef_list  = $(views)/$(1)/$(1)_$(view_$(2)).spef $(if $(filter $(top),$(1)),$(slice) $(views)/$(slice)/$(slice)_$(view_$(2)).spef)
+$(foreach level,$(slice) $(top),$(foreach corner,$(view_corners),\
+    $(eval view_spefs_$(level)_$(corner) := $(call view_spefs,$(level),$(corner)))\
+    $(eval view_spef_list_$(level)_$(corner) := $(call view_spef_list,$(level),$(corner)))))
 
 $(foreach level,$(slice) $(top),$(eval $(call view_level,$(level))))
 $(foreach level,$(slice) $(top),$(foreach corner,$(view_corners),$(eval $(call view_corner,$(level),$(corner)))))
 
-# Model accuracy
-# Boundary paths of the top from its slow func model against flat timing of
-# the hand-off netlist and parasitics.
-$(views)/accuracy.txt: flow/views/accuracy.tcl $(views)/$(top)/$(top)_slow_func.lib $(views)/$(top)/$(top).v \
-    $(views)/$(top)/$(top)_$(view_slow).spef $(views)/$(slice)/$(slice)_$(view_slow).spef $(view_logs)/$(top)_model.sdc
-	LEVEL=$(top) CORNER=slow SIGNOFF_MODE=func VIEWS=$(views) MODEL_SDC=$(view_logs)/$(top)_model.sdc ACCURACY=$@ \
-	    $(sta) flow/views/accuracy.tcl > $(view_logs)/accuracy.log 2>&1 || { tail -n 40 $(view_logs)/accuracy.log; exit 1; }
-	@cat $@
+# Model error
+# Every arc of each level's models against flat timing of the hand-off
+# netlists and parasitics, at every corner in both modes.
+# $(1) level
+view_runs = $(foreach corner,$(view_corners),$(foreach mode,$(signoff_modes),\
+    $(corner):$(mode):$(view_logs)/$(1)_$(corner)_$(mode)_flat.txt:$(view_logs)/$(1)_$(corner)_$(mode)_model.txt))
+
+define view_error
+$(views)/$(1)/$(1)_model_error.txt: $(foreach run,$(call view_runs,$(1)),$(word 3,$(subst :, ,$(run))) $(word 4,$(subst :, ,$(run)))) \
+    flow/views/model_error.py
+	$(PYTHON) flow/views/model_error.py --level $(1) --runs $(call view_runs,$(1)) --table $$@ \
+	    --summary $(views)/$(1)/$(1)_model_summary.txt
+endef
+
+$(foreach level,$(slice) $(top),$(eval $(call view_error,$(level))))
 
 # Landing checks: bench, mutants, flow through placement, early sign-off
 ci:

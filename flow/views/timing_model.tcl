@@ -34,8 +34,8 @@ set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)
 
 # Model
-write_timing_model -library_name ${level}_${corner}_$mode -cell_name $level \
-    $views/${level}_${corner}_$mode.lib
+# It carries no on-chip variation and is fitted to flat timing later.
+write_timing_model -library_name ${level}_${corner}_$mode -cell_name $level $::env(MODEL)
 
 # Clock insertion
 # The mean arrival at the registers, next to the model's clock-tree paths.
