@@ -122,7 +122,7 @@ $(eval $(call openroad_stage,$(top),6,final,$(BUILD)/$(top)/6_4_fill.odb,$(top_v
 # $(1) level
 define stream_stage
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb flow/stream.py $(filter $(BUILD)/%,$(lefs_$(1)) $(gds_$(1)))
-	$(call run,$(1),klayout -zz -rd design=$(1) -rd def_file=$(BUILD)/$(1)/6_final.def -rd lef_files="$(lefs_$(1))" \
+	$(call run,$(1),klayout -zz -rd design=$(1) -rd block=$(top) -rd def_file=$(BUILD)/$(1)/6_final.def -rd lef_files="$(lefs_$(1))" \
 	    -rd gds_files="$(gds_$(1))" -rd layer_map=$(layer_map) -rd gds_file=$$@ -r flow/stream.py,$(BUILD)/$(1)/6_final_gds.log)
 endef
 
@@ -389,7 +389,7 @@ $(views)/$(1)/$(1).gds: $(BUILD)/$(1)/6_final.gds
 
 $(views)/$(1)/$(1)_gds_cells.txt: $(views)/$(1)/$(1).gds flow/views/gds_cells.py $(filter $(BUILD)/%,$(gds_$(1)))
 	@mkdir -p $(view_logs)
-	$(call view_run,$(1),$(KLAYOUT) -b -rd design=$(1) -rd gds_file=$$< -rd gds_files="$(gds_$(1))" -rd report=$$@ \
+	$(call view_run,$(1),$(KLAYOUT) -b -rd design=$(1) -rd block=$(top) -rd gds_file=$$< -rd gds_files="$(gds_$(1))" -rd report=$$@ \
 	    -r flow/views/gds_cells.py,$(view_logs)/$(1)_gds_cells.log)
 
 $(views)/$(1)/$(1).lef: $(BUILD)/$(1)/6_final.odb flow/views/abstract.tcl

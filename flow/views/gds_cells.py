@@ -5,51 +5,91 @@
 
 import os
 import sys
-from collections import Counter
+from collections import Counter, defaultdict
 
 import pya
 
 # Inputs
 # KLayout passes design, gds_file, gds_files (in the order that the stream
-# merged them) and report as variables.
+# merged them) and report as variables, and block as the stream had it. The
+# first source is the kit's cell library, whose names every level keeps.
+block  = globals().get("block") or design
+prefix = f"{block}_" if block == design else f"{block}_{design}_"
+routed = -1
+
 sources = gds_files.split()
 for source in sources:
     if not os.path.exists(source):
         sys.exit(f"ERROR: no GDS {source}")
 
 
-def label(path):
-    return "/".join(os.path.abspath(path).split("/")[-2:])
+def label(number):
+    return "routed level" if number == routed else "/".join(os.path.abspath(sources[number]).split("/")[-2:])
 
 
-# Layers on which two cells of the same name differ. Own shapes and
-# placements are compared first, arrays taken apart, and where those differ
-# the flattened shapes are. Texts are left out.
-def layers_of(cell, shapes):
+# ==========================================================================
+# Cell comparison
+# ==========================================================================
+
+# Counterparts
+# A renamed cell stands for the source's cell of its name less the level's
+# prefix.
+def counterpart(layout, name):
+    if layout.has_cell(name):
+        return layout.cell(name)
+    if name.startswith(prefix) and layout.has_cell(name[len(prefix):]):
+        return layout.cell(name[len(prefix):])
+    return None
+
+
+def layers_of(cell):
     layout = cell.layout()
-    return {str(layout.get_info(index)): pya.Region(shapes(cell, index)) for index in layout.layer_indexes()}
+    return {f"{info.layer}/{info.datatype}": index for index, info in zip(layout.layer_indexes(), layout.layer_infos())}
 
 
-def differing_layers(cell, other, shapes):
-    ours = layers_of(cell, shapes)
-    theirs = layers_of(other, shapes)
-    empty = pya.Region()
-    return [name for name in sorted(set(ours) | set(theirs))
-            if not (ours.get(name, empty) ^ theirs.get(name, empty)).is_empty()]
+def texts(collection):
+    return sorted(f"{text.string} {text.trans}" for text in collection.each())
 
 
-def placements_of(cell):
-    layout = cell.layout()
-    return sorted(f"{layout.cell(inst.cell_index).name} {trans}"
-                  for inst in cell.each_inst() for trans in inst.cell_inst.each_cplx_trans())
+def placements(cell, name_of):
+    return sorted(f"{name_of(inst.cell_index)} {trans}" for inst in cell.each_inst() for trans in inst.cell_inst.each_cplx_trans())
 
 
-def differences(cell, other):
-    own = differing_layers(cell, other, lambda which, index: which.shapes(index))
-    if not own and placements_of(cell) == placements_of(other):
-        return []
-    return differing_layers(cell, other, lambda which, index: which.begin_shapes_rec(index)) or ["hierarchy"]
+# Own shapes and placements
+def same_cell(cell, other):
+    ours, theirs = layers_of(cell), layers_of(other)
+    for layer in set(ours) | set(theirs):
+        mine = cell.shapes(ours[layer]) if layer in ours else pya.Shapes()
+        yours = other.shapes(theirs[layer]) if layer in theirs else pya.Shapes()
+        if not (pya.Region(mine) ^ pya.Region(yours)).is_empty() or texts(pya.Texts(mine)) != texts(pya.Texts(yours)):
+            return False
 
+    def name_in_source(index):
+        found = counterpart(other.layout(), cell.layout().cell(index).name)
+        return found.name if found else "?"
+
+    return placements(cell, name_in_source) == placements(other, lambda index: other.layout().cell(index).name)
+
+
+# Flattened differences
+def flat(kind, cell, layers, layer):
+    return kind(cell.begin_shapes_rec(layers[layer])) if layer in layers else kind()
+
+
+def differing_layers(cell, other):
+    ours, theirs = layers_of(cell), layers_of(other)
+    found = []
+    for layer in sorted(set(ours) | set(theirs)):
+        if not (flat(pya.Region, cell, ours, layer) ^ flat(pya.Region, other, theirs, layer)).is_empty():
+            found.append(layer)
+        elif texts(flat(pya.Texts, cell, ours, layer)) != texts(flat(pya.Texts, other, theirs, layer)):
+            found.append(f"{layer} texts")
+    return found
+
+
+# ==========================================================================
+# Layouts
+# ==========================================================================
 
 final = pya.Layout()
 final.read(gds_file)
@@ -57,59 +97,116 @@ top = final.cell(design)
 if top is None:
     sys.exit(f"ERROR: no cell {design} in the GDS")
 
+# Sources
 layouts = []
 for source in sources:
     layout = pya.Layout()
     layout.read(source)
     layouts.append(layout)
+kit_cells = {cell.name for cell in layouts[0].each_cell()}
+top_cells = [{cell.name for cell in layout.top_cells()} for layout in layouts]
 
 # Placements
-# Each cell's count of placements through the whole hierarchy.
-placements = Counter({top.cell_index(): 1})
+placed = Counter({top.cell_index(): 1})
 for index in final.each_cell_top_down():
-    cell = final.cell(index)
-    if placements[index] == 0:
-        continue
-    for inst in cell.each_inst():
-        placements[inst.cell_index] += placements[index] * inst.size()
+    for inst in final.cell(index).each_inst():
+        placed[inst.cell_index] += placed[index] * inst.size()
 
-# Sources
-# A cell takes the layout of the first source that holds its name, as in the
-# stream. The level's own vias and top cell come from its routed DEF, which
-# was read ahead of every source.
-own_vias = {final.cell(index).name for index in top.each_child_cell() if final.cell(index).name.startswith("VIA_")}
+# Own sources
+# A cell that the routed level places comes from the first source that holds
+# it as a top cell, or else from the routed level itself, as its vias do. A
+# cell below a macro comes from the macro's own source.
+owners = defaultdict(set, {top.cell_index(): {routed}})
+for index in final.each_cell_top_down():
+    for child in final.cell(index).each_child_cell():
+        for owner in owners[index]:
+            if owner != routed:
+                owners[child].add(owner)
+                continue
+            name = final.cell(child).name
+            owners[child].add(next((number for number, names in enumerate(top_cells) if name in names), routed))
+
+# Netlist names
+# The cells that the level places keep their names, and so do those that a
+# level below places, which names its GDS library after its top cell.
+levels = {number for number, layout in enumerate(layouts) if layout.meta_info_value("libname") in top_cells[number]}
+kept = {design}
+for child in top.each_child_cell():
+    if any(final.cell(child).name in names for names in top_cells):
+        kept.add(final.cell(child).name)
+    if owners[child] & levels:
+        kept |= {final.cell(index).name for index in final.cell(child).each_child_cell()}
+
+# ==========================================================================
+# Cells
+# ==========================================================================
+
 rows = []
 totals = Counter()
-mismatches = 0
+held = 0
+shared = 0
+foreign = 0
+unnamed = 0
 for cell in final.each_cell():
-    holders = [number for number, layout in enumerate(layouts) if layout.has_cell(cell.name)]
-    if cell.name == design or cell.name in own_vias:
-        origin = "routed level"
-    elif holders:
-        origin = label(sources[holders[0]])
-        holders = holders[1:]
-    else:
-        origin = "routed level"
-    others = []
-    for number in holders:
-        found = differences(cell, layouts[number].cell(cell.name))
-        mismatches += bool(found) and found != ["hierarchy"]
-        if found == ["hierarchy"]:
-            others.append(label(sources[number]) + " (same shapes, other hierarchy)")
-        else:
-            others.append(label(sources[number]) + (f" (differs on {' '.join(found)})" if found else " (same)"))
-    totals[origin] += 1
-    rows.append((origin, cell.name, placements[cell.cell_index()], ", ".join(others)))
+    index = cell.cell_index()
+    if not owners[index]:
+        foreign += 1
+        rows.append((cell.name, "none", 0, f"not under {design}"))
+        continue
+    numbers = sorted(owners[index])
+    totals[label(numbers[0])] += 1
+    notes = []
 
+    # Shared names
+    holders = [number for number, layout in enumerate(layouts) if counterpart(layout, cell.name) is not None]
+    if len(holders) > 1 and cell.name not in kit_cells:
+        held += 1
+        notes.append("name held by " + ", ".join(label(number) for number in holders))
+    if len(numbers) > 1 and cell.name not in kit_cells:
+        shared += 1
+        notes.append("placed through two sources")
+
+    # Block prefix
+    if not cell.name.startswith(f"{block}_") and cell.name not in kit_cells | kept:
+        unnamed += 1
+        notes.append(f"no {block}_ prefix")
+
+    # Source layouts
+    for number in numbers:
+        if number == routed:
+            continue
+        other = counterpart(layouts[number], cell.name)
+        if other is None:
+            foreign += 1
+            notes.append(f"not in {label(number)}")
+        elif not same_cell(cell, other):
+            foreign += 1
+            layers = differing_layers(cell, other)
+            notes.append(f"not {label(number)}'s: " + (f"differs on {' '.join(layers)}" if layers else "same shapes, other hierarchy"))
+    rows.append((cell.name, ", ".join(label(number) for number in numbers), placed[index], "; ".join(notes)))
+
+# ==========================================================================
 # Report
+# ==========================================================================
+
+# Summary
 with open(report, "w") as channel:
     channel.write(f"GDS cells of {design}, written by flow/views/gds_cells.py\n\n")
     channel.write(f"{'Source':48s} {'Cells':>6s}\n")
-    for origin in ["routed level"] + [label(source) for source in sources]:
+    for origin in [label(routed)] + [label(number) for number in range(len(sources))]:
         channel.write(f"{origin:48s} {totals[origin]:6d}\n")
     channel.write(f"{'Total':48s} {final.cells():6d}\n\n")
-    channel.write(f"Cells whose shapes differ from a later source's cell of the same name: {mismatches}\n\n")
-    channel.write(f"{'Cell':48s} {'Source':40s} {'Placements':>10s}  Also in\n")
-    for origin, name, count, others in sorted(rows, key=lambda row: (row[0], row[1])):
-        channel.write(f"{name:48s} {origin:40s} {count:10d}  {others}\n")
-print(f"{final.cells()} cells, {mismatches} with other shapes in a later source")
+    channel.write(f"{'Names held by two or more sources, standard cells aside':72s} {held:6d}\n")
+    channel.write(f"{'Names placed through two or more sources, standard cells aside':72s} {shared:6d}\n")
+    channel.write(f"{'Cells not drawn from their own source':72s} {foreign:6d}\n")
+    channel.write(f"{'Cells without the block prefix, standard cells and netlist names aside':72s} {unnamed:6d}\n\n")
+    channel.write(f"{'Cell':56s} {'Source':48s} {'Placements':>10s}  Notes\n")
+    for name, origin, count, notes in sorted(rows, key=lambda row: (row[1], row[0])):
+        channel.write(f"{name:56s} {origin:48s} {count:10d}  {notes}\n")
+
+# Verdict
+print(f"{final.cells()} cells, names held by two sources {held}, placed through two sources {shared}, "
+      f"{foreign} cells not drawn from their own source, {unnamed} without the block prefix")
+if held or shared or foreign or unnamed:
+    print(f"ERROR: the GDS of {design} has cells that are shared, foreign or without the block prefix; see {report}")
+    sys.exit(1)
