@@ -60,7 +60,7 @@ sta      = $(STA) -exit -no_splash -threads $(THREADS)
 export ROUTE_THREADS ?= 8
 
 .PHONY: all synth place abstract route gds images signoff check-floorplan ci-flow ci clean FORCE
-.PHONY: flat-timing clock-report cell-counts hold-buffers slice-channels tm2-spacing clock-slew
+.PHONY: flat-timing clock-report cell-counts hold-buffers slice-channels tm2-spacing clock-slew antenna-strict
 .DELETE_ON_ERROR:
 
 all: place
@@ -100,8 +100,8 @@ $(eval $(call openroad_stage,$(slice),4,global_place,$(BUILD)/$(slice)/3_pdn.odb
 $(eval $(call openroad_stage,$(slice),4_1,scan_stitch,$(BUILD)/$(slice)/4_global_place.odb,flow/loadless.tcl))
 $(eval $(call openroad_stage,$(slice),5,detail_place,$(BUILD)/$(slice)/4_1_scan_stitch.odb,flow/loadless.tcl))
 $(eval $(call openroad_stage,$(slice),6_1,clock_tree,$(BUILD)/$(slice)/5_detail_place.odb,$(report_inputs)))
-$(eval $(call openroad_stage,$(slice),6_2,global_route,$(BUILD)/$(slice)/6_1_clock_tree.odb,$(report_inputs)))
-$(eval $(call openroad_stage,$(slice),6_3,detail_route,$(BUILD)/$(slice)/6_2_global_route.odb))
+$(eval $(call openroad_stage,$(slice),6_2,global_route,$(BUILD)/$(slice)/6_1_clock_tree.odb,flow/macro_antennas.tcl $(report_inputs)))
+$(eval $(call openroad_stage,$(slice),6_3,detail_route,$(BUILD)/$(slice)/6_2_global_route.odb,flow/macro_antennas.tcl))
 $(eval $(call openroad_stage,$(slice),6_4,fill,$(BUILD)/$(slice)/6_3_detail_route.odb))
 $(eval $(call openroad_stage,$(slice),6,final,$(BUILD)/$(slice)/6_4_fill.odb,$(report_inputs)))
 
@@ -111,9 +111,9 @@ $(eval $(call openroad_stage,$(top),4,global_place,$(BUILD)/$(top)/3_pdn.odb,$(t
 $(eval $(call openroad_stage,$(top),4_1,scan_stitch,$(BUILD)/$(top)/4_global_place.odb,$(top_views) flow/loadless.tcl))
 $(eval $(call openroad_stage,$(top),5,detail_place,$(BUILD)/$(top)/4_1_scan_stitch.odb,$(top_views) flow/loadless.tcl))
 $(eval $(call openroad_stage,$(top),6_1,clock_tree,$(BUILD)/$(top)/5_detail_place.odb,$(top_views) $(report_inputs)))
-$(eval $(call openroad_stage,$(top),6_2,global_route,$(BUILD)/$(top)/6_1_clock_tree.odb,$(top_views) $(report_inputs)))
-$(eval $(call openroad_stage,$(top),6_3,detail_route,$(BUILD)/$(top)/6_2_global_route.odb,$(top_views)))
-$(eval $(call openroad_stage,$(top),6_3_1,eco,$(BUILD)/$(top)/6_3_detail_route.odb,$(top_views) flow/extract.tcl flow/loadless.tcl flow/routed.tcl))
+$(eval $(call openroad_stage,$(top),6_2,global_route,$(BUILD)/$(top)/6_1_clock_tree.odb,flow/macro_antennas.tcl $(top_views) $(report_inputs)))
+$(eval $(call openroad_stage,$(top),6_3,detail_route,$(BUILD)/$(top)/6_2_global_route.odb,flow/macro_antennas.tcl $(top_views)))
+$(eval $(call openroad_stage,$(top),6_3_1,eco,$(BUILD)/$(top)/6_3_detail_route.odb,$(top_views) flow/macro_antennas.tcl flow/extract.tcl flow/loadless.tcl flow/routed.tcl))
 $(eval $(call openroad_stage,$(top),6_4,fill,$(BUILD)/$(top)/6_3_1_eco.odb,$(top_views)))
 $(eval $(call openroad_stage,$(top),6,final,$(BUILD)/$(top)/6_4_fill.odb,$(top_views) $(report_inputs)))
 
@@ -151,7 +151,7 @@ signoff_modes    := func shift
 model_scripts    := flow/views/port_timing.tcl flow/views/model_wrapper.py flow/views/model_fit.py flow/views/model_error.py
 
 $(abstract).sha: $(BUILD)/$(slice)/$(ABSTRACT_STAGE).odb FORCE
-	@flow/stamp.sh $@ flow/abstract.tcl $(model_scripts) $(call openroad_inputs,$(slice)) $(BUILD)/$(slice)/$(ABSTRACT_STAGE).odb
+	@flow/stamp.sh $@ flow/abstract.tcl flow/lef_antenna.py $(model_scripts) $(call openroad_inputs,$(slice)) $(BUILD)/$(slice)/$(ABSTRACT_STAGE).odb
 
 $(abstract)/$(slice).lef $(abstract_raw)/$(slice).v: $(abstract_raw)/slow.lib
 
@@ -281,7 +281,7 @@ signoff: $(BUILD)/$(slice)/6_final.gds
 # Flat timing, the clock report and the clock slew read each level's
 # sign-off output. SIGNOFF_STAGE names the database of the hold-buffer and
 # channel checks, so that they can also run on a placed level.
-SIGNOFF_SCRIPTS ?= flat-timing clock-report cell-counts hold-buffers slice-channels tm2-spacing clock-slew
+SIGNOFF_SCRIPTS ?= flat-timing clock-report cell-counts hold-buffers slice-channels tm2-spacing clock-slew antenna-strict
 SIGNOFF_STAGE   ?= 6_final
 KLAYOUT         ?= klayout
 export SIGNOFF_DIR_channel_slice ?= $(BUILD)/signoff-$(slice)
@@ -354,6 +354,26 @@ clock-slew:
 	done; done; done; \
 	exit $$failed
 
+# Strict antenna check of the top
+# The kit's deck counts a driver that only a higher metal joins as a diode
+# at every layer, and so passes most nets into the slices. Its copy built
+# here counts a diode only from the layer that joins it. Gates that may
+# stand over the limit are listed in flow/signoff/antenna_strict_allowed.txt.
+# The deck takes about twenty minutes on the top.
+antenna_strict := $(BUILD)/antenna_strict
+antenna_decks  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+antenna-strict:
+	@mkdir -p $(antenna_strict); rm -f $(antenna_strict)/strict.drc $(antenna_strict)/$(top).lyrdb; failed=0; \
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(antenna_decks)'|" $(antenna_decks)/antenna.drc > $(antenna_strict)/strict.drc; \
+	$(KLAYOUT) -b -r $(antenna_strict)/strict.drc -rd input=$(BUILD)/$(top)/6_final.gds -rd topcell=$(top) \
+	    -rd report=$(antenna_strict)/$(top).lyrdb -rd threads=$(THREADS) > $(antenna_strict)/$(top)_deck.log 2>&1 \
+	    || { failed=1; echo "Error antenna-strict: the deck stopped, see $(antenna_strict)/$(top)_deck.log"; }; \
+	$(call session,REPORT=$(antenna_strict)/$(top).lyrdb DECK=$(antenna_strict)/strict.drc \
+	    ALLOWED=flow/signoff/antenna_strict_allowed.txt TOP=$(top) $(PYTHON) flow/signoff/antenna_strict.py,$(antenna_strict)/$(top).log) \
+	exit $$failed
+
 # Hand-off views
 # GDS, abstract, timing models, netlists, parasitics and constraints of both
 # levels from the signed-off databases and sign-off outputs, each level in
@@ -392,7 +412,7 @@ $(views)/$(1)/$(1)_gds_cells.txt: $(views)/$(1)/$(1).gds flow/views/gds_cells.py
 	$(call view_run,$(1),$(KLAYOUT) -b -rd design=$(1) -rd block=$(top) -rd gds_file=$$< -rd gds_files="$(gds_$(1))" -rd report=$$@ \
 	    -r flow/views/gds_cells.py,$(view_logs)/$(1)_gds_cells.log)
 
-$(views)/$(1)/$(1).lef: $(BUILD)/$(1)/6_final.odb flow/views/abstract.tcl
+$(views)/$(1)/$(1).lef: $(BUILD)/$(1)/6_final.odb flow/views/abstract.tcl flow/lef_antenna.py
 	@mkdir -p $$(@D) $(view_logs)
 	$(call view_run,$(1),$(openroad) flow/views/abstract.tcl,$(view_logs)/$(1)_abstract.log)
 

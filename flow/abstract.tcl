@@ -18,10 +18,13 @@ write_timing_model -library_name ${top_module}_$timing_corner -cell_name $top_mo
 write_spef $raw/$timing_corner.spef
 
 # Abstract and netlist
-# Fill cells hold no device and have no timing view, so the netlist for flat
+# The abstract gets the antenna figures of its pins. Fill cells hold no device and have no timing view, so the netlist for flat
 # timing leaves them out.
 if {$timing_corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $folder/$top_module.lef
+    set ::env(ANTENNA_DATABASE) $design_input
+    set ::env(ANTENNA_LEF)      $folder/$top_module.lef
+    exec openroad -python -exit -no_splash flow/lef_antenna.py >@stdout 2>@stderr
     set fills {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]

@@ -17,14 +17,9 @@ set route_args [list -output_drc $reports/6_3_detail_route_drc.rpt -drc_report_i
 detailed_route {*}$route_args
 
 # Antennas
-# Long wires that the router made can break the rule again. Each round of
-# diodes costs another routing pass.
-set rounds 0
-while {[check_antennas -report_file $reports/6_3_antennas.txt] && $rounds < $antenna_rounds} {
-    repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
-    global_connect
-    detailed_route {*}$route_args
-    incr rounds
-}
+# Long wires that the router made can break the rule again, at macro inputs
+# too. Each round of diodes costs another routing pass.
+source flow/macro_antennas.tcl
+repair_routed_antennas $block [macro_pin_figures] $route_args $reports/6_3_antennas.txt macro_diode_dr
 
 write_db $out/6_3_detail_route.odb

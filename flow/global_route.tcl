@@ -18,46 +18,12 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Block pin diodes
-# The slice abstract carries no antenna figures, so neither the router nor
-# check_antennas sees the gates behind a slice input or the wire behind a
-# slice output. A diode goes beside each slice input and beside each gate
-# that a slice drives.
-set diode_master [[ord::get_db] findMaster $antenna_cell]
-set diodes 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $block_masters} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-            continue
-        }
-        set targets {}
-        if {[$iterm isInputSignal]} {
-            lappend targets $iterm
-        } else {
-            foreach load [$net getITerms] {
-                if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-                    lappend targets $load
-                }
-            }
-        }
-        foreach target $targets {
-            lassign [$target getAvgXY] found x y
-            set diode [odb::dbInst_create $block $diode_master block_diode_[incr diodes]]
-            $diode setLocation $x $y
-            $diode setPlacementStatus PLACED
-            [$diode findITerm A] connect $net
-        }
-    }
-}
-if {$diodes} {
-    puts "Block pin diodes: $diodes"
-    global_connect
-    detailed_placement
-}
+# Macro pin figures
+# The slice abstract carries the gate area behind each input and the
+# diffusion behind each output, which the router reads, so that
+# repair_antennas judges the nets into the slices.
+source flow/macro_antennas.tcl
+set figures [macro_pin_figures]
 
 # Global route
 pin_access
@@ -80,6 +46,13 @@ global_route -end_incremental -congestion_report_file $reports/6_2_congestion_re
 
 # Antennas
 repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+
+# Macro input diodes
+global_route -start_incremental
+if {[macro_input_diodes $block $figures macro_diode_gr]} {
+    detailed_placement
+}
+global_route -end_incremental
 check_placement -verbose
 global_connect
 check_antennas -report_file $reports/6_2_antennas.txt

@@ -205,11 +205,8 @@ if {[dict size $chosen] || [dict size $delays]} {
     global_route -end_incremental
     set route_args [list -output_drc $reports/6_3_1_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1]
     detailed_route {*}$route_args
-    if {[check_antennas -report_file $reports/6_3_1_eco_antennas.txt]} {
-        repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
-        global_connect
-        detailed_route {*}$route_args
-    }
+    source flow/macro_antennas.tcl
+    repair_routed_antennas $block [macro_pin_figures] $route_args $reports/6_3_1_eco_antennas.txt macro_diode_eco
 
     check_loadless $block 6_3_1_eco
     check_routed $block 6_3_1_eco

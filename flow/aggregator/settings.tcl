@@ -110,10 +110,11 @@ set max_wire_length        400
 set antenna_cell           sg13g2_antennanp
 set antenna_iterations     5
 set antenna_margin         10
+set antenna_limit          200
 
 # Detailed route
 set route_iterations       64
-set antenna_rounds         2
+set antenna_rounds         3
 
 # Fill
 set fill_cells             {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -73,6 +73,7 @@ set max_wire_length        200
 set antenna_cell           sg13g2_antennanp
 set antenna_iterations     5
 set antenna_margin         10
+set antenna_limit          200
 
 # Detailed route
 set route_iterations       64
