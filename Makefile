@@ -155,6 +155,11 @@ $(abstract).sha: $(BUILD)/$(slice)/$(ABSTRACT_STAGE).odb FORCE
 
 $(abstract)/$(slice).lef $(abstract_raw)/$(slice).v: $(abstract_raw)/slow.lib
 
+# A placed slice has no wires, so its model and flat timing both go without
+# parasitics.
+$(foreach corner,$(abstract_corners),$(eval abstract_spef_$(corner) := \
+    $(if $(filter 6_final,$(ABSTRACT_STAGE)),$(abstract_raw)/$(corner).spef)))
+
 # $(1) corner
 define abstract_corner
 $(abstract_raw)/$(1).lib: $(abstract).sha
@@ -164,7 +169,7 @@ $(abstract_raw)/$(1).lib: $(abstract).sha
 $(foreach mode,$(signoff_modes),$(abstract_raw)/$(1)_$(mode)_flat.txt): $(abstract_raw)/$(1)_%_flat.txt: \
     $(abstract_raw)/$(1).lib $(abstract_raw)/$(slice).v
 	$(call run,$(slice),CORNER=$(1) SIGNOFF_MODE=$$* SIDE=flat NETLISTS=$(abstract_raw)/$(slice).v \
-	    SPEFS=$(abstract_raw)/$(1).spef PORT_TIMING=$$@ $(sta) flow/views/port_timing.tcl,$$(@:.txt=.log))
+	    SPEFS="$(abstract_spef_$(1))" PORT_TIMING=$$@ $(sta) flow/views/port_timing.tcl,$$(@:.txt=.log))
 
 $(abstract)/$(slice)_$(1).lib: $(abstract_raw)/$(1).lib $(foreach mode,$(signoff_modes),$(abstract_raw)/$(1)_$(mode)_flat.txt)
 	$(call run,$(slice),$(PYTHON) flow/views/model_fit.py --level $(slice) --corner $(1) --model $$< \

@@ -94,3 +94,15 @@ and failed there. The make targets are listed in the README.
    * - pin table generator
      - a database with an extra port in no interface group
      - stops without writing
+   * - ``views``, model error
+     - the Liberty models of release 1.0 against the same flat timing, at
+       the slow and fast corners in both modes
+     - 2,256 slice arcs and 1,804 top arcs optimistic by more than 5 ps or
+       missing, up to 0.254 ns
+   * - ``views``, layout sources
+     - the merged top layout of release 1.0
+     - 72 names held by two sources, 63 cells drawn from another source
+   * - ``antenna-strict``
+     - the top layout of release 1.0 with one slice pin diode removed
+       (``block_diode_616``)
+     - a gate at ratio 378.8 against 200

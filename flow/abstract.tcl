@@ -15,7 +15,9 @@ set raw $folder/raw
 # Model and parasitics
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_timing_model -library_name ${top_module}_$timing_corner -cell_name $top_module $raw/$timing_corner.lib
-write_spef $raw/$timing_corner.spef
+if {$::env(ABSTRACT_STAGE) eq "6_final"} {
+    write_spef $raw/$timing_corner.spef
+}
 
 # Abstract and netlist
 # The abstract gets the antenna figures of its pins. Fill cells hold no device and have no timing view, so the netlist for flat

@@ -11,7 +11,8 @@ source flow/$level/settings.tcl
 
 # Design
 # Flat: the level's netlist and each hardened block's, with parasitics by
-# instance. Model: the Liberty model in a wrapper with the level's ports.
+# instance, none for a level that is only placed. Model: the Liberty model
+# in a wrapper with the level's ports.
 read_liberty [cell_liberty $corner]
 if {$::env(SIDE) eq "flat"} {
     foreach macro [concat $macro_masters $block_macros] {
@@ -22,7 +23,9 @@ if {$::env(SIDE) eq "flat"} {
     }
     link_design $level
     set spefs $::env(SPEFS)
-    read_spef [lindex $spefs 0]
+    if {[llength $spefs]} {
+        read_spef [lindex $spefs 0]
+    }
     foreach inst [get_cells -quiet -filter "ref_name == [join [concat $block_masters none] { || ref_name == }]"] {
         set master [get_property $inst ref_name]
         set index [lsearch $spefs $master]
