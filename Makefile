@@ -364,7 +364,8 @@ clock-slew:
 # at every layer, and so passes most nets into the slices. Its copy built
 # here counts a diode only from the layer that joins it. Gates that may
 # stand over the limit are listed in flow/signoff/antenna_strict_allowed.txt.
-# The deck takes about twenty minutes on the top.
+# The deck reads relative paths from the GDS's folder, so both are absolute.
+# It takes about twenty minutes on the top.
 antenna_strict := $(BUILD)/antenna_strict
 antenna_decks  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 
@@ -372,8 +373,8 @@ antenna-strict:
 	@mkdir -p $(antenna_strict); rm -f $(antenna_strict)/strict.drc $(antenna_strict)/$(top).lyrdb; failed=0; \
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	    -e "s|^ *script_dir = .*|script_dir = '$(antenna_decks)'|" $(antenna_decks)/antenna.drc > $(antenna_strict)/strict.drc; \
-	$(KLAYOUT) -b -r $(antenna_strict)/strict.drc -rd input=$(BUILD)/$(top)/6_final.gds -rd topcell=$(top) \
-	    -rd report=$(antenna_strict)/$(top).lyrdb -rd threads=$(THREADS) > $(antenna_strict)/$(top)_deck.log 2>&1 \
+	$(KLAYOUT) -b -r $(antenna_strict)/strict.drc -rd input=$(abspath $(BUILD)/$(top)/6_final.gds) -rd topcell=$(top) \
+	    -rd report=$(abspath $(antenna_strict))/$(top).lyrdb -rd threads=$(THREADS) > $(antenna_strict)/$(top)_deck.log 2>&1 \
 	    || { failed=1; echo "Error antenna-strict: the deck stopped, see $(antenna_strict)/$(top)_deck.log"; }; \
 	$(call session,REPORT=$(antenna_strict)/$(top).lyrdb DECK=$(antenna_strict)/strict.drc \
 	    ALLOWED=flow/signoff/antenna_strict_allowed.txt TOP=$(top) $(PYTHON) flow/signoff/antenna_strict.py,$(antenna_strict)/$(top).log) \
