@@ -19,9 +19,10 @@ for control. The macro is a complete layout that holds the four
 SRAMs and the hub logic. Its function, ports and registers are given in the
 plan and in the interface specification.
 
-Figures measured on a layout are taken from the signed-off runs t08 (top) and
-s08 (slice) of the release build, and each table of such figures names its
-run. The release runs t09 and s09 gave the same figures on the same layout.
+This datasheet describes release 1.0.1 (commit 8cc26f4). Figures measured on
+a layout are taken from the signed-off runs t10 (top) and s10 (slice) of the
+release build, and each table of such figures names its run. The release
+runs t11 and s11 gave the same figures on the same layout.
 
 2 Outline and orientation
 =========================
@@ -116,12 +117,12 @@ The measured figures are given below. Power is that of the bench run
 =========================================== ========= ====== =====
 Figure                                      Value     Limit  Run
 =========================================== ========= ====== =====
-Static IR drop, top, ``VDD``                0.079%    1.5%   t08
-Static IR drop, top, ``VSS``                0.074%    1.5%   t08
-Static IR drop, slice, ``VDD``              0.056%    1.5%   s08
-Static IR drop, slice, ``VSS``              0.051%    1.5%   s08
-Power of the block                          79.8 mW          t08
-Power of one slice, included above          15.8 mW          s08
+Static IR drop, top, ``VDD``                0.083%    1.5%   t10
+Static IR drop, top, ``VSS``                0.075%    1.5%   t10
+Static IR drop, slice, ``VDD``              0.056%    1.5%   s10
+Static IR drop, slice, ``VSS``              0.051%    1.5%   s10
+Power of the block                          79.7 mW          t10
+Power of one slice, included above          15.8 mW          s10
 =========================================== ========= ====== =====
 
 5 Routing layers
@@ -138,13 +139,13 @@ The signal wire length by layer is given below.
 =========== ===================== =====
 Layer       Wire length (um)      Run
 =========== ===================== =====
-Metal1      0                     t08
-Metal2      260,203               t08
-Metal3      548,840               t08
-Metal4      124,624               t08
-Metal5      371,733               t08
-TopMetal1   1,721                 t08
-TopMetal2   0                     t08
+Metal1      0                     t10
+Metal2      245,333               t10
+Metal3      559,832               t10
+Metal4      133,747               t10
+Metal5      358,627               t10
+TopMetal1   2,055                 t10
+TopMetal2   0                     t10
 =========== ===================== =====
 
 6 Clocks
@@ -182,13 +183,13 @@ clock pins of the block, slices included.
 ========================================= =========== =========== =========== =====
 Figure                                    Slow        Typ         Fast        Run
 ========================================= =========== =========== =========== =====
-Mean arrival at the top's registers       3.423 ns    2.203 ns    1.545 ns    t08
-Earliest sink, flat                       3.320 ns                1.499 ns    t08
-Latest sink, flat                         3.855 ns                1.733 ns    t08
-Mean arrival over all sinks, flat         3.636 ns                1.607 ns    t08
-Skew over all sinks, flat                 0.535 ns                0.234 ns    t08
-Skew of the top's tree alone, flat        0.460 ns                0.234 ns    t08
-Worst clock-path slew in the top                      62.3 ps                 t08
+Mean arrival at the top's registers       3.295 ns    2.115 ns    1.482 ns    t10
+Earliest sink, flat                       3.139 ns                1.410 ns    t10
+Latest sink, flat                         3.762 ns                1.654 ns    t10
+Mean arrival over all sinks, flat         3.550 ns                1.576 ns    t10
+Skew over all sinks, flat                 0.623 ns                0.244 ns    t10
+Skew of the top's tree alone, flat        0.347 ns                0.154 ns    t10
+Worst clock-path slew in the top                      93.5 ps                 t10
 ========================================= =========== =========== =========== =====
 
 6.2 Ring clock ``ring_clk``
@@ -206,7 +207,7 @@ The ring clock figures are given below.
 ========================================= =========== =========== =========== =====
 Figure                                    Slow        Typ         Fast        Run
 ========================================= =========== =========== =========== =====
-Mean arrival at the top's registers       1.259 ns    0.798 ns    0.542 ns    t08
+Mean arrival at the top's registers       1.256 ns    0.797 ns    0.543 ns    t10
 ========================================= =========== =========== =========== =====
 
 7 Resets
@@ -261,10 +262,10 @@ The chain lengths are given below, counted in scan flops.
 ======= ============ ============ ============ ========== ==========
 Chain   Clock        Top segment  Each slice   Total      Run
 ======= ============ ============ ============ ========== ==========
-0       ``clk``      410          762          3,458      t08, s08
-1       ``clk``      410          762          3,458      t08, s08
-2       ``clk``      410          762          3,458      t08, s08
-3       ``ring_clk`` 241          62           489        t08, s08
+0       ``clk``      410          762          3,458      t10, s10
+1       ``clk``      410          762          3,458      t10, s10
+2       ``clk``      410          762          3,458      t10, s10
+3       ``ring_clk`` 241          62           489        t10, s10
 ======= ============ ============ ============ ========== ==========
 
 9 Port budgets
@@ -326,22 +327,22 @@ Mode      Settings                        Use
 ========= =============================== ======================================
 
 The worst slacks are given below. The hierarchical figures time the slices by
-their Liberty views, and the flat figures time both levels' netlists and
-parasitics together.
+their fitted Liberty models (section 11.2), and the flat figures time both
+levels' netlists and parasitics together.
 
 ================== ================== ========= ========= =====
 Mode and corner    Timing             Setup     Hold      Run
 ================== ================== ========= ========= =====
-``func``, slow     hierarchical       +0.312 ns +0.225 ns t08
-``func``, typ      hierarchical       +3.569 ns +0.116 ns t08
-``func``, fast     hierarchical       +4.182 ns +0.046 ns t08
-``shift``, slow    hierarchical       +3.750 ns +0.225 ns t08
-``shift``, typ     hierarchical       +5.717 ns +0.116 ns t08
-``shift``, fast    hierarchical       +6.841 ns +0.046 ns t08
-``func``, slow     flat               +0.312 ns +0.077 ns t08
-``func``, fast     flat               +3.655 ns +0.010 ns t08
-``shift``, slow    flat               +3.750 ns +0.077 ns t08
-``shift``, fast    flat               +6.841 ns +0.010 ns t08
+``func``, slow     hierarchical       +0.417 ns +0.125 ns t10
+``func``, typ      hierarchical       +2.851 ns +0.065 ns t10
+``func``, fast     hierarchical       +3.601 ns +0.032 ns t10
+``shift``, slow    hierarchical       +3.607 ns +0.125 ns t10
+``shift``, typ     hierarchical       +5.616 ns +0.065 ns t10
+``shift``, fast    hierarchical       +6.765 ns +0.032 ns t10
+``func``, slow     flat               +0.417 ns +0.091 ns t10
+``func``, fast     flat               +3.748 ns +0.012 ns t10
+``shift``, slow    flat               +3.607 ns +0.091 ns t10
+``shift``, fast    flat               +6.765 ns +0.012 ns t10
 ================== ================== ========= ========= =====
 
 11 Views
@@ -362,6 +363,8 @@ Layout sources          ``aggregator_gds_cells.txt``               the source of
 LEF abstract            ``aggregator.lef``                         outline, pins, supply pins, obstructions
 LEF check               ``aggregator_lef_check.txt``               the abstract read back against the layout
 Liberty                 ``aggregator_<corner>_<mode>.lib``         six timing models
+Model error             ``aggregator_model_error.txt``             every arc against flat timing
+Model error by group    ``aggregator_model_summary.txt``           worst and best error by interface group
 Clock insertion         ``aggregator_clock_insertion.txt``         ``clk`` and ``ring_clk`` at the registers
 Netlist                 ``aggregator.v``                           top and slice modules
 Netlist with supplies   ``aggregator_pg.v``                        the same with ``VDD`` and ``VSS``
@@ -373,9 +376,15 @@ Constraints             ``aggregator_<mode>.sdc``                  clocks, port 
 
 The abstract obstructs Metal1 to TopMetal2 from the west to the east edge and
 from the south edge to 3.15 um below the north edge, where the block has no
-shapes. The Liberty models are written one corner and mode to a session,
-from the constraints without port drivers, and the top's model reads the
-slice's model of the same corner and mode. The constraints by mode are the
+shapes. Each input pin carries the gate area behind it and each output pin
+the diffusion area of its driver, with the metal of the block's own wire
+on the pin's net (``ANTENNAGATEAREA``, ``ANTENNADIFFAREA`` and
+``ANTENNAPARTIALMETALAREA``). An output whose wire inside the block climbs
+above the pin's layer carries no diffusion area, since its driver joins the
+net only above it (five slice outputs). The Liberty models are written one corner and
+mode to a session, from the constraints without port drivers, and fitted to
+flat timing (section 11.2). The top's model reads the slice's model of the
+same corner and mode. The constraints by mode are the
 block's own, written out by the timing tool. Their output and input delays
 count from internal register clock pins (section 9), which exist in the
 netlists but not in the Liberty models, so a chip timed by the models takes
@@ -386,48 +395,84 @@ the mean insertion delay of section 6 for them.
 
 The top's layout is merged from its own routed layout, the kit's standard
 cell and profile SRAM layouts, and the slice's layout, which in turn holds
-the kit's bank SRAM layout. The cells by source are given below (run t08).
+the kit's bank SRAM layout. Each layout is read apart and copied in, so that
+every macro is drawn from its own layout. Every cell other than the kit's
+standard cells, the two SRAM macros and the slice takes a name unique to the
+block: ``aggregator_`` ahead of the top's vias and the profile SRAM's cells,
+and ``aggregator_channel_slice_`` ahead of the slice's vias and the bank
+SRAM's cells. The SRAM macros keep their names, which the netlists and the
+kit's LVS netlists use. The cells by source are given below (run t11).
 
 =========================================== =====
 Source                                      Cells
 =========================================== =====
 the top's routed layout (vias and the top)  16
-the kit's standard cells                    51
+the kit's standard cells                    45
 the kit's profile SRAM                      133
-the slice's layout                          34
+the slice's layout, bank SRAM included      159
 =========================================== =====
 
-The two SRAM layouts share 72 cell names, and the merged layout keeps the
-profile SRAM's copy of each, which the bank SRAMs inside the slices then
-use. Sixteen of these copies hold the same shapes under another hierarchy,
-and three differ only on the placement boundary layer (189/4) and on layer
-235/4, which no rule deck of the kit reads. DRC and LVS were run on the
-merged layout.
+No name is held by two sources, and no cell is drawn from another source
+than its own. DRC and LVS were run on the merged layout at both levels.
 
-11.2 Accuracy of the timing models
-----------------------------------
+11.2 Timing models
+------------------
 
-The Liberty models carry no on-chip variation, while sign-off and the flat
-timing apply a derate of 5% to cell and wire delays. Some boundary paths of
-the top are compared below at the slow corner in ``func`` (run t08,
-``build/views/accuracy.txt``). Error is the model's figure less the flat
-figure, and a negative error is optimistic.
+The timing tool writes each Liberty model from the signed-off netlist and
+parasitics, and that model carries no on-chip variation. Each model is
+therefore fitted to flat timing. Every port is timed twice against each
+clock at the sign-off port conditions (an ``sg13g2_buf_4`` driver on every
+input, 20 fF on every output, propagated clocks, no uncertainty and the 5%
+early and late derates of sign-off): flat, through the netlists and
+parasitics of both levels, and through the model, with the derates applied
+to its instance as the level above applies them. Each setup and hold arc is
+then moved by the difference, rise and fall apart, plus 1 ps. Each
+clock-to-output arc is moved so that, with 5% added late and taken off
+early, it meets flat timing on both the setup and the hold side. A check
+that flat timing has and the tool's model lacks gets an arc of its own
+(removal at ``rst_n`` and ``ring_rst_n`` of the top, hold at ``slice_id``
+of the slice). The fit converges in two rounds.
 
-================== =============== ======== ======== ========
-Port               Figure          Model    Flat     Error
-================== =============== ======== ======== ========
-``in_valid``       setup           -2.110   -1.892   -0.219
-``in_valid``       hold            2.477    2.685    -0.208
-``in_data[0]``     setup           -2.208   -2.000   -0.208
-``ring_in_frame``  setup           3.222    3.463    -0.241
-``out_valid[0]``   clock to output 4.047    4.154    -0.107
-``ring_out_frame`` clock to output 2.094    2.108    -0.014
-================== =============== ======== ======== ========
+The setup and hold arcs thus hold the block's own variation, and the
+clock-to-output arcs are nominal. A chip applies its derate to the block's
+instance as to any cell: it then derates the clock-to-output arcs once and
+leaves the setup and hold arcs alone, so the block's variation is counted
+once. A chip that also derates timing checks (``-cell_check``) sets that
+derate to 1.0 on the block. The slice model that the top's flow and
+sign-off read is fitted in the same way, to both modes at once.
 
-The models read the input setup and hold requirements about 0.2 ns and the
-clock-to-output times up to 0.11 ns better than flat timing. A chip that
-times the block by its models adds 0.25 ns to each port's requirement, or
-times the block flat from the netlists and parasitics above.
+``make views`` times every arc of both levels again at the three corners in
+both modes and writes the error of each (``<level>_model_error.txt``), and
+it fails where an arc reads better than flat timing by more than 5 ps. On
+the models of release 1.0 it failed on 2,256 slice arcs and 1,804 top arcs,
+by up to 0.254 ns. The error of the top's models by interface group is given
+below (run t11); a positive error is pessimistic.
+
+================== ====== ============ ============ ============ ============
+Group              Arcs   Setup worst  Setup best   Hold worst   Hold best
+================== ====== ============ ============ ============ ============
+``in_data``        576    +0.9 ps      +1.1 ps      +0.9 ps      +1.0 ps
+``in_tag``         72     +1.0 ps      +1.1 ps      +1.0 ps      +1.0 ps
+``in_valid``       24     +1.0 ps      +1.0 ps      +1.0 ps      +1.0 ps
+``rst_n``          6      +1.0 ps      +1.0 ps      +1.0 ps      +1.0 ps
+``out_data``       3072   -0.1 ps      +0.1 ps      -0.1 ps      +0.1 ps
+``out_valid``      96     -0.1 ps      +0.1 ps      +0.0 ps      +0.1 ps
+``ring_in_data``   192    +0.9 ps      +1.0 ps      +1.0 ps      +1.1 ps
+``ring_in_frame``  24     +1.0 ps      +1.0 ps      +1.0 ps      +1.0 ps
+``ring_rst_n``     6      +1.0 ps      +1.0 ps      +1.0 ps      +1.0 ps
+``ring_out_data``  192    -0.1 ps      +0.1 ps      -0.1 ps      +0.1 ps
+``ring_out_frame`` 24     -0.1 ps      +0.0 ps      -0.1 ps      +0.0 ps
+``scan_in``        96     +1.0 ps      +1.0 ps      +1.0 ps      +1.0 ps
+``scan_out``       96     -0.1 ps      +0.0 ps      -0.1 ps      +0.1 ps
+================== ====== ============ ============ ============ ============
+
+The output arcs meet flat timing within 0.1 ps on both sides, with no
+margin, since moving one of them toward either side takes the other past
+flat timing. The slice's 3,936 arcs lie between -0.1 ps and +1.1 ps.
+
+The constraint arcs are scalar, so they do not follow the input slew. They
+hold for the slew of an ``sg13g2_buf_4`` driving the pin, and a slower edge
+at a pin reads later in flat timing than in the model.
 
 12 Limitations and open items
 =============================
@@ -447,11 +492,12 @@ The items below are open at the runs named in this datasheet.
    * - No capture mode is signed off. A capture cycle with ``scan_mode``
        high and ``scan_enable`` low is timed by neither mode.
      - The chip's test flow times the capture cycles.
-   * - The LEF abstracts that the flow writes carry no antenna areas, and
-       sign-off could not check the antenna rule at the slice inputs for
-       that reason.
-     - The chip's antenna check cannot judge its wires into the block's
-       pins from the abstract.
+   * - The sign-off command's antenna check reads the gate areas behind the
+       slice pins but not the slice's own wire on a net into it. The
+       project's strict antenna check judges those nets whole on the merged
+       layout.
+     - None. The abstract carries the gate and diffusion areas behind every
+       pin for the chip's own check.
    * - Sign-off does not check metal density.
      - The chip's density check covers the block's area in the merged
        layout.
@@ -463,15 +509,11 @@ The items below are open at the runs named in this datasheet.
        its whole length.
      - The drop along the straps from where the chip feeds them is the
        chip's to analyse (section 4.3).
-   * - The Liberty models carry no on-chip variation. Against flat timing
-       with the 5% derate of sign-off, their input setup and hold arcs read
-       about 0.2 ns and their clock-to-output arcs up to 0.11 ns better
-       (section 11.2).
-     - The chip times the block's ports with that margin added, or flat
-       with the netlists and parasitics of section 11.
-   * - The two SRAM macros' layouts share 72 cell names. The merged layout
-       keeps one copy of each, so the bank SRAMs use the profile SRAM's
-       copies. Three of them differ from the bank SRAM's own, on the
-       placement boundary layer and on layer 235/4, which no rule deck of
-       the kit reads.
-     - None on DRC or LVS, which were run on the merged layout.
+   * - The models' setup and hold arcs are scalar and hold for the slew of
+       an ``sg13g2_buf_4`` at the pin (section 11.2).
+     - A chip that drives a block input with a slower edge adds the
+       difference in the input's delay.
+   * - A chip's kit SRAM of the same name as one of the block's keeps one
+       copy by name in a merge. Both copies are the kit's layout, under
+       other subcell names.
+     - None on geometry.

@@ -57,3 +57,18 @@ Scan stitching now removes every such cell, and then any cell that only fed
 one, and the stages after it stop on any that remain. The relaid top needed
 hold repair on ten scan shift endpoints, which the ECO stage now gives by a
 delay cell in front of each pin within 0.04 ns at the fast corner (t08).
+
+5 Hand-off corrections
+======================
+
+Read as a chip team would, three views of release 1.0 needed correcting. The
+Liberty models carried no on-chip variation and read the port requirements
+up to 0.254 ns better than flat timing. They are now fitted to flat timing,
+arc by arc, and checked against it. The slice abstract carried no antenna
+figures, so the top put a diode beside every slice pin, and no check judged
+those nets. The abstracts now carry them, every SRAM and slice input is
+judged with the metal that the router cannot see, and the kit's antenna
+rules in the strict reading pass on the merged top. The two SRAM layouts
+shared 72 cell names, so the bank SRAMs were drawn from the profile SRAM's
+cells. Each macro is now copied from its own layout under the block's
+prefix (s10, t10, release 1.0.1).

@@ -20,3 +20,7 @@ s08,2026-12-25,cb81a88,channel_slice,signoff,0.328,0.000,0.006,0,0,360926
 t08,2026-12-25,cb81a88,aggregator,signoff,0.312,0.000,0.046,0,0,223449
 s09,2026-12-25,4f2043e,channel_slice,signoff --release,0.328,0.000,0.006,0,0,360926
 t09,2026-12-25,4f2043e,aggregator,signoff --release,0.312,0.000,0.046,0,0,223449
+s10,2026-12-25,f3a52a4,channel_slice,signoff,0.314,0.000,0.009,0,0,360986
+t10,2026-12-25,f3a52a4,aggregator,signoff,0.417,0.000,0.032,0,0,219722
+s11,2026-12-25,8cc26f4,channel_slice,signoff --release,0.314,0.000,0.009,0,0,360986
+t11,2026-12-25,8cc26f4,aggregator,signoff --release,0.417,0.000,0.032,0,0,219722
