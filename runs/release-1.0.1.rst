@@ -10,8 +10,8 @@ Release 1.0.1 is commit 8cc26f4. It corrects three hand-off views of release
 antenna figures of the abstracts with the top's diodes that followed from
 them, and the cell names of the merged layout. Its build folder started
 empty. Make built both levels in it with the flow of commit f3a52a4, and
-``make signoff SIGNOFF_FLAGS=--record`` gave runs s10 and t10 on those
-layouts. Commit bd83a81 then changed only the paths of the strict antenna
+the steps of ``make signoff SIGNOFF_FLAGS=--record``, each started by hand
+with the target's command line, gave runs s10 and t10 on those layouts. Commit bd83a81 then changed only the paths of the strict antenna
 check in the Makefile, and 8cc26f4 added the recorded figures. No stage
 input changed, so make rebuilt no stage, and on 8cc26f4::
 

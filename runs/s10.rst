@@ -5,10 +5,11 @@ s10: the slice with antenna judgement
 Run
 ===
 
-``make signoff SIGNOFF_FLAGS=--record`` on the flow of commit f3a52a4, with
-``build/`` pointing at an empty folder. Make rebuilt the slice from the
-netlist to GDS, and ``signoff run signoff/channel_slice.toml --record`` ran
-beside the top's layout, as ``make signoff`` runs it. The RTL, constraints
+The steps of ``make signoff SIGNOFF_FLAGS=--record`` on the flow of commit
+f3a52a4, with ``build/`` pointing at an empty folder. Make rebuilt the slice
+from the RTL to GDS, and ``signoff run -j 4 --record
+signoff/channel_slice.toml --out build/signoff-channel_slice`` ran beside the
+top's layout, the command line that the target runs, started by hand. The RTL, constraints
 and bench are those of release 1.0.
 
 Cause and fix

@@ -5,10 +5,13 @@ t10: the top without blanket diodes
 Run
 ===
 
-``make signoff SIGNOFF_FLAGS=--record`` on the flow of commit f3a52a4, after
-s10 in the same build. The top was rebuilt from the floorplan, since the
+The steps of ``make signoff SIGNOFF_FLAGS=--record`` on the flow of commit
+f3a52a4, after s10 in the same build, each started by hand with the command
+line that the target runs. The top was rebuilt from the floorplan, since the
 slice's abstract and models changed, and signed off with ``--record``. The
-project's own checks ran on the same data. The strict antenna check ran with
+project's own checks of ``SIGNOFF_SCRIPTS`` ran on the same data, the strict
+antenna check beside the sign-off run and the others after its parasitics
+were written. The strict antenna check ran with
 the path fix of commit bd83a81 (below).
 
 Cause and fix

@@ -36,9 +36,9 @@ RTL and the bench unchanged:
   cell other than the kit's standard cells and the SRAM and slice masters
   carries the block's prefix; no cell name is shared.
 
-In a build folder that started empty, `make signoff SIGNOFF_FLAGS=--record`
-rebuilt both levels to GDS and gave `SIGNOFF PASS` at both (runs s10 and
-t10). `make views` and `make signoff SIGNOFF_FLAGS=--release` followed on
+In a build folder that started empty, make rebuilt both levels to GDS, and
+the steps of `make signoff SIGNOFF_FLAGS=--record`, run one by one as the
+target runs them, gave `SIGNOFF PASS` at both (runs s10 and t10). `make views` and `make signoff SIGNOFF_FLAGS=--release` followed on
 8cc26f4 (runs s11 and t11). Every project check of `make signoff` passed.
 `signoff/pending` is empty. The release record is `runs/release-1.0.1.rst`,
 and that of release 1.0 is `runs/release-1.0.rst`.
