@@ -8,9 +8,13 @@ source flow/load.tcl
 set reports $out/reports
 
 # Tie cells
-# Synthesis leaves one tie cell of each kind, which is spread out here.
-repair_tie_fanout -separation 5 [get_lib_pins */[lindex $tie_low 0]/[lindex $tie_low 1]]
-repair_tie_fanout -separation 5 [get_lib_pins */[lindex $tie_high 0]/[lindex $tie_high 1]]
+# Synthesis leaves one tie cell of each kind, which is spread out here, one
+# beside each tied pin, and then shared by the tied pins near it.
+source flow/ties.tcl
+foreach tie [list $tie_low $tie_high] {
+    repair_tie_fanout -separation 5 [get_lib_pins */[lindex $tie 0]/[lindex $tie 1]]
+    share_ties {*}$tie $tie_fanout $tie_bin
+}
 
 # Port buffers and electrical repair
 # Case analysis holds the scan controls constant, and both buffer_ports and

@@ -63,4 +63,9 @@ set delay_cells {
 # Tie and filler cells
 set tie_high     {sg13g2_tiehi L_HI}
 set tie_low      {sg13g2_tielo L_LO}
+# A tie cell drives at most the kit's fanout limit of 8 pins, all within one
+# square of 40 um, about the spread of a clock leaf net of 8 flops (plan,
+# section 6.2).
+set tie_fanout   8
+set tie_bin      40.0
 set buffer_cell  {sg13g2_buf_1 A X}
