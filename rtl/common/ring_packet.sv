@@ -6,6 +6,7 @@
 module ring_packet (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        scan_enable,
   input  logic [2:0]  node,
   input  logic [7:0]  in_data,
   input  logic        in_frame,
@@ -27,14 +28,21 @@ module ring_packet (
   logic        in_packet;
   logic        hit;
   logic        address_taken;
+  logic        address_high_load;
+  logic        address_high_clk;
+  logic        address_low_clk;
   logic        data_byte;
   logic        read_accepted;
   logic        accepted;
   logic [7:0]  address_high;
   logic [7:0]  address_low;
+  logic        read_hold_load;
+  logic        read_hold_clk;
   logic [63:0] read_hold;
   logic [7:0]  read_byte;
   logic [7:0]  next_data;
+  logic        write_data_load;
+  logic        write_data_clk;
 
   // Byte position
   assign in_packet = !in_frame && (position < IDLE);
@@ -61,20 +69,34 @@ module ring_packet (
   end
 
   // Address bytes
-  assign address_taken = hit && in_packet && (position == 4'd2);
-  assign address_next  = {address_high, in_data};
-  assign address       = {address_high, address_low};
+  // Each address byte loads only in its own byte position of a packet to
+  // this node, so each one is clocked through a gate that opens in that
+  // cycle alone.
+  assign address_high_load = hit && in_packet && (position == 4'd1);
+  assign address_taken     = hit && in_packet && (position == 4'd2);
+  assign address_next      = {address_high, in_data};
+  assign address           = {address_high, address_low};
 
-  always_ff @(posedge ring_clk) begin
-    if (hit && in_packet && (position == 4'd1)) begin
-      address_high <= in_data;
-    end
+  clock_gate u_address_high_gate (
+    .clk         (ring_clk),
+    .enable      (address_high_load),
+    .test_enable (scan_enable),
+    .gated_clk   (address_high_clk)
+  );
+
+  always_ff @(posedge address_high_clk) begin
+    address_high <= in_data;
   end
 
-  always_ff @(posedge ring_clk) begin
-    if (address_taken) begin
-      address_low <= in_data;
-    end
+  clock_gate u_address_low_gate (
+    .clk         (ring_clk),
+    .enable      (address_taken),
+    .test_enable (scan_enable),
+    .gated_clk   (address_low_clk)
+  );
+
+  always_ff @(posedge address_low_clk) begin
+    address_low <= in_data;
   end
 
   // Read value taken with byte 2
@@ -88,10 +110,19 @@ module ring_packet (
     end
   end
 
-  always_ff @(posedge ring_clk) begin
-    if (address_taken && !write) begin
-      read_hold <= read_value;
-    end
+  // The read value loads with byte 2 of a read packet to this node, so its
+  // gate opens in that cycle alone.
+  assign read_hold_load = address_taken && !write;
+
+  clock_gate u_read_hold_gate (
+    .clk         (ring_clk),
+    .enable      (read_hold_load),
+    .test_enable (scan_enable),
+    .gated_clk   (read_hold_clk)
+  );
+
+  always_ff @(posedge read_hold_clk) begin
+    read_hold <= read_value;
   end
 
   always_comb begin
@@ -108,12 +139,20 @@ module ring_packet (
   end
 
   // Write data, most significant byte first
-  assign data_byte = hit && in_packet && (position >= 4'd3) && (position <= 4'd10);
+  // The shift register loads only with the eight data bytes of a write
+  // packet to this node, so its gate opens in those cycles alone.
+  assign data_byte       = hit && in_packet && (position >= 4'd3) && (position <= 4'd10);
+  assign write_data_load = data_byte && write;
 
-  always_ff @(posedge ring_clk) begin
-    if (data_byte && write) begin
-      write_data <= {write_data[55:0], in_data};
-    end
+  clock_gate u_write_data_gate (
+    .clk         (ring_clk),
+    .enable      (write_data_load),
+    .test_enable (scan_enable),
+    .gated_clk   (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
+    write_data <= {write_data[55:0], in_data};
   end
 
   // Status byte

@@ -8,6 +8,7 @@ module status_crossing #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_enable,
   input  logic [WIDTH-1:0] status,
   input  logic             ring_clk,
   input  logic             ring_rst_n,
@@ -16,12 +17,15 @@ module status_crossing #(
   output logic             valid
 );
 
+  logic             word_load;
+  logic             word_clk;
   logic [WIDTH-1:0] word;
   logic             req;
   logic             req_ring;
   logic             ack;
   logic             ack_core;
   logic             capture;
+  logic             mirror_clk;
   logic             refreshed;
 
   // Core side, refreshed whenever the handshake is back at rest
@@ -36,11 +40,20 @@ module status_crossing #(
   end
 
   // The word loads only out of reset, so a core reset never changes it
-  // while the ring side may still be capturing it.
-  always_ff @(posedge clk) begin
-    if (rst_n && !req && !ack_core) begin
-      word <= status;
-    end
+  // while the ring side may still be capturing it. It loads once for each
+  // handshake, when the handshake is back at rest, so its gate opens in
+  // that cycle alone.
+  assign word_load = rst_n && !req && !ack_core;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_load),
+    .test_enable (scan_enable),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word <= status;
   end
 
   cdc_sync u_ack_sync (
@@ -68,10 +81,17 @@ module status_crossing #(
     end
   end
 
-  always_ff @(posedge ring_clk) begin
-    if (capture) begin
-      mirror <= word;
-    end
+  // The mirror loads only in the capture cycle of each handshake, so its
+  // gate opens in that cycle alone.
+  clock_gate u_mirror_gate (
+    .clk         (ring_clk),
+    .enable      (capture),
+    .test_enable (scan_enable),
+    .gated_clk   (mirror_clk)
+  );
+
+  always_ff @(posedge mirror_clk) begin
+    mirror <= word;
   end
 
   // The first word after a ring reset may have been loaded before it, so

@@ -8,6 +8,7 @@ module write_crossing #(
 ) (
   input  logic             ring_clk,
   input  logic             ring_rst_n,
+  input  logic             scan_enable,
   input  logic             core_ready,
   input  logic             request,
   input  logic [WIDTH-1:0] request_word,
@@ -18,16 +19,24 @@ module write_crossing #(
   output logic [WIDTH-1:0] word
 );
 
+  logic word_clk;
   logic req;
   logic req_core;
   logic ack;
   logic ack_ring;
 
   // Ring side
-  always_ff @(posedge ring_clk) begin
-    if (request) begin
-      word <= request_word;
-    end
+  // The word loads only with a request, so its gate opens in that cycle
+  // alone.
+  clock_gate u_word_gate (
+    .clk         (ring_clk),
+    .enable      (request),
+    .test_enable (scan_enable),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word <= request_word;
   end
 
   // A core in reset never answers, so the request is withdrawn to leave the

@@ -106,6 +106,7 @@ module channel_slice #(
   slice_input_capture u_input_capture (
     .clk            (clk),
     .rst_n          (registered_rst_n),
+    .scan_enable    (scan_enable),
     .slice_id       (core_slice_id),
     .in_data        (in_data),
     .in_tag         (in_tag),
@@ -278,6 +279,7 @@ module channel_slice #(
     .rst_n          (registered_rst_n),
     .ring_clk       (ring_clk),
     .ring_rst_n     (registered_ring_rst_n),
+    .scan_enable    (scan_enable),
     .slice_id       (ring_slice_id),
     .ring_in_data   (ring_in_data),
     .ring_in_frame  (ring_in_frame),

@@ -14,6 +14,8 @@ module slice_contribution (
 );
 
   // Output register
+  // The data loads with every valid product, which on the sustained
+  // workload is nearly every cycle, so it keeps the core clock.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       contrib_valid <= 1'b0;

@@ -6,6 +6,7 @@
 module slice_input_capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
   input  logic [1:0]  slice_id,
   input  logic [23:0] in_data,
   input  logic [2:0]  in_tag,
@@ -28,12 +29,16 @@ module slice_input_capture (
   logic        taken;
   logic        hit_a;
   logic        hit_b;
+  logic        latest_a_clk;
+  logic        latest_b_clk;
   logic [23:0] latest_a;
   logic [23:0] latest_b;
   logic        have_a;
   logic        have_b;
   logic [23:0] snapshot_a;
   logic [23:0] snapshot_b;
+  logic        frame_clk;
+  logic        index_clk;
 
   // Port registers
   always_ff @(posedge clk) begin
@@ -64,13 +69,28 @@ module slice_input_capture (
   assign hit_b = taken & (tag_q == {slice_id, 1'b1});
 
   // Newest sample per stream
-  always_ff @(posedge clk) begin
-    if (hit_a) begin
-      latest_a <= data_q;
-    end
-    if (hit_b) begin
-      latest_b <= data_q;
-    end
+  // Each stream's sample loads only when a sample of that stream is taken,
+  // so each one is clocked through a gate that opens in those cycles alone.
+  clock_gate u_latest_a_gate (
+    .clk         (clk),
+    .enable      (hit_a),
+    .test_enable (scan_enable),
+    .gated_clk   (latest_a_clk)
+  );
+
+  always_ff @(posedge latest_a_clk) begin
+    latest_a <= data_q;
+  end
+
+  clock_gate u_latest_b_gate (
+    .clk         (clk),
+    .enable      (hit_b),
+    .test_enable (scan_enable),
+    .gated_clk   (latest_b_clk)
+  );
+
+  always_ff @(posedge latest_b_clk) begin
+    latest_b <= data_q;
   end
 
   always_ff @(posedge clk) begin
@@ -109,24 +129,40 @@ module slice_input_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (window_start) begin
-      frame_a <= snapshot_a;
-      frame_b <= snapshot_b;
-    end
+  // The snapshot loads only at the window start, so its gate opens in that
+  // cycle alone.
+  clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (window_start),
+    .test_enable (scan_enable),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    frame_a <= snapshot_a;
+    frame_b <= snapshot_b;
   end
 
   assign sample_missing = window_start & ~((hit_a | have_a) & (hit_b | have_b));
 
   // Window index and fill
-  always_ff @(posedge clk) begin
+  // These registers load only in reset and at the window start, so their
+  // gate opens in those cycles alone.
+  clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (window_start | ~rst_n),
+    .test_enable (scan_enable),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
     if (!rst_n) begin
       upcoming_index <= 18'd0;
       upcoming_full  <= 1'b0;
       window_index   <= 18'd0;
       window_full    <= 1'b0;
       window_seen    <= 1'b0;
-    end else if (window_start) begin
+    end else begin
       upcoming_index <= upcoming_index + 18'd1;
       upcoming_full  <= upcoming_full | (&upcoming_index[9:0]);
       window_index   <= upcoming_index;

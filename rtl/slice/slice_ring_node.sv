@@ -8,6 +8,7 @@ module slice_ring_node (
   input  logic       rst_n,
   input  logic       ring_clk,
   input  logic       ring_rst_n,
+  input  logic       scan_enable,
   input  logic [1:0] slice_id,
   input  logic [7:0] ring_in_data,
   input  logic       ring_in_frame,
@@ -43,6 +44,7 @@ module slice_ring_node (
   ring_packet u_packet (
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_rst_n),
+    .scan_enable   (scan_enable),
     .node          (node),
     .in_data       (ring_in_data),
     .in_frame      (ring_in_frame),
@@ -87,6 +89,7 @@ module slice_ring_node (
   ) u_write_crossing (
     .ring_clk     (ring_clk),
     .ring_rst_n   (ring_rst_n),
+    .scan_enable  (scan_enable),
     .core_ready   (core_ready),
     .request      (clear_request),
     .request_word (write_data[3:0]),
@@ -111,14 +114,15 @@ module slice_ring_node (
   status_crossing #(
     .WIDTH (4)
   ) u_status_crossing (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .status     (status),
-    .ring_clk   (ring_clk),
-    .ring_rst_n (ring_rst_n),
-    .core_ready (core_ready),
-    .mirror     (mirror),
-    .valid      (mirror_valid)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_enable (scan_enable),
+    .status      (status),
+    .ring_clk    (ring_clk),
+    .ring_rst_n  (ring_rst_n),
+    .core_ready  (core_ready),
+    .mirror      (mirror),
+    .valid       (mirror_valid)
   );
 
 endmodule

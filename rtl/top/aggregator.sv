@@ -206,6 +206,7 @@ module aggregator (
 
   port_accumulator u_accumulator0 (
     .clk          (clk),
+    .scan_enable  (scan_enable),
     .accumulate   (accumulate),
     .first        (first),
     .last         (last),
@@ -216,6 +217,7 @@ module aggregator (
 
   port_accumulator u_accumulator1 (
     .clk          (clk),
+    .scan_enable  (scan_enable),
     .accumulate   (accumulate),
     .first        (first),
     .last         (last),
@@ -226,6 +228,7 @@ module aggregator (
 
   port_accumulator u_accumulator2 (
     .clk          (clk),
+    .scan_enable  (scan_enable),
     .accumulate   (accumulate),
     .first        (first),
     .last         (last),
@@ -236,6 +239,7 @@ module aggregator (
 
   port_accumulator u_accumulator3 (
     .clk          (clk),
+    .scan_enable  (scan_enable),
     .accumulate   (accumulate),
     .first        (first),
     .last         (last),
@@ -248,6 +252,7 @@ module aggregator (
   output_scaler u_scaler (
     .clk         (clk),
     .rst_n       (core_reset_n),
+    .scan_enable (scan_enable),
     .result_load (accumulate && last),
     .out_shift   (out_shift),
     .results     (results),
@@ -259,6 +264,7 @@ module aggregator (
   trajectory_sequencer u_sequencer (
     .clk               (clk),
     .rst_n             (core_reset_n),
+    .scan_enable       (scan_enable),
     .frame_end         (frame_end),
     .seq_enable        (seq_enable),
     .step_frames       (step_frames),
@@ -279,6 +285,7 @@ module aggregator (
   profile_sram u_profile0 (
     .clk           (clk),
     .rst_n         (core_reset_n),
+    .scan_enable   (scan_enable),
     .read          (sram_read[0]),
     .read_address  (sram_read_address[0]),
     .write         (sram_write[0]),
@@ -291,6 +298,7 @@ module aggregator (
   profile_sram u_profile1 (
     .clk           (clk),
     .rst_n         (core_reset_n),
+    .scan_enable   (scan_enable),
     .read          (sram_read[1]),
     .read_address  (sram_read_address[1]),
     .write         (sram_write[1]),
@@ -304,6 +312,7 @@ module aggregator (
   ring_controller u_ring (
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_reset_n),
+    .scan_enable     (scan_enable),
     .ring_in_data    (ring_in_data),
     .ring_in_frame   (ring_in_frame),
     .node_out_data   (ring_data[0]),

@@ -6,6 +6,7 @@
 module output_scaler (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_enable,
   input  logic         result_load,
   input  logic [1:0]   out_shift,
   input  logic [151:0] results,
@@ -19,10 +20,13 @@ module output_scaler (
   logic [18:0]        half;
   logic signed [18:0] rounded_i;
   logic signed [18:0] rounded_q;
+  logic               scale_load;
+  logic               scaled_clk;
   logic [18:0]        scaled_i;
   logic [18:0]        scaled_q;
   logic [31:0]        saturated;
   logic [127:0]       lane_result;
+  logic               out_clk;
 
   // Lane schedule. Port p enters stage 1 on bit p and stage 2 on bit p + 1,
   // and bit 5 presents all four ports.
@@ -62,11 +66,20 @@ module output_scaler (
   assign rounded_i = selected[37:19] + half;
   assign rounded_q = selected[18:0] + half;
 
-  always_ff @(posedge clk) begin
-    if (|schedule[3:0]) begin
-      scaled_i <= rounded_i >>> shift;
-      scaled_q <= rounded_q >>> shift;
-    end
+  // Stage 1 loads only while a port is in it, so its gate opens in those
+  // cycles alone.
+  assign scale_load = |schedule[3:0];
+
+  clock_gate u_scaled_gate (
+    .clk         (clk),
+    .enable      (scale_load),
+    .test_enable (scan_enable),
+    .gated_clk   (scaled_clk)
+  );
+
+  always_ff @(posedge scaled_clk) begin
+    scaled_i <= rounded_i >>> shift;
+    scaled_q <= rounded_q >>> shift;
   end
 
   // Stage 2, saturate to 16 bits
@@ -79,24 +92,46 @@ module output_scaler (
 
   assign saturated = {saturate(scaled_i), saturate(scaled_q)};
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      if (schedule[p+1]) begin
-        lane_result[32*p +: 32] <= saturated;
-      end
+  // Each port's lane result loads only when that port is in stage 2, so
+  // each one is clocked through a gate that opens in that cycle alone.
+  for (genvar p = 0; p < 4; p++) begin : lane_set
+    logic gated_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (schedule[p+1]),
+      .test_enable (scan_enable),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      lane_result[32*p +: 32] <= saturated;
     end
   end
 
   // Output alignment
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_data  <= 128'h0;
       out_valid <= 4'h0;
     end else begin
       out_valid <= {4{schedule[5]}};
-      if (schedule[5]) begin
-        out_data <= lane_result;
-      end
+    end
+  end
+
+  // The output data loads only in reset and when all four ports are
+  // presented, so its gate opens in those cycles alone.
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (schedule[5] | ~rst_n),
+    .test_enable (scan_enable),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (!rst_n) begin
+      out_data <= 128'h0;
+    end else begin
+      out_data <= lane_result;
     end
   end
 

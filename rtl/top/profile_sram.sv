@@ -6,6 +6,7 @@
 module profile_sram (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
   input  logic        read,
   input  logic [7:0]  read_address,
   input  logic        write,
@@ -18,6 +19,9 @@ module profile_sram (
   logic        enable;
   logic        write_enable;
   logic        read_enable;
+  logic        address_load;
+  logic        address_clk;
+  logic        data_clk;
   logic [63:0] data;
   logic [63:0] dout;
 
@@ -34,18 +38,35 @@ module profile_sram (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The address loads only with a read or a write, and the data only with
+  // a write, so each one is clocked through a gate that opens in those
+  // cycles alone.
+  assign address_load = write || read;
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (address_load),
+    .test_enable (scan_enable),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     if (write) begin
       address <= write_address;
-    end else if (read) begin
+    end else begin
       address <= read_address;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write) begin
-      data <= write_data;
-    end
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (write),
+    .test_enable (scan_enable),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    data <= write_data;
   end
 
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (

@@ -6,6 +6,7 @@
 module ring_controller (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        scan_enable,
   input  logic [7:0]  ring_in_data,
   input  logic        ring_in_frame,
   output logic [7:0]  node_out_data,
@@ -66,12 +67,15 @@ module ring_controller (
   logic [9:0]  word_address;
   logic [63:0] word_data;
   logic        register_write;
+  logic        step_frames_write;
+  logic        step_frames_clk;
   logic [1:0]  status_clear;
   logic [1:0]  status;
 
   ring_packet u_packet (
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_rst_n),
+    .scan_enable   (scan_enable),
     .node          (3'd0),
     .in_data       (ring_in_data),
     .in_frame      (ring_in_frame),
@@ -193,6 +197,7 @@ module ring_controller (
   ) u_write_crossing (
     .ring_clk     (ring_clk),
     .ring_rst_n   (ring_rst_n),
+    .scan_enable  (scan_enable),
     .core_ready   (core_ready),
     .request      (crossing_request),
     .request_word ({address[9:0], write_data}),
@@ -222,10 +227,21 @@ module ring_controller (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // STEP_FRAMES loads only in reset and with its own register write, so its
+  // gate opens in those cycles alone.
+  assign step_frames_write = register_write && (word_address[7:0] == STEP_FRAMES_ADDRESS[7:0]);
+
+  clock_gate u_step_frames_gate (
+    .clk         (clk),
+    .enable      (step_frames_write | ~rst_n),
+    .test_enable (scan_enable),
+    .gated_clk   (step_frames_clk)
+  );
+
+  always_ff @(posedge step_frames_clk) begin
     if (!rst_n) begin
       step_frames <= 16'd8;
-    end else if (register_write && (word_address[7:0] == STEP_FRAMES_ADDRESS[7:0])) begin
+    end else begin
       step_frames <= word_data[15:0];
     end
   end
@@ -245,14 +261,15 @@ module ring_controller (
   status_crossing #(
     .WIDTH (27)
   ) u_status_crossing (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .status     ({status, seq_status, step_frames, out_shift, seq_enable}),
-    .ring_clk   (ring_clk),
-    .ring_rst_n (ring_rst_n),
-    .core_ready (core_ready),
-    .mirror     (mirror),
-    .valid      (mirror_valid)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_enable (scan_enable),
+    .status      ({status, seq_status, step_frames, out_shift, seq_enable}),
+    .ring_clk    (ring_clk),
+    .ring_rst_n  (ring_rst_n),
+    .core_ready  (core_ready),
+    .mirror      (mirror),
+    .valid       (mirror_valid)
   );
 
   // Exit register

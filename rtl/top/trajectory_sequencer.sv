@@ -6,6 +6,7 @@
 module trajectory_sequencer (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_enable,
   input  logic             frame_end,
   input  logic             seq_enable,
   input  logic [15:0]      step_frames,
@@ -33,6 +34,8 @@ module trajectory_sequencer (
   logic            playing;
   logic            holding;
   logic [15:0]     frame_count;
+  logic            count_load;
+  logic            count_clk;
   logic [5:0]      load_cycle;
   logic [1:0]      prefetched;
   logic [1:0]      usable;
@@ -50,6 +53,7 @@ module trajectory_sequencer (
   logic            hold;
   logic            release_current;
   logic            emit;
+  logic            param_clk;
 
   // An SRAM under release is never read again, even before its flag clears.
   assign usable = loaded & ~release_request;
@@ -98,30 +102,49 @@ module trajectory_sequencer (
   // Sequencer state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      current     <= 1'b0;
-      step        <= 3'd0;
-      playing     <= 1'b0;
-      holding     <= 1'b0;
-      frame_count <= 16'd0;
+      current <= 1'b0;
+      step    <= 3'd0;
+      playing <= 1'b0;
+      holding <= 1'b0;
     end else if (abort) begin
-      current     <= 1'b0;
-      step        <= 3'd0;
-      playing     <= 1'b0;
+      current <= 1'b0;
+      step    <= 3'd0;
+      playing <= 1'b0;
     end else if (start) begin
-      current     <= start_sram;
-      step        <= start_step;
-      playing     <= 1'b1;
-      holding     <= 1'b0;
-      frame_count <= 16'd0;
+      current <= start_sram;
+      step    <= start_step;
+      playing <= 1'b1;
+      holding <= 1'b0;
     end else if (stop) begin
-      step        <= 3'd0;
-      playing     <= 1'b0;
+      step    <= 3'd0;
+      playing <= 1'b0;
     end else if (hold) begin
-      current     <= !current;
-      step        <= 3'd0;
-      playing     <= 1'b0;
-      holding     <= 1'b1;
-    end else if (frame_end && playing) begin
+      current <= !current;
+      step    <= 3'd0;
+      playing <= 1'b0;
+      holding <= 1'b1;
+    end
+  end
+
+  // Frame count of the step
+  // The count restarts with a step and counts each frame end of a step that
+  // goes on, which are its only loads besides the reset, so its gate opens
+  // in those cycles alone. Start, stop and hold never come with an abort.
+  assign count_load = start || (frame_end && playing && !abort && !stop && !hold);
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_load | ~rst_n),
+    .test_enable (scan_enable),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (!rst_n) begin
+      frame_count <= 16'd0;
+    end else if (start) begin
+      frame_count <= 16'd0;
+    end else begin
       frame_count <= frame_count + 16'd1;
     end
   end
@@ -191,11 +214,18 @@ module trajectory_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (emit) begin
-      param_pair <= 5'(load_cycle - FIRST_WORD);
-      param_data <= sram_read_data[current];
-    end
+  // The pair and word load only in the cycles that emit a word, so their
+  // gate opens in those cycles alone.
+  clock_gate u_param_gate (
+    .clk         (clk),
+    .enable      (emit),
+    .test_enable (scan_enable),
+    .gated_clk   (param_clk)
+  );
+
+  always_ff @(posedge param_clk) begin
+    param_pair <= 5'(load_cycle - FIRST_WORD);
+    param_data <= sram_read_data[current];
   end
 
 endmodule
