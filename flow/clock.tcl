@@ -59,7 +59,8 @@ proc pin_arrival {pin corner} {
 # that lie across a blocked macro from its driver, so that the wire must go
 # round it, get a buffer of their own at their centre. Failing that, where
 # the net's slowest sink is over the limit at the first corner, the sinks
-# further than span from the driver get one.
+# further than span from the driver get one. The builder's delay nets, which
+# can join the clock pins of two SRAMs far apart, are judged alike.
 proc across_macro {x1 y1 x2 y2 boxes} {
     foreach box $boxes {
         lassign $box left bottom right top
@@ -81,7 +82,7 @@ proc split_slow_clock_nets {limit span buffer masters} {
         }
     }
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} {
+        if {[$net getSigType] ne "CLOCK" || ![regexp {^(clknet|delaynet)_} [$net getName]]} {
             continue
         }
         set driver [$net getFirstOutput]
@@ -92,6 +93,7 @@ proc split_slow_clock_nets {limit span buffer masters} {
         set worst 0.0
         set far {}
         set across {}
+        set loads {}
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
@@ -102,6 +104,7 @@ proc split_slow_clock_nets {limit span buffer masters} {
             }
             lassign [$iterm getAvgXY] found x y
             set load [list $x $y [$iterm getName]]
+            lappend loads $load
             if {[across_macro $driver_x $driver_y $x $y $boxes]} {
                 lappend across $load
             }
@@ -118,14 +121,51 @@ proc split_slow_clock_nets {limit span buffer masters} {
         } else {
             continue
         }
-        set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
-        set name clkspan_[llength [$block getInsts]]
-        set pins [lmap load $group {get_pins [lindex $load 2]}]
-        insert_buffer -buffer_cell $buffer -net [$net getName] -load_pins $pins \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name $name -net_name ${name}_net
-        puts [format "Clock net %s: %.3f ns at its slowest sink, %d sinks %s behind %s" \
-            [$net getName] $worst [llength $group] $reason $name]
+        # The sinks of the group are parted by place, each part holding the
+        # sinks within span of its first one, so that no buffer stands
+        # between two distant sinks.
+        set parts {}
+        set rest [lsort -index 2 $group]
+        while {[llength $rest]} {
+            lassign [lindex $rest 0] first_x first_y
+            set part {}
+            set others {}
+            foreach load $rest {
+                lassign $load x y
+                if {[ord::dbu_to_microns [expr {abs($x - $first_x) + abs($y - $first_y)}]] <= $span} {
+                    lappend part $load
+                } else {
+                    lappend others $load
+                }
+            }
+            lappend parts $part
+            set rest $others
+        }
+        # The sinks left on the net get a buffer of the same kind at their
+        # centre, so that every sink of the net stays at the same depth of the
+        # tree and the split adds no skew of its own.
+        set near {}
+        foreach load $loads {
+            if {[lsearch -exact -index 2 $group [lindex $load 2]] < 0} {
+                lappend near $load
+            }
+        }
+        set kinds [lrepeat [llength $parts] $reason]
+        lappend parts $near
+        lappend kinds "left on the net"
+        foreach part $parts kind $kinds {
+            if {![llength $part]} {
+                continue
+            }
+            set x [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 0}]] / [llength $part]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / [llength $part]}]
+            set name clkspan_[llength [$block getInsts]]
+            set pins [lmap load $part {get_pins [lindex $load 2]}]
+            insert_buffer -buffer_cell $buffer -net [$net getName] -load_pins $pins \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name $name -net_name ${name}_net
+            puts [format "Clock net %s: %.3f ns at its slowest sink, %d sinks %s behind %s" \
+                [$net getName] $worst [llength $part] $kind $name]
+        }
     }
 }

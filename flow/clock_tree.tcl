@@ -18,6 +18,9 @@ clock_tree_synthesis -sink_clustering_enable \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -distance_between_buffers $clock_buffer_distance \
     -buf_list $clock_buffers \
+    -root_buf $clock_root_buffer \
+    -tree_buf $clock_tree_buffer \
+    -sink_clustering_buffer $clock_sink_buffer \
     -repair_clock_nets
 
 # Fanout limit
@@ -30,6 +33,11 @@ detailed_placement
 # delay counts from the mean clock arrival at the registers.
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
+
+# Long clock nets, judged with the clocks propagated
+estimate_parasitics -placement
+split_slow_clock_nets $clock_slew_limit $clock_span $clock_span_buffer $macro_masters
+detailed_placement
 estimate_parasitics -placement
 file delete $reports/6_1_clock_tree_tree.txt
 report_clock_tree $reports/6_1_clock_tree_tree.txt "Clock tree before timing repair"

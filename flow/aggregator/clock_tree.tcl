@@ -146,6 +146,9 @@ clock_tree_synthesis -clk_nets [list $own_net ring_clk] \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -distance_between_buffers $clock_buffer_distance \
     -buf_list $clock_buffers \
+    -root_buf $clock_root_buffer \
+    -tree_buf $clock_tree_buffer \
+    -sink_clustering_buffer $clock_sink_buffer \
     -repair_clock_nets
 split_clock_fanout $clock_cluster_size $clock_split_buffer
 

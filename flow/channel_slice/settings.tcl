@@ -56,10 +56,24 @@ set place_density          0.60
 # The kit's fanout limit of 8 holds on the clock too, so no cluster of sinks
 # is larger and the root is buffered every 100 um.
 set clock_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The builder takes the largest buffer of the list for every level unless
+# told otherwise. A leaf net of 8 flops and 60 um is about 45 fF, and an inner
+# net of 8 buffer inputs and 100 um about 90 fF; sg13g2_buf_8 drives either
+# well inside the clock-path transition limit, at half the switching energy
+# of sg13g2_buf_16 and half its input load (plan, section 7).
+set clock_root_buffer      sg13g2_buf_8
+set clock_tree_buffer      sg13g2_buf_8
+set clock_sink_buffer      sg13g2_buf_8
 set clock_cluster_size     8
 set clock_cluster_diameter 60
 set clock_buffer_distance  100
 set clock_split_buffer     sg13g2_buf_8
+# A clock net whose slowest sink passes 0.18 ns at the slow corner before
+# routing, which leaves room under the 0.23 ns limit for the routed wire,
+# gets a buffer for its sinks beyond 300 um, and its other sinks one too.
+set clock_slew_limit       0.18
+set clock_span             300.0
+set clock_span_buffer      sg13g2_buf_8
 
 # Timing repair
 set setup_margin           0.05
