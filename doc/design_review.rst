@@ -13,8 +13,11 @@ Design review of the plan
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. Each finding below gives the failing case,
 its severity, the change made and the test or run that covers it. Rows R1 to
-R10 come from the first review and rows S1 to S4 from a second one. Bench runs
-are named by their plusargs (``aggregator_tb``).
+R10 come from the first review and rows S1 to S4 from a second one. Rows C1 to
+C6 come from a review of the changed clock plan of release 1.1 (clock gating,
+tree cells, clock-path transition limit and tie cells), held in the same way
+on the requirements and the plan alone. Bench runs are named by their
+plusargs (``aggregator_tb``).
 
 .. list-table::
    :header-rows: 1
@@ -161,3 +164,74 @@ are named by their plusargs (``aggregator_tb``).
        written samples.
      - ``test=resets``: a core reset that ends in mid-frame, against the
        model.
+   * - C1
+     - The load conditions of the pair register and phase gates in plan
+       section 10.1 leave out the core reset. If the gates did, a core reset
+       alone would keep the old gain, rate, delay and phase behind closed
+       gates, and a stream after it without a commit would give non-zero
+       outputs where section 2.5 requires zero.
+     - high
+     - The gates' enables include the core reset, as every gate of a group
+       with a synchronous reset does (``| ~rst_n``, since release 1.0); the
+       table left it out. Section 10.1 now names it in every such row.
+     - ``test=resets +seed=1`` and ``+seed=2`` (core reset alone in
+       mid-traffic, then the stream against the model), on RTL and on the
+       final netlists (sign-off ``bench`` and ``gatesim``, runs s12 and t12).
+   * - C2
+     - The -0.30 ns minimum delay of the slice ports (section 9.1) counts
+       0.125 ns for half of the top tree's 0.25 ns skew budget, but the top
+       tree spread 0.46 ns in release 1.0, and the clock paths of the top and
+       the slices part at the hub with about 2 ns each of path that 5% OCV
+       does not share. A hub register on a late leaf then captures slice
+       output data up to about 0.48 ns after the slice's mean clock.
+     - high
+     - The split of long clock nets now puts every sink of a split net behind
+       a buffer of the same kind, so no sink gains a stage over the others
+       of its net (section 7.2), and the budget table of section 7.3 gives
+       the top tree's spread from the new runs. Boundary hold is judged flat,
+       with 5% OCV on the whole clock path of both levels.
+     - ``make flat-timing`` (hold at the fast corner on every boundary path
+       of all four instances, both modes) and ``make clock-report``, run t12.
+   * - C3
+     - The 0.23 ns slow-corner limit stands for 150 ps at the typical corner
+       only where the slew scales as the cells do. A pin whose slew is mostly
+       wire RC, which changes less between the corners, could read 0.23 ns at
+       the slow corner and 0.18 ns at the typical one.
+     - medium
+     - The slow-corner limit does not replace the typical one: the sign-off
+       holds every clock pin to 150 ps at the typical corner, and the SDC limit
+       holds at every corner. Section 7.2 says so.
+     - Sign-off ``clocks`` (typical corner, 150 ps) and ``make clock-slew``
+       (slow and fast corners, both modes), runs s12 and t12.
+   * - C4
+     - ``sg13g2_slgcp_1`` drives about an eighth of ``sg13g2_buf_8``. A gate
+       driving a leaf of eight flops directly (45 fF) would reach about
+       0.30 ns at the slow corner, over the 0.23 ns limit.
+     - medium
+     - None needed: the tree builder roots each gate's subtree in one
+       ``sg13g2_buf_8`` beside the gate, so a gate drives one buffer input.
+       In the slice of release 1.1 after the tree is built, each of the 36
+       gates drives one ``sg13g2_buf_8``, with 0.071 to 0.094 ns at the gate
+       output at the slow corner.
+     - ``make clock-slew`` and sign-off ``clocks`` and ``electrical``, runs
+       s12 and t12.
+   * - C5
+     - Section 10.1 put every ring row on ``ring_clk``, which would place the
+       core side of the status crossing and ``STEP_FRAMES``, read by the
+       sequencer on ``clk``, in the ring domain with no crossing.
+     - medium
+     - The registers are where they were: the held status words and
+       ``STEP_FRAMES`` are on ``clk``, and only the packet registers, the
+       mirrors and the held write words on ``ring_clk``. Each gate takes the
+       clock of its registers. The note in section 10.1 now says so.
+     - Sign-off ``crossings`` and the scan check that each chain keeps one
+       clock domain (``make check-floorplan``), runs s12 and t12.
+   * - C6
+     - The bank 2 write-data hold margin at the slice's sign-off was +0.006 ns
+       on the release 1.0 tree. A new tree that moves bank 2's clock by more
+       than that against ``data_q`` fails hold.
+     - medium
+     - Hold is repaired on the new tree at both corners with the flow's
+       0.05 ns margin, after the tree and again after global route.
+     - Sign-off ``slack`` (hold, fast corner) at the slice, run s12, and
+       ``make flat-timing`` in all four instances, run t12.

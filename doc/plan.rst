@@ -395,6 +395,27 @@ each slice 4 (``scan_in[3:0]``, ``scan_out[3:0]``). Chains 0 to 2 are
 through the top's own segment and then through ``u_slice0`` to ``u_slice3`` in
 order.
 
+5.4 Clock gating
+----------------
+
+A register group that holds in most cycles of the sustained workload takes
+its clock through a clock gate (``clock_gate``, on the kit's latch-based
+``sg13g2_slgcp_1``). The gate's enable is exactly the condition under which
+the group loads, with the group's synchronous reset added where it has one,
+so the registers hold the same value in every cycle as with an enable on an
+ungated clock. ``scan_enable`` opens every gate in ``shift``. One gate serves
+all registers of a module that load under the same condition. A group that
+loads in nearly every cycle of the stream keeps the ungated clock with an
+enable, since its gate would open in every cycle and add a clocked cell: the
+four port sums and the slices' contribution data load in 99.4% of the
+stream's cycles.
+
+The gated groups, their load conditions and their load shares are given in
+section 10, from ``tools/load_shares.py``, which counts the cycles in which
+each gate's enable is high on the bench's workload run: over the whole run
+with both resets released, and over the measured interval of the sustained
+stream alone. A slice has 36 gates and the top 24 of its own.
+
 6 Floorplan
 ===========
 
@@ -475,6 +496,20 @@ the tie cells are spread one to every few flops (13,057 in all). Electrical
 and timing repair, the clock trees and hold repair add 17,698 buffers to the
 8,534 of synthesis. Without the tie cells the block holds 91,973 cells.
 
+6.3 Tie cells
+-------------
+
+Placement gives every tied pin a tie cell beside it. A tie cell then drives
+the tied pins near it: the die is cut into squares of 40 um, and within each
+square the tied pins of one kind are taken in order along the rows, at most
+eight to a tie cell, which is the one nearest their centre. Eight is the
+kit's fanout limit, which the sign-off holds on every net. The 40 um square
+gives a tie net at most 80 um of wire from its cell to its farthest pin,
+about the spread of a clock leaf net of eight flops (section 7), and a tie
+net carries no switching current, so its length costs only routing
+resource. A tie net that reaches a block pin is left alone. In the slice
+placed for release 1.0.1, the 2,792 tie cells become 514 at scan stitching.
+
 7 Clock distribution
 ====================
 
@@ -485,6 +520,51 @@ profile SRAM clock pins, branches from the same root and is delayed to match
 the slices' internal insertion delay, as given by the slice's timing views, so
 the flops on both sides of every boundary are clocked together. Each slice has
 its own tree from its centre pin to its flops and its four bank clock pins.
+A clock gate (section 5.4) is a sink of the tree, and the registers behind it
+have a subtree of their own.
+
+7.1 Tree cells
+--------------
+
+The slice trees and the top's own tree use ``sg13g2_buf_8`` at every level.
+A leaf net holds at most eight sinks within 60 um, about 45 fF; an inner net
+holds at most eight buffer inputs of 8.6 fF and about 100 um of wire, about
+90 fF. At the slow corner ``sg13g2_buf_8`` drives 0.19 pF in 0.16 ns, so
+either net stays well inside the transition limit below. ``sg13g2_buf_16``
+switches twice the internal energy (0.073 pJ against 0.037 pJ on a rising
+output at the typical corner) into twice the input load, and the builder
+takes it at every level unless told otherwise: release 1.0 had 649 of them
+in each slice. The trunk and the H-tree of the top keep ``sg13g2_buf_16``,
+since they drive wires of up to 250 um to a single load.
+
+7.2 Clock-path transition limit
+-------------------------------
+
+The sign-off holds every clock pin to 150 ps at the typical corner. Over the
+loads of the tree, from 0.09 to 0.52 pF, the output transition of
+``sg13g2_buf_4`` and ``sg13g2_buf_8`` is 1.54 times longer at the slow corner
+than at the typical one (the kit's Liberty tables), so the clock-path limit
+at the slow corner is 150 ps times 1.54, 0.23 ns. Both SDCs set it with
+``set_max_transition -clock_path``; it holds at every corner, and it binds
+at the slow one. It does not replace the typical limit: a pin whose slew is
+mostly wire, which changes less between corners than a cell, could meet
+0.23 ns at the slow corner and not 150 ps at the typical one, so the
+sign-off's check at the typical corner still stands beside it. The clock
+gate ``sg13g2_slgcp_1`` has the same ratio, 1.55. ``make clock-slew`` reads the slew at every pin of the clock
+network (buffers, gates, and the clock pins of flops and macros) at each
+corner and mode on the final layouts, and ``make signoff`` fails where one
+is over.
+
+Before routing, a clock net made by the tree builder whose slowest sink is
+over 0.18 ns at the slow corner, which leaves room for the routed wire, or
+whose wire must pass round a macro, is split: its distant sinks, parted by
+place so that each part lies within 300 um, get a buffer at the centre of
+each part, and the sinks left on the net get one too, so that every sink of
+the net stays at the same depth of the tree. The builder's delay nets are
+judged alike, since one can join the clock pins of two banks 900 um apart.
+
+7.3 Budgets
+-----------
 
 The budgets below keep the flat targets of 5.1 ns insertion and 0.8 ns skew.
 The measured figures come from the flat clock report of run t08 at the slow
@@ -575,3 +655,46 @@ Ports                                           Clock        Way    Max, func Mi
 ``ring_in_*``, ``scan_in[3]``                   ``ring_clk`` input  35.0 ns   -0.30 ns
 ``ring_out_*``, ``scan_out[3]``                 ``ring_clk`` output 35.0 ns   -0.30 ns
 =============================================== ============ ====== ========= =========
+
+10 Power
+========
+
+10.1 Clock gates and load shares
+--------------------------------
+
+The gates of section 5.4 are given below, one row for each kind of gate, with
+the share of cycles in which the gate opens on the bench's workload run
+(``tools/load_shares.py``, on the RTL of release 1.1). The first share counts
+all cycles with both resets released, configuration included; the second
+only the measured interval of the sustained stream. A slice row holds for
+each of the four slices.
+
+============================================== ===== ===== ================================= ========= =========
+Gate                                           Gates Flops Load condition                    Whole     Stream
+============================================== ===== ===== ================================= ========= =========
+Slice ``u_pair_registers.shadow_set[p]``       8     64    parameter write to p, or reset    0.04%     0.09%
+Slice ``u_pair_registers.u_fixed_gate``        1     320   commit, or reset                  0.04%     0.09%
+Slice ``u_pair_registers.delay_set[p]``        8     25    p's step or commit, or reset      3.98%     12.51%
+Slice ``u_nco.phase_set[p]``                   8     16    pair p's step, or reset           3.95%     12.42%
+Slice ``u_input_capture`` latest A and B       2     24    a sample for stream A or B        3.94%     12.42%
+Slice ``u_input_capture`` frame and index      2     48+39 window start, or reset            3.95%     12.42%
+Slice ``u_ring_node.u_packet`` address, hold   3     8-64  address bytes, read of this node  0.20%     0.49%
+Slice ``u_ring_node.u_packet`` write data      1     64    data byte of a write to this node 0.00%     0.00%
+Slice ``u_ring_node`` status word and mirror   2     4     status request, mirror capture    2.9-16.7% 2.9-16.7%
+Slice ``u_ring_node.u_write_crossing`` word    1     4     write request                     0.00%     0.00%
+Top ``u_accumulator<k>.u_result_gate``         4     38    slot 7 add of port k              3.94%     12.42%
+Top ``u_scaler.u_scaled_gate``                 1     38    a port in scaler stage 1          15.75%    49.68%
+Top ``u_scaler.lane_set[k].u_gate``            4     32    port k in scaler stage 2          3.94%     12.42%
+Top ``u_scaler.u_out_gate``                    1     128   output stage, or reset            3.94%     12.42%
+Top ``u_sequencer`` parameter and count        2     69+16 emit; step or frame end, or reset 0.9-3.5%  2.7-11.0%
+Top ``u_profile<k>`` data and address          4     64+8  host write; read or write         0.2-1.7%  0.0-2.7%
+Top ``u_ring.u_packet`` address, hold, data    4     8-64  packet bytes                      0.4-47.4% 0.8-21.2%
+Top ``u_ring`` status word, mirror, write word 3     27-74 crossing requests and captures    2.9-16.7% 2.7-16.7%
+Top ``u_ring.u_step_frames_gate``              1     16    ``STEP_FRAMES`` write, or reset   0.01%     0.00%
+============================================== ===== ===== ================================= ========= =========
+
+Each gate takes the clock of its registers. The packet registers, the
+mirrors and the held write words are on ``ring_clk``, at 50 ns; the held
+status words, ``STEP_FRAMES`` and all other rows are on ``clk``. The slices'
+pair registers had their gates in release 1.0; release 1.1 adds the
+input capture and ring rows in each slice and every gate of the top.
