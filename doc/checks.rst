@@ -106,3 +106,12 @@ and failed there. The make targets are listed in the README.
      - the top layout of release 1.0 with one slice pin diode removed
        (``block_diode_616``)
      - a gate at ratio 378.8 against 200
+   * - power table (``tools/power_table.tcl``)
+     - a per-instance power table cut to 100 rows, and one with an
+       unreadable figure
+     - stops on the first layout instance missing from the table, and on
+       the unreadable line
+   * - buffer causes (``tools/buffer_causes.tcl``)
+     - a build folder without ``6_1_clock_tree.odb``, and one whose
+       ``4_global_place.odb`` is the floorplan's
+     - stops on the missing database; 1,004 cells match no rule and it fails

@@ -169,3 +169,96 @@ proc split_slow_clock_nets {limit span buffer masters} {
         }
     }
 }
+
+# Leaf balance
+# The builder balances the levels of the tree, not the arrivals behind them,
+# and a small gated subtree or a leaf near its root can clock its registers
+# well before the rest. Each round measures the arrival at every register
+# of the clock at the first corner, and gives every leaf whose earliest
+# register is more than window before the latest register of the clock,
+# and whose own latest register stays step before it, a buffer ahead of the
+# leaf's driver, beside it. The latest register of the first round stays
+# the target. The rounds end when no leaf moves.
+proc balance_clock_leaves {clock window step buffer corner} {
+    set block [ord::get_db_block]
+    set total 0
+    for {set round 1} {$round <= 8} {incr round} {
+        estimate_parasitics -placement
+        set all [::clock_arrival::latencies [::clock_arrival::macros]]
+        if {![dict exists $all $clock]} {
+            error "balance_clock_leaves: no register arrival of $clock"
+        }
+        set leaves [dict create]
+        set latest 0.0
+        dict for {pin corners} [dict get $all $clock] {
+            if {![dict exists $corners $corner]} {
+                continue
+            }
+            set time [expr {[dict get $corners $corner] * 1e9}]
+            set latest [expr {max($latest, $time)}]
+            set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+            if {$driver ne "NULL"} {
+                dict lappend leaves [[$driver getInst] getName] $time
+            }
+        }
+        # The first round's latest register is the target of every round, so
+        # that a leaf delayed past it draws no other leaf after it.
+        if {$round == 1} {
+            set target $latest
+        }
+        set moved 0
+        dict for {name times} $leaves {
+            set first [tcl::mathfunc::min {*}$times]
+            set last  [tcl::mathfunc::max {*}$times]
+            if {$first >= $target - $window || $last + $step > $target} {
+                continue
+            }
+            set driver [$block findInst $name]
+            # Only a driver whose loads are all registers, beside the builder's
+            # dummy loads, is a leaf: one that also drives buffers or gates
+            # would delay the subtrees behind them.
+            set loads 0
+            set output_net "NULL"
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set output_net [$iterm getNet]
+                }
+            }
+            if {$output_net eq "NULL"} {
+                continue
+            }
+            foreach iterm [$output_net getITerms] {
+                if {[$iterm isInputSignal] && ![string match clkload* [[$iterm getInst] getName]]} {
+                    incr loads
+                }
+            }
+            if {$loads != [llength $times]} {
+                continue
+            }
+            set input ""
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+                    set input $iterm
+                }
+            }
+            if {$input eq "" || [$input getNet] eq "NULL"} {
+                continue
+            }
+            lassign [$input getAvgXY] found x y
+            set cell_name clkbalance_[llength [$block getInsts]]
+            set inserted [sta::sta_to_db_inst [insert_buffer -buffer_cell $buffer -net [[$input getNet] getName] \
+                -load_pins [get_pins [$input getName]] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name $cell_name -net_name ${cell_name}_net]]
+            [[$inserted findITerm X] getNet] setSigType CLOCK
+            incr moved
+        }
+        puts [format "Leaf balance of %s, round %d: registers up to %.3f ns, target %.3f ns, %d leaves delayed" \
+            $clock $round $latest $target $moved]
+        set total [expr {$total + $moved}]
+        if {!$moved} {
+            break
+        }
+    }
+    return $total
+}

@@ -34,9 +34,8 @@ report_timing_summary 6_2_before_repair
 # Timing repair
 # Routed wires read slower than the placement estimate, so setup and hold are
 # repaired again and the moved cells rerouted. The margins of 20% cover the
-# 12% that sign-off adds to the nominal capacitance at the slow corner. Some
-# bank outputs reach their capture registers over 300 um and passed the
-# capacitance limit here but not once extracted, so long wires are split.
+# 12% that sign-off adds to the nominal capacitance at the slow corner.
+# Wires longer than each level's max_wire_length are split.
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose

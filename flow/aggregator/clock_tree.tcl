@@ -140,7 +140,18 @@ set own_tap [[[$block findNet $own_net] getFirstOutput] getInst]
 foreach iterm $profile_pins {
     $iterm disconnect
 }
-clock_tree_synthesis -clk_nets [list $own_net ring_clk] \
+# Gated clocks
+# The builder makes a subtree below each clock gate of the top only where
+# it is given the gate's output net, and then balances the subtree with the
+# tree above the gate.
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+puts "Clock gates: [llength $gated_nets]"
+clock_tree_synthesis -clk_nets [join [concat [list $own_net ring_clk] $gated_nets] " "] \
     -sink_clustering_enable \
     -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
@@ -222,6 +233,7 @@ read_sdc constraints/$level.sdc
 # Long clock nets, judged with the clocks propagated
 estimate_parasitics -placement
 split_slow_clock_nets $clock_slew_limit $clock_span $clock_span_buffer $macro_masters
+balance_clock_leaves clk $clock_balance_window $clock_balance_step $clock_balance_buffer slow
 
 proc clock_gap {} {
     set times {}

@@ -74,6 +74,13 @@ set clock_split_buffer     sg13g2_buf_8
 set clock_slew_limit       0.18
 set clock_span             300.0
 set clock_span_buffer      sg13g2_buf_8
+# A leaf whose earliest flop is more than 0.18 ns before the latest flop at
+# the slow corner gets a delay buffer ahead of its driver, about 0.1 ns
+# each, while its own latest flop stays 0.12 ns before the latest; the slice
+# tree's part budget is 0.25 ns (plan, section 7.3).
+set clock_balance_window   0.18
+set clock_balance_step     0.12
+set clock_balance_buffer   sg13g2_buf_2
 
 # Timing repair
 set setup_margin           0.05
@@ -82,8 +89,13 @@ set hold_buffer_percent    10
 
 # Global route
 # Metal2 is the most crowded layer and keeps the least of its capacity.
+# Repair after global route splits only wires over 1,500 um, the length
+# below which the resizer finds that a buffer slows a wire of this kit
+# (RSZ-0065: 1,471 um); slew and capacitance are repaired by their own
+# limits. The bank read-data nets, for which 200 um was once set, run at
+# most 25 um to their capture registers at the bank pins.
 set layer_adjustments      {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
-set max_wire_length        200
+set max_wire_length        1500
 set antenna_cell           sg13g2_antennanp
 set antenna_iterations     5
 set antenna_margin         10
