@@ -170,25 +170,120 @@ proc split_slow_clock_nets {limit span buffer masters} {
     }
 }
 
-# Leaf balance
+# Tree balance
 # The builder balances the levels of the tree, not the arrivals behind them,
-# and a small gated subtree or a leaf near its root can clock its registers
-# well before the rest. Each round measures the arrival at every register
-# of the clock at the first corner, and gives every leaf whose earliest
-# register is more than window before the latest register of the clock,
-# and whose own latest register stays step before it, a buffer ahead of the
-# leaf's driver, beside it. The latest register of the first round stays
-# the target. The rounds end when no leaf moves.
-proc balance_clock_leaves {clock window step buffer corner} {
+# and a gated subtree, or a leaf near its root, can clock its registers well
+# before the rest. Each round measures the arrival at every register of the
+# clock at the first corner, and walks the tree down from the clock port.
+# A tree cell whose registers all arrive at least step before the target,
+# and some of them more than window before it, gets a buffer ahead of its
+# input, beside it, which delays its whole subtree at once; other cells pass
+# the walk on to the cells they drive. The target is the latest register of
+# the first round, so that a subtree delayed past it draws no other after
+# it. The rounds end when no cell moves.
+proc clock_tree_cell {inst} {
+    return [regexp {^sg13g2_(buf|inv|slgcp|dlygate)} [[$inst getMaster] getName]]
+}
+
+proc clock_cell_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return "NULL"
+}
+
+# Earliest and latest register arrival below a net, in ns; empty if none
+proc clock_span_below {net} {
+    set first ""
+    set last ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set name [$iterm getName]
+        if {[dict exists $::balance_times $name]} {
+            set times [list [dict get $::balance_times $name] [dict get $::balance_times $name]]
+        } elseif {[clock_tree_cell $inst] && [[$iterm getMTerm] getName] in {A CLK}} {
+            set key [$inst getName]
+            if {![dict exists $::balance_below $key]} {
+                dict set ::balance_below $key {}
+                set output [clock_cell_output $inst]
+                if {$output ne "NULL"} {
+                    dict set ::balance_below $key [clock_span_below $output]
+                }
+            }
+            set times [dict get $::balance_below $key]
+        } else {
+            continue
+        }
+        if {![llength $times]} {
+            continue
+        }
+        lassign $times low high
+        if {$first eq "" || $low < $first} {
+            set first $low
+        }
+        if {$last eq "" || $high > $last} {
+            set last $high
+        }
+    }
+    if {$first eq ""} {
+        return {}
+    }
+    return [list $first $last]
+}
+
+proc balance_walk {net target window step buffer} {
+    set moved 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![clock_tree_cell $inst] || [[$iterm getMTerm] getName] ni {A CLK}} {
+            continue
+        }
+        set times [dict get $::balance_below [$inst getName]]
+        if {![llength $times]} {
+            continue
+        }
+        lassign $times first last
+        if {$first >= $target - $window} {
+            continue
+        }
+        if {$last + $step <= $target} {
+            set block [ord::get_db_block]
+            lassign [$iterm getAvgXY] found x y
+            set cell_name clkbalance_[llength [$block getInsts]]
+            set inserted [sta::sta_to_db_inst [insert_buffer -buffer_cell $buffer -net [$net getName] \
+                -load_pins [get_pins [$iterm getName]] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name $cell_name -net_name ${cell_name}_net]]
+            [[$inserted findITerm X] getNet] setSigType CLOCK
+            incr moved
+        } else {
+            set output [clock_cell_output $inst]
+            if {$output ne "NULL"} {
+                incr moved [balance_walk $output $target $window $step $buffer]
+            }
+        }
+    }
+    return $moved
+}
+
+proc balance_clock_tree {clock port window step buffer corner} {
     set block [ord::get_db_block]
     set total 0
     for {set round 1} {$round <= 8} {incr round} {
         estimate_parasitics -placement
         set all [::clock_arrival::latencies [::clock_arrival::macros]]
         if {![dict exists $all $clock]} {
-            error "balance_clock_leaves: no register arrival of $clock"
+            error "balance_clock_tree: no register arrival of $clock"
         }
-        set leaves [dict create]
+        set ::balance_times [dict create]
         set latest 0.0
         dict for {pin corners} [dict get $all $clock] {
             if {![dict exists $corners $corner]} {
@@ -196,64 +291,16 @@ proc balance_clock_leaves {clock window step buffer corner} {
             }
             set time [expr {[dict get $corners $corner] * 1e9}]
             set latest [expr {max($latest, $time)}]
-            set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-            if {$driver ne "NULL"} {
-                dict lappend leaves [[$driver getInst] getName] $time
-            }
+            dict set ::balance_times [[sta::sta_to_db_pin $pin] getName] $time
         }
-        # The first round's latest register is the target of every round, so
-        # that a leaf delayed past it draws no other leaf after it.
         if {$round == 1} {
             set target $latest
         }
-        set moved 0
-        dict for {name times} $leaves {
-            set first [tcl::mathfunc::min {*}$times]
-            set last  [tcl::mathfunc::max {*}$times]
-            if {$first >= $target - $window || $last + $step > $target} {
-                continue
-            }
-            set driver [$block findInst $name]
-            # Only a driver whose loads are all registers, beside the builder's
-            # dummy loads, is a leaf: one that also drives buffers or gates
-            # would delay the subtrees behind them.
-            set loads 0
-            set output_net "NULL"
-            foreach iterm [$driver getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set output_net [$iterm getNet]
-                }
-            }
-            if {$output_net eq "NULL"} {
-                continue
-            }
-            foreach iterm [$output_net getITerms] {
-                if {[$iterm isInputSignal] && ![string match clkload* [[$iterm getInst] getName]]} {
-                    incr loads
-                }
-            }
-            if {$loads != [llength $times]} {
-                continue
-            }
-            set input ""
-            foreach iterm [$driver getITerms] {
-                if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
-                    set input $iterm
-                }
-            }
-            if {$input eq "" || [$input getNet] eq "NULL"} {
-                continue
-            }
-            lassign [$input getAvgXY] found x y
-            set cell_name clkbalance_[llength [$block getInsts]]
-            set inserted [sta::sta_to_db_inst [insert_buffer -buffer_cell $buffer -net [[$input getNet] getName] \
-                -load_pins [get_pins [$input getName]] \
-                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                -buffer_name $cell_name -net_name ${cell_name}_net]]
-            [[$inserted findITerm X] getNet] setSigType CLOCK
-            incr moved
-        }
-        puts [format "Leaf balance of %s, round %d: registers up to %.3f ns, target %.3f ns, %d leaves delayed" \
+        set ::balance_below [dict create]
+        set root [[$block findBTerm $port] getNet]
+        clock_span_below $root
+        set moved [balance_walk $root $target $window $step $buffer]
+        puts [format "Tree balance of %s, round %d: registers up to %.3f ns, target %.3f ns, %d subtrees delayed" \
             $clock $round $latest $target $moved]
         set total [expr {$total + $moved}]
         if {!$moved} {

@@ -37,7 +37,7 @@ read_sdc constraints/$level.sdc
 # Long clock nets, judged with the clocks propagated
 estimate_parasitics -placement
 split_slow_clock_nets $clock_slew_limit $clock_span $clock_span_buffer $macro_masters
-balance_clock_leaves clk $clock_balance_window $clock_balance_step $clock_balance_buffer $timing_corner
+balance_clock_tree clk clk $clock_balance_window $clock_balance_step $clock_balance_buffer $timing_corner
 detailed_placement
 estimate_parasitics -placement
 file delete $reports/6_1_clock_tree_tree.txt

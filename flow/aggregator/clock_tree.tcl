@@ -233,7 +233,7 @@ read_sdc constraints/$level.sdc
 # Long clock nets, judged with the clocks propagated
 estimate_parasitics -placement
 split_slow_clock_nets $clock_slew_limit $clock_span $clock_span_buffer $macro_masters
-balance_clock_leaves clk $clock_balance_window $clock_balance_step $clock_balance_buffer slow
+balance_clock_tree clk clk $clock_balance_window $clock_balance_step $clock_balance_buffer slow
 
 proc clock_gap {} {
     set times {}

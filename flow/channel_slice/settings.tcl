@@ -74,10 +74,10 @@ set clock_split_buffer     sg13g2_buf_8
 set clock_slew_limit       0.18
 set clock_span             300.0
 set clock_span_buffer      sg13g2_buf_8
-# A leaf whose earliest flop is more than 0.18 ns before the latest flop at
-# the slow corner gets a delay buffer ahead of its driver, about 0.1 ns
-# each, while its own latest flop stays 0.12 ns before the latest; the slice
-# tree's part budget is 0.25 ns (plan, section 7.3).
+# A subtree of the tree whose flops all arrive at least 0.12 ns before the
+# latest flop at the slow corner, and some more than 0.18 ns before it, gets
+# a delay buffer of about 0.1 ns ahead of its root; the slice tree's part
+# budget is 0.25 ns (plan, section 7.3).
 set clock_balance_window   0.18
 set clock_balance_step     0.12
 set clock_balance_buffer   sg13g2_buf_2
