@@ -563,6 +563,20 @@ each part, and the sinks left on the net get one too, so that every sink of
 the net stays at the same depth of the tree. The builder's delay nets are
 judged alike, since one can join the clock pins of two banks 900 um apart.
 
+The builder balances the levels of the tree, not the arrivals behind them,
+and a gated subtree or a leaf near the root can clock its registers well
+before the rest. After the split, the arrival of every register at the slow
+corner is measured, and the tree is walked down from the clock port: a tree
+cell whose registers all arrive at least 0.12 ns before the latest register,
+and some of them more than 0.18 ns before it, gets one ``sg13g2_buf_2``
+(about 0.1 ns) ahead of its input, which delays its whole subtree; any other
+cell passes the walk on to the cells it drives. The rounds repeat until no
+cell moves. A subtree is delayed at its root rather than leaf by leaf, so
+that few cells are added: at the top, where the register tree ran about
+0.5 ns ahead of the gated subtrees, delaying leaf by leaf took 776 buffers
+and delaying subtrees 57, for the same spread. The top's own tree is
+balanced before its insertion is matched to the slices (section 7).
+
 7.3 Budgets
 -----------
 

@@ -117,11 +117,16 @@ set hold_buffer_percent    10
 
 # Global route
 # The top routes up to TopMetal1, and Metal2 keeps the least of its capacity.
-# Wires longer than 400 um are split. Nets between the strips above and
+# Wires longer than 600 um are split. Nets between the strips above and
 # below a profile SRAM go round it, and detailed route made them twice as
-# long as global route had estimated.
+# long as global route had estimated. At 0.173 fF/um, 1,200 um of wire and
+# eight loads come to 0.23 pF, and with the 12% of the slow corner's
+# extraction to 0.26 pF, inside the kit's limit of 0.3 pF. At global route of
+# release 1.0.1's top, 600 um stands between 400 um (1,986 buffers, setup
+# +0.679 ns after repair) and 700 um (815 buffers, +0.942 ns); 1,000 um left
+# +0.244 ns.
 set layer_adjustments      {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
-set max_wire_length        400
+set max_wire_length        600
 set antenna_cell           sg13g2_antennanp
 set antenna_iterations     5
 set antenna_margin         10
