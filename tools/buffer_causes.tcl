@@ -21,7 +21,8 @@
 #                           delaybuf_*; flow/clock.tcl: clksplit_*, clkspan_*;
 #                           the top's trunk and H-tree: clktrunk_*,
 #                           clkbranch_*, clkleaf_*, clkown; its insertion
-#                           match delays: clkdelay_*;
+#                           match delays: clkdelay_*; the balance delays
+#                           of flow/clock.tcl: clkbalance_*;
 #                           any other cell whose output net is a clock net
 #                           repair_timing -setup: rebuffer, split, clone, gain
 #                           repair_timing -hold: hold<N>
@@ -216,6 +217,7 @@ set rules [list \
     6_1_clock_tree   {^(clksplit|clkspan)_}       "clock tree, net splits"  "split_clock_fanout, split_slow_clock_nets" \
     6_1_clock_tree   {^(clktrunk|clkbranch|clkleaf|clkown)} "clock tree, trunk and H-tree" "aggregator/clock_tree.tcl add_buffer" \
     6_1_clock_tree   {^clkdelay_}       "clock tree, insertion match delays" "aggregator/clock_tree.tcl add_buffer" \
+    6_1_clock_tree   {^clkbalance_}     "clock tree, balance delays"        "balance_clock_tree (flow/clock.tcl)" \
     6_2_global_route $design_names      "electrical repair after global route" "repair_design (global_route)" \
     6_2_global_route $setup_names       "setup repair after global route"   "repair_timing -setup (global_route)" \
     6_2_global_route {^hold\d+$}        "hold repair after global route"    "repair_timing -hold (global_route)" \

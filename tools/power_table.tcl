@@ -245,7 +245,8 @@ foreach group $groups {
             set share [format "%.2f%% %.2f%%" $whole $stream]
         } elseif {[dict size $shares]} {
             foreach key [dict keys $shares] {
-                if {[string match *.$gate $key] || $key eq $gate} {
+                set tail ".$gate"
+                if {$key eq $gate || [string range $key end-[expr {[string length $tail] - 1}] end] eq $tail} {
                     lassign [dict get $shares $key] whole stream
                     set share [format "%.2f%% %.2f%%" $whole $stream]
                     break
