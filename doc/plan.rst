@@ -712,3 +712,61 @@ mirrors and the held write words are on ``ring_clk``, at 50 ns; the held
 status words, ``STEP_FRAMES`` and all other rows are on ``clk``. The slices'
 pair registers had their gates in release 1.0; release 1.1 adds the
 input capture and ring rows in each slice and every gate of the top.
+
+10.2 Power by unit and register group
+-------------------------------------
+
+The tables below give the workload power at the typical corner by the
+sign-off's power check, before (release 1.0.1, whose figures equal those of
+release 1.0) and after the changes of release 1.1. ``tools/power_table.tcl``
+shares out the sign-off's per-instance power: each register group takes its
+flops, and each cell of the clock network is shared among the groups below
+it in the tree in proportion to the flops of each that it clocks. The power
+check's window is the whole workload run, about two thirds of which is the
+configuration before the sustained stream. The full tables are
+``runs/power/``.
+
+By the sign-off's own groups, in mW:
+
+=================== ======== ======== ======== ======== ======== ========
+Group               Slice    Slice    Top own  Top own  Block    Block
+                    1.0.1    1.1      1.0.1    1.1      1.0.1    1.1
+=================== ======== ======== ======== ======== ======== ========
+Clock network       7.27     4.40     8.36     4.22     37.43    21.81
+Sequential          6.17     5.71     6.23     3.19     30.92    26.01
+Combinational       1.98     1.80     2.03     1.77     9.94     8.98
+SRAMs               0.34     0.34     0.01     0.01     1.39     1.39
+Total               15.76    12.25    16.63    9.19     79.68    58.19
+=================== ======== ======== ======== ======== ======== ========
+
+By unit, flops with their share of the clock network, in mW:
+
+============================= ======= ======= ============================================
+Unit                          1.0.1   1.1     Change
+============================= ======= ======= ============================================
+Slice banks (4)               3.05    2.11    tree cells; write data gated by window
+Slice interpolator            1.77    1.46    tree cells
+Slice pair registers          1.69    1.30    tree cells; gated in 1.0 already
+Slice NCO                     1.40    1.08    tree cells; phases gated in 1.0 already
+Slice rotator                 1.13    0.94    tree cells
+Slice beam gain               0.74    0.62    tree cells
+Slice input capture           0.87    0.53    latest samples, frame and index gated
+Slice ring node               0.24    0.14    held words and packet registers gated
+Top scaler                    1.98    0.45    scaled, lane and output registers gated
+Top crossbar                  1.82    1.70    loads every cycle, tree cells
+Top port results              1.61    0.35    gated, slot 7 of each port
+Top SRAM read data            1.40    1.24    loads every cycle, tree cells
+Top output data               1.36    0.15    gated, once per port interval
+Top profile SRAM registers    1.41    0.24    write data and address gated
+Top parameter data            0.68    0.08    gated, on each emitted step
+Top ring controller           0.70    0.33    held words and packet registers gated
+Top port sums (4)             1.68    1.55    load in 99.4% of stream cycles, ungated
+============================= ======= ======= ============================================
+
+Three changes account for the 21.49 mW that the block saves: the clock
+gates on the register groups of section 10.1, which take the top's own
+flops and clock network from 14.51 mW to 7.25 mW; the tree cells of section
+7.1, which take a slice's clock network from 7.27 mW to 4.40 mW; and the
+shared tie cells and fewer repair buffers (sections 6.3 and 6.4), which
+switch nothing but take area. The block's workload power is 58.19 mW, 27%
+below release 1.0's 79.75 mW, against the target of at most 63.8 mW.

@@ -4,7 +4,7 @@
 # ==========================================================================
 #
 # Usage:
-#   SIGNOFF_OUT=<sign-off output folder> REPORT=<file> [SHARES=<file>]
+#   SIGNOFF_OUT=<sign-off output folder> REPORT=<file> [SHARES=<file>] [RUN=<name>]
 #   openroad -exit -no_splash tools/power_table.tcl
 #
 # Reads the sign-off's per-instance power of the workload (power/instances.tsv)
@@ -261,7 +261,12 @@ set rows [lsort -real -decreasing -index 3 [lmap row $rows {
 }]]
 
 set out [open $::env(REPORT) w]
-puts $out "Workload power by register group, from [file normalize $folder]"
+set source [file normalize $folder]
+if {[info exists ::env(RUN)]} {
+    set source "run $::env(RUN)"
+}
+puts $out "Workload power by register group, from the sign-off power of $source"
+puts $out "Written by tools/power_table.tcl."
 puts $out "Power in mW: flops, their share of the clock network, and both."
 puts $out "Load share: the group's clock gate opens in this share of cycles"
 puts $out "(whole run, then the sustained stream alone)."

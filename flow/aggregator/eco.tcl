@@ -16,9 +16,12 @@
 # estimated wires; routing then takes up to 0.06 ns of it at the fast
 # corner, most on scan shift paths between the top's own flops, whose clock
 # tree spreads 0.42 ns (run t07: +0.022 ns by the flow's extraction, +0.010
-# ns flat). Every endpoint within eco_hold_margin at the fast corner by the
-# flow's extraction gets a delay cell in front of its pin, where its setup
-# slack leaves room for the cell, in the same legalisation and route.
+# ns flat). With the gated subtrees of release 1.1, whose tree is balanced at
+# the slow corner and spreads 0.23 ns at the fast one, routing took up to
+# 0.27 ns. Every endpoint within eco_hold_margin at the fast corner by the
+# flow's extraction gets a delay cell in front of its pin, sized to what it
+# lacks where its setup slack leaves room, in the same legalisation and
+# route.
 
 # The flow's extraction reads the slowest paths about 0.45 ns better than
 # sign-off (run t06), so paths within 0.7 ns are mended: drivers on them
@@ -27,10 +30,18 @@ set eco_setup_margin 0.7
 set eco_slew         0.25
 
 # Hold: endpoints within 0.04 ns at the fast corner, which leaves about
-# 0.03 ns in flat timing, get sg13g2_dlygate4sd1_1 where their setup slack
-# exceeds 1.5 ns, else sg13g2_buf_1 where it exceeds 0.5 ns.
+# 0.03 ns in flat timing, get the smallest delay cell whose delay at the fast
+# corner (the kit's Liberty at its smallest load) covers what they lack of
+# the margin, among those that their setup slack has room for at the slow
+# corner; where none covers it, the largest with room. Each entry: cell,
+# delay at the fast corner, least setup slack.
 set eco_hold_margin  0.04
-set eco_hold_cells   {sg13g2_dlygate4sd1_1 1.5 sg13g2_buf_1 0.5}
+set eco_hold_cells   {
+    sg13g2_buf_1         0.036 0.5
+    sg13g2_dlygate4sd1_1 0.079 1.0
+    sg13g2_dlygate4sd2_1 0.116 1.2
+    sg13g2_dlygate4sd3_1 0.240 1.5
+}
 
 set ::clock_tree_built 1
 set timing_corners {slow fast}
@@ -130,9 +141,13 @@ foreach endpoint $endpoints {
     set pin [get_pins $name]
     set setup [get_property $pin slack_max]
     set cell ""
-    foreach {candidate floor} $eco_hold_cells {
-        if {[string is double -strict $setup] && $setup > $floor} {
-            set cell $candidate
+    set need [expr {$eco_hold_margin - $hold}]
+    foreach {candidate delay floor} $eco_hold_cells {
+        if {![string is double -strict $setup] || $setup <= $floor} {
+            continue
+        }
+        set cell $candidate
+        if {$delay >= $need} {
             break
         }
     }

@@ -1,0 +1,19 @@
+======================================
+Power tables of releases 1.0.1 and 1.1
+======================================
+
+Generated files, each with the command that wrote it:
+
+- ``channel_slice_1.0.1.txt`` and ``aggregator_1.0.1.txt``:
+  ``tools/power_table.tcl`` on the sign-off power of release 1.0.1 (commit
+  3400f4a, its layouts rebuilt by make in an empty build folder, and
+  ``signoff run --only power`` on each level).
+- ``channel_slice_s12.txt`` and ``aggregator_t12.txt``:
+  ``tools/power_table.tcl`` on the sign-off output of runs s12 and t12.
+- ``load_shares_1.1.txt``: ``tools/load_shares.py`` on the RTL of release 1.1,
+  the bench's workload run. Each gate's share of cycles with its enable
+  high, over the whole run and over the sustained stream alone.
+
+Each table was written with ``SHARES=runs/power/load_shares_1.1.txt``. A
+register group of release 1.0.1 behind one of its 25 slice gates shows the
+share of the same gate in release 1.1, whose enable is unchanged.
