@@ -22,16 +22,16 @@ channel_slice,bench_latency_spread_cycles,0
 channel_slice,bench_output_interval_cycles,8
 channel_slice,bench_workload_end_ns,245828
 channel_slice,bench_workload_start_ns,165081
-channel_slice,cell_area_um2,360986
+channel_slice,cell_area_um2,320784
 channel_slice,core_area_um2,1.13756e+06
 channel_slice,die_area_um2,1.15718e+06
 channel_slice,excepted_endpoints,68
 channel_slice,exceptions,7
-channel_slice,hold_slack_ns,0.008705
+channel_slice,hold_slack_ns,0.019298
 channel_slice,max_delays_ns,8.68
 channel_slice,period_ns,8.68
-channel_slice,power_mw,15.7618
-channel_slice,setup_slack_ns,0.313814
-channel_slice,synth_cells,17740
-channel_slice,timed_endpoints,9886
-channel_slice,wire_length_um,857455
+channel_slice,power_mw,12.2514
+channel_slice,setup_slack_ns,0.259381
+channel_slice,synth_cells,17568
+channel_slice,timed_endpoints,9908
+channel_slice,wire_length_um,831041
