@@ -181,6 +181,16 @@ proc split_slow_clock_nets {limit span buffer masters} {
 # the walk on to the cells they drive. The target is the latest register of
 # the first round, so that a subtree delayed past it draws no other after
 # it. The rounds end when no cell moves.
+#
+# The arrivals come from the placement estimate at the clock tree stage, and
+# again from the global routes at the global route stage (parasitics
+# global_routing). The placement estimate draws each clock net as a Steiner
+# tree, while the routes go round the macros: on the top of release 1.1 as
+# first built, it read the deepest gated branch of the own tree 0.35 ns
+# early against its routed timing, and the branch of the scaler's lanes
+# 0.6 ns late, so that the balanced tree spread 0.86 ns once routed. The
+# global routes read both branches within 0.1 ns of the routed timing,
+# relative to the own tree's root.
 proc clock_tree_cell {inst} {
     return [regexp {^sg13g2_(buf|inv|slgcp|dlygate)} [[$inst getMaster] getName]]
 }
@@ -274,11 +284,11 @@ proc balance_walk {net target window step buffer} {
     return $moved
 }
 
-proc balance_clock_tree {clock port window step buffer corner} {
+proc balance_clock_tree {clock port window step buffer corner {parasitics placement}} {
     set block [ord::get_db_block]
     set total 0
     for {set round 1} {$round <= 8} {incr round} {
-        estimate_parasitics -placement
+        estimate_parasitics -$parasitics
         set all [::clock_arrival::latencies [::clock_arrival::macros]]
         if {![dict exists $all $clock]} {
             error "balance_clock_tree: no register arrival of $clock"
@@ -299,7 +309,16 @@ proc balance_clock_tree {clock port window step buffer corner} {
         set ::balance_below [dict create]
         set root [[$block findBTerm $port] getNet]
         clock_span_below $root
+        if {$parasitics eq "global_routing"} {
+            # The new cells are placed legally and their nets routed before
+            # the next round reads the routed estimate again.
+            global_route -start_incremental
+        }
         set moved [balance_walk $root $target $window $step $buffer]
+        if {$parasitics eq "global_routing"} {
+            detailed_placement
+            global_route -end_incremental
+        }
         puts [format "Tree balance of %s, round %d: registers up to %.3f ns, target %.3f ns, %d subtrees delayed" \
             $clock $round $latest $target $moved]
         set total [expr {$total + $moved}]

@@ -19,12 +19,15 @@ foreach tie [list $tie_low $tie_high] {
 # Port buffers and electrical repair
 # Case analysis holds the scan controls constant, and both buffer_ports and
 # repair_design pass over constant nets, so they run with the controls free.
-# The margins leave room for the detailed placer's moves.
+# Repair holds the Liberty and SDC limits without a margin: the global route
+# stage repairs every net again on its routes, with the margins that
+# sign-off's extraction needs. Margins of 10% here added 77 buffers at the
+# top of release 1.1 that no later stage needed (tools/buffer_causes.tcl).
 set scan_controls [get_ports {scan_enable scan_mode}]
 unset_case_analysis $scan_controls
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 0 -cap_margin 0
 set_case_analysis [expr {$sdc_mode eq "shift"}] $scan_controls
 
 # Legal placement

@@ -31,6 +31,16 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/6_2_cong
 estimate_parasitics -global_routing
 report_timing_summary 6_2_before_repair
 
+# Clock tree balance on the global routes
+# The tree was balanced at the clock tree stage on the placement estimate,
+# which misses the routes round the macros (flow/clock.tcl). Each subtree
+# that the routes show early is delayed again, before the timing repair.
+source flow/clock.tcl
+balance_clock_tree clk clk $clock_balance_window $clock_balance_step $clock_balance_buffer \
+    [lindex $timing_corners 0] global_routing
+file delete $reports/6_2_global_route_tree.txt
+report_clock_tree $reports/6_2_global_route_tree.txt "Clock tree after the balance on the global routes"
+
 # Timing repair
 # Routed wires read slower than the placement estimate, so setup and hold are
 # repaired again and the moved cells rerouted. The margins of 20% cover the

@@ -13,7 +13,9 @@
 #
 #   1_synth.v, 2_floorplan  synthesis netlist (remove_buffers at the
 #                           floorplan keeps its inverters only)
-#   4_global_place          global_placement -timing_driven: place<N>
+#   4_global_place          global_placement -timing_driven: place<N>, and
+#                           the names of repair_design below, which its
+#                           repair of the placed netlist can keep
 #   5_detail_place          buffer_ports: input<N>, output<N>
 #                           repair_design: fanout, wire, load_slew, max_cap,
 #                           max_length<N>
@@ -206,6 +208,7 @@ set setup_names {^(rebuffer|split|clone|gain)}
 set design_names {^(fanout|wire|load_slew|load_cap|max_cap|max_length)}
 set rules [list \
     4_global_place   {^place\d+$}       "placement timing repair"           "global_placement -timing_driven" \
+    4_global_place   $design_names      "electrical repair at global placement" "global_placement -timing_driven" \
     5_detail_place   {^input\d+$}       "port buffer, input"                "buffer_ports -inputs" \
     5_detail_place   {^output\d+$}      "port buffer, output"               "buffer_ports -outputs" \
     5_detail_place   $design_names      "electrical repair at placement"    "repair_design (detail_place)" \

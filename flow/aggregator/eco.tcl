@@ -124,6 +124,51 @@ foreach path $paths {
 }
 puts "ECO: [llength $paths] paths within the margin, [dict size $chosen] drivers to raise"
 
+# Clock drivers to raise
+# The tree is built and balanced on estimated wires, and a tree cell that
+# drives a long net can slew past the constraints' clock-path limit once
+# routed: the first top of release 1.1 had 13 clock pins over 0.23 ns in
+# sign-off, up to 0.311 ns at a buffer whose driver, an sg13g2_buf_8 with
+# three loads far apart, slewed 0.249 ns at its own output by this
+# extraction (0.280 ns at the far load). Sign-off read those pins 11% slower
+# than this extraction, so every cell of the clock network whose output net
+# has a pin slower than 0.20 ns here goes one drive up.
+set eco_clock_slew 0.20
+set clock_raised 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        set slew [get_property [get_pins [$iterm getName]] slew_max]
+        if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    if {$worst <= $eco_clock_slew} {
+        continue
+    }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set next [stronger $master]
+    if {$next eq ""} {
+        puts [format "ECO: clock net %s slews %.3f ns, and %s (%s) has no stronger cell" \
+            [$net getName] $worst $name $master]
+        continue
+    }
+    if {![dict exists $chosen $name]} {
+        dict set chosen $name [list $master $next $worst]
+        incr clock_raised
+    }
+}
+puts "ECO: $clock_raised clock drivers to raise, limit $eco_clock_slew ns"
+
 # Hold endpoints
 # One delay cell in front of each endpoint pin within the margin, chosen by
 # the pin's setup slack; a pin without room for either is reported.
@@ -181,10 +226,16 @@ if {[dict size $chosen] || [dict size $delays]} {
         lassign $change cell hold setup
         set pin [get_pins $name]
         set net [get_nets -of_objects $pin]
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        set location [$inst getLocation]
-        set x [ord::dbu_to_microns [lindex $location 0]]
-        set y [ord::dbu_to_microns [lindex $location 1]]
+        # At the pin, not the cell's origin: the origin of a profile SRAM
+        # lies far from its data pins, and a delay cell placed there drove
+        # a long wire to A_DIN[46] at 0.76 ns of slew (first top of 1.1).
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        if {!$found} {
+            set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+            lassign $location x y
+        }
+        set x [ord::dbu_to_microns $x]
+        set y [ord::dbu_to_microns $y]
         puts [format "ECO: %s in front of %s (hold %.3f ns, setup slack %.3f ns)" $cell $name $hold $setup]
         insert_buffer -buffer_cell $cell -net $net -load_pins [list $pin] -location [list $x $y] \
             -buffer_name eco_hold$count -net_name eco_hold_net$count

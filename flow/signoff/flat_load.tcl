@@ -73,9 +73,9 @@ foreach inst $block_instances {
 }
 
 # Unannotated drivers
-# A driver whose output is left open (a dummy load of the tree) has no wire
-# to annotate. Every other driver, and each one that is partly annotated,
-# counts.
+# A driver whose output is left open (a dummy load of the tree, or an input
+# port that drives nothing) has no wire to annotate. Every other driver, and
+# each one that is partly annotated, counts.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -90,8 +90,15 @@ foreach line [split $annotation \n] {
         if {$pin eq "NULL"} {
             error "unread annotation line: $line"
         }
-        if {$section ne "" || [$pin is_top_level_port] || [$pin net] ne "NULL"} {
+        if {$section ne "" || [$pin net] ne "NULL"} {
             lappend unannotated $name
+        } elseif {[$pin is_top_level_port]} {
+            # An input port that drives no pin, such as the slice's
+            # scan_mode, has no wire to annotate either.
+            set port_net [get_nets -quiet $name]
+            if {![llength $port_net] || [llength [get_pins -quiet -of_objects $port_net]]} {
+                lappend unannotated $name
+            }
         }
     } elseif {![regexp {^(  \S+|)$} $line]} {
         error "unread annotation line: $line"
