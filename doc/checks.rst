@@ -56,6 +56,10 @@ and failed there. The make targets are listed in the README.
    * - ``flat-timing``
      - a slice SPEF with nets removed
      - 22 unannotated drivers
+   * - ``clock-slew``, parasitics, after an input port that drives nothing
+       (the slice's ``scan_mode``) was no longer counted
+     - the slice's slow SPEF of run t13 without the net of ``in_valid``
+     - 1 unannotated driver, ``in_valid``
    * - load-less cells (stages ``5_detail_place`` and ``6_3_1_eco``)
      - the routed top of run t07, whose four ``scan_in`` buffers drive
        nothing

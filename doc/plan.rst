@@ -577,6 +577,23 @@ that few cells are added: at the top, where the register tree ran about
 and delaying subtrees 57, for the same spread. The top's own tree is
 balanced before its insertion is matched to the slices (section 7).
 
+The balance at the clock tree stage reads the placement estimate, which
+draws each clock net as a Steiner tree, while the routes go round the
+macros. On the first layout of the top with gated subtrees (run t13) the
+estimate read the deepest gated branch, behind five span buffers, 0.35 ns
+early, and the branch of the scaler's lanes 0.6 ns late, so the balanced
+tree spread 0.86 ns once routed. The global routes read both branches
+within 0.1 ns of the routed timing, so the tree is balanced a second time
+on them, before the timing repair of the global route stage.
+
+Once routed, a tree cell that drives loads far apart can still slew past
+the limit: in t13 an ``sg13g2_buf_8`` with three loads slewed 0.249 ns at
+its own output by the flow's extraction, and sign-off read its far load at
+0.311 ns. Such a slew is the driver's, so the ECO stage of the top raises
+every clock-network cell whose net slews past 0.20 ns by the flow's
+extraction one drive strength; sign-off read these pins 11% slower than the
+flow's extraction.
+
 7.3 Budgets
 -----------
 

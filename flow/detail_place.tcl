@@ -19,15 +19,16 @@ foreach tie [list $tie_low $tie_high] {
 # Port buffers and electrical repair
 # Case analysis holds the scan controls constant, and both buffer_ports and
 # repair_design pass over constant nets, so they run with the controls free.
-# Repair holds the Liberty and SDC limits without a margin: the global route
-# stage repairs every net again on its routes, with the margins that
-# sign-off's extraction needs. Margins of 10% here added 77 buffers at the
-# top of release 1.1 that no later stage needed (tools/buffer_causes.tcl).
+# The margins leave room for the detailed placer's moves and for the
+# routes. Without them (a trial of release 1.1) the top lost 77 buffers, 74
+# of them on the parameter bus, but the slice's bank 2 input A_DIN[26]
+# slewed 0.639 ns in sign-off against the SRAM's 0.595 ns (run s14), where
+# the same slice with them passed (s13), so the margins stay.
 set scan_controls [get_ports {scan_enable scan_mode}]
 unset_case_analysis $scan_controls
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design -slew_margin 0 -cap_margin 0
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis [expr {$sdc_mode eq "shift"}] $scan_controls
 
 # Legal placement
