@@ -311,8 +311,12 @@ proc balance_clock_tree {clock port window step buffer corner {parasitics placem
         clock_span_below $root
         if {$parasitics eq "global_routing"} {
             # The new cells are placed legally and their nets routed before
-            # the next round reads the routed estimate again.
+            # the next round reads the routed estimate again. insert_buffer
+            # legalises each new cell with the detailed placer, which must
+            # hold the rows first (without it the placer crashed in
+            # pointOffMacro); the placement is legal, so nothing moves.
             global_route -start_incremental
+            detailed_placement
         }
         set moved [balance_walk $root $target $window $step $buffer]
         if {$parasitics eq "global_routing"} {

@@ -72,3 +72,26 @@ rules in the strict reading pass on the merged top. The two SRAM layouts
 shared 72 cell names, so the bank SRAMs were drawn from the profile SRAM's
 cells. Each macro is now copied from its own layout under the block's
 prefix (s10, t10, release 1.0.1).
+
+6 Power and area recovery
+=========================
+
+Release 1.1 keeps the function, latency, outline and pins of release 1.0.1
+and cuts the power. A table of the workload power by register group, from
+the sign-off's per-instance power and the clock tree, showed the clock
+network and the flops taking 86% of it, most in register groups that hold
+for seven cycles of eight. Every such group now loads through a clock gate
+whose enable is the group's exact load condition (plan, sections 5.4 and
+10). The trees use ``sg13g2_buf_8`` in place of ``sg13g2_buf_16``, both SDCs
+set a clock-path transition limit of 0.23 ns at the slow corner, each tie
+cell drives up to eight tied pins within a 40 um square, and the top splits
+only wires over 600 um (plan, sections 6.3, 7.1 and 7.2).
+
+The first layouts (s13, t13) met the power target but not the flat skew:
+the tree had been balanced on the placement estimate, which read the top's
+deepest gated branch 0.35 ns early and the scaler's lanes 0.6 ns late
+against the routes. The tree is now balanced a second time on the global
+routes, and the top's ECO raises the clock drivers whose routed nets slew
+past the limit and places its delay cells at their pin. A trial without the
+electrical repair margins at placement (s14) left a bank input over its slew
+limit, so the margins stay.

@@ -24,3 +24,6 @@ s10,2026-12-25,f3a52a4,channel_slice,signoff,0.314,0.000,0.009,0,0,360986
 t10,2026-12-25,f3a52a4,aggregator,signoff,0.417,0.000,0.032,0,0,219722
 s11,2026-12-25,8cc26f4,channel_slice,signoff --release,0.314,0.000,0.009,0,0,360986
 t11,2026-12-25,8cc26f4,aggregator,signoff --release,0.417,0.000,0.032,0,0,219722
+s13,2026-12-25,9789444,channel_slice,signoff,0.259,0.000,0.019,0,0,320784
+t13,2026-12-25,9789444,aggregator,signoff (FAIL: electrical; flat skew and top clock slew failed),0.826,0.000,0.031,0,0,183182
+s14,2026-12-25,3f7d532,channel_slice,signoff (FAIL: electrical),0.255,0.000,0.017,0,0,320690
