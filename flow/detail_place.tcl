@@ -29,6 +29,33 @@ unset_case_analysis $scan_controls
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design -slew_margin 10 -cap_margin 10
+
+# Macro data inputs
+# Sign-off reads the routed slew at a bank SRAM's data inputs up to 1.3
+# times this estimate, and the global routes read it lower still (run s15:
+# bank 2 A_DIN[26] at 0.465 ns here, 0.27 ns on the global routes and
+# 0.606 ns in sign-off, against the SRAM's limit of 0.595 ns), so no later
+# repair sees it. Each macro input other than a clock that slews past
+# 0.40 ns here gets an sg13g2_buf_2 beside it, placed by the legaliser below.
+estimate_parasitics -placement
+set macro_inputs 0
+foreach inst [get_cells *] {
+    if {[get_property $inst ref_name] ni $macro_masters} {
+        continue
+    }
+    foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
+        set slew [get_property $pin slew_max]
+        if {[sta::is_clock $pin] || [get_property $pin lib_pin_name] in {A_CLK B_CLK}
+            || $slew eq "" || $slew <= 0.40} {
+            continue
+        }
+        insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+            -buffer_name macro_in$macro_inputs -net_name macro_in_net$macro_inputs
+        puts [format "Macro input %s: %.3f ns, buffered" [get_full_name $pin] $slew]
+        incr macro_inputs
+    }
+}
+puts "Macro inputs buffered: $macro_inputs"
 set_case_analysis [expr {$sdc_mode eq "shift"}] $scan_controls
 
 # Legal placement

@@ -17,6 +17,7 @@
 #                           the names of repair_design below, which its
 #                           repair of the placed netlist can keep
 #   5_detail_place          buffer_ports: input<N>, output<N>
+#                           macro data inputs: macro_in<N>
 #                           repair_design: fanout, wire, load_slew, max_cap,
 #                           max_length<N>
 #   6_1_clock_tree          clock_tree_synthesis: clkbuf_*, clkload<N>,
@@ -212,6 +213,7 @@ set rules [list \
     5_detail_place   {^input\d+$}       "port buffer, input"                "buffer_ports -inputs" \
     5_detail_place   {^output\d+$}      "port buffer, output"               "buffer_ports -outputs" \
     5_detail_place   $design_names      "electrical repair at placement"    "repair_design (detail_place)" \
+    5_detail_place   {^macro_in\d+$}    "electrical repair at placement: macro inputs" "insert_buffer (detail_place)" \
     6_1_clock_tree   {^hold\d+$}        "hold repair at clock tree"         "repair_timing -hold (clock_tree)" \
     6_1_clock_tree   $setup_names       "setup repair at clock tree"        "repair_timing -setup (clock_tree)" \
     6_1_clock_tree   {^clkbuf_}         "clock tree, builder buffers"       "clock_tree_synthesis" \
