@@ -132,17 +132,24 @@ puts "ECO: [llength $paths] paths within the margin, [dict size $chosen] drivers
 # three loads far apart, slewed 0.249 ns at its own output by this
 # extraction (0.280 ns at the far load). Sign-off read those pins 11% slower
 # than this extraction, so every cell of the clock network whose output net
-# has a pin slower than 0.20 ns here goes one drive up.
-set eco_clock_slew 0.20
+# has a pin slower than 0.19 ns here goes one drive up. A net whose driver
+# has no stronger cell (the trunk's last sg13g2_buf_16, or a clock port) gets
+# an sg13g2_buf_16 in front of each of its loads instead, beside the driver,
+# so that each load's wire has a driver of its own and every load keeps the
+# same depth (a trial on the top of release 1.1 left the trunk's last net,
+# three loads far apart, at 0.259 ns by this extraction, with 0.249 ns at the
+# driver's own output). So does a net over 0.25 ns: in the same trial, two
+# nets at 0.271 and 0.283 ns still read 0.207 and 0.219 ns with their drivers
+# raised.
+set eco_clock_slew 0.19
+set eco_clock_part 0.25
 set clock_raised 0
+set clock_split {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
     }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-        continue
-    }
     set worst 0.0
     foreach iterm [$net getITerms] {
         set slew [get_property [get_pins [$iterm getName]] slew_max]
@@ -153,13 +160,16 @@ foreach net [$block getNets] {
     if {$worst <= $eco_clock_slew} {
         continue
     }
-    set inst [$driver getInst]
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    set next [stronger $master]
-    if {$next eq ""} {
-        puts [format "ECO: clock net %s slews %.3f ns, and %s (%s) has no stronger cell" \
-            [$net getName] $worst $name $master]
+    set next ""
+    if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        set next [stronger $master]
+    }
+    if {$next eq "" || $worst > $eco_clock_part} {
+        puts [format "ECO: clock net %s slews %.3f ns: its loads get a buffer each" [$net getName] $worst]
+        lappend clock_split $net
         continue
     }
     if {![dict exists $chosen $name]} {
@@ -167,7 +177,7 @@ foreach net [$block getNets] {
         incr clock_raised
     }
 }
-puts "ECO: $clock_raised clock drivers to raise, limit $eco_clock_slew ns"
+puts "ECO: $clock_raised clock drivers to raise, [llength $clock_split] clock nets to cut, limit $eco_clock_slew ns"
 
 # Hold endpoints
 # One delay cell in front of each endpoint pin within the margin, chosen by
@@ -183,7 +193,13 @@ foreach path $hold_paths {
 }
 foreach endpoint $endpoints {
     lassign $endpoint name hold
-    set pin [get_pins $name]
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        # A delay cell goes in front of a cell pin only; an output port's
+        # hold stands as the flow's extraction reads it.
+        puts [format "ECO: hold %.3f ns at port %s left" $hold $name]
+        continue
+    }
     set setup [get_property $pin slack_max]
     set cell ""
     set need [expr {$eco_hold_margin - $hold}]
@@ -204,7 +220,7 @@ foreach endpoint $endpoints {
 }
 puts "ECO: [llength $hold_paths] hold endpoints within the margin, [dict size $delays] delay cells to insert"
 
-if {[dict size $chosen] || [dict size $delays]} {
+if {[dict size $chosen] || [dict size $delays] || [llength $clock_split]} {
     # Positions before, to find the cells that the legaliser moves
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -219,6 +235,34 @@ if {[dict size $chosen] || [dict size $delays]} {
         puts [format "ECO: %s %s to %s (output slew %.3f ns)" $name $master $next $slew]
         [$block findInst $name] swapMaster [[ord::get_db] findMaster $next]
     }
+
+    # Clock nets parted at their driver: eco_clock<N>, one for each load
+    set count 0
+    foreach net $clock_split {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            lassign [$driver getAvgXY] found x y
+        } else {
+            set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        foreach iterm $loads {
+            set inserted [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] \
+                -load_pins [list [get_pins [$iterm getName]]] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name eco_clock$count -net_name eco_clock_net$count]]
+            [[$inserted findITerm X] getNet] setSigType CLOCK
+            incr count
+        }
+    }
+    puts "ECO: Inserted $count clock buffers"
 
     # Delay cells are named eco_hold<N>, at their endpoint's cell
     set count 0
