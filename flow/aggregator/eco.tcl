@@ -195,10 +195,21 @@ foreach endpoint $endpoints {
     lassign $endpoint name hold
     set pin [get_pins -quiet $name]
     if {![llength $pin]} {
-        # A delay cell goes in front of a cell pin only; an output port's
-        # hold stands as the flow's extraction reads it.
-        puts [format "ECO: hold %.3f ns at port %s left" $hold $name]
-        continue
+        # An output port: the delay cell goes in front of the input of the
+        # buffer that drives it (the routed top of commit 1b59a84 lacked up
+        # to 0.182 ns of the margin at 132 out_* ports).
+        set bterm [$block findBTerm $name]
+        set driver [expr {$bterm eq "NULL" ? "NULL" : [[$bterm getNet] getFirstOutput]}]
+        set input ""
+        if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            set input [[$driver getInst] getName]/A
+        }
+        if {$input eq ""} {
+            puts [format "ECO: hold %.3f ns at port %s left, no buffer drives it" $hold $name]
+            continue
+        }
+        set name $input
+        set pin [get_pins $name]
     }
     set setup [get_property $pin slack_max]
     set cell ""
