@@ -179,59 +179,80 @@ foreach net [$block getNets] {
 }
 puts "ECO: $clock_raised clock drivers to raise, [llength $clock_split] clock nets to cut, limit $eco_clock_slew ns"
 
-# Hold endpoints
-# One delay cell in front of each endpoint pin within the margin, chosen by
-# the pin's setup slack; a pin without room for either is reported.
-set delays [dict create]
-set hold_paths [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max $eco_hold_margin -sort_by_slack]
-# A pin's setup slack starts a new search, which frees the paths found, so
-# the endpoints are listed first.
-set endpoints {}
-foreach path $hold_paths {
-    lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
-}
-foreach endpoint $endpoints {
-    lassign $endpoint name hold
-    set pin [get_pins -quiet $name]
-    if {![llength $pin]} {
-        # An output port: the delay cell goes in front of the input of the
-        # buffer that drives it (the routed top of commit 1b59a84 lacked up
-        # to 0.182 ns of the margin at 132 out_* ports).
-        set bterm [$block findBTerm $name]
-        set driver [expr {$bterm eq "NULL" ? "NULL" : [[$bterm getNet] getFirstOutput]}]
-        set input ""
-        if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-            set input [[$driver getInst] getName]/A
+# Rounds
+# Round 1 makes every edit above and gives a delay cell to each hold
+# endpoint within the margin. The clock edits move the registers behind
+# them, and the new wires change the hold of their neighbours, so each
+# further round times the routed result again and gives a delay cell to the
+# endpoints still within half the margin, up to three rounds in all (the
+# top of commit 56973e8 ended its single round at -0.030 ns).
+set hold_total 0
+set edited 0
+for {set round 1} {$round <= 3} {incr round} {
+    if {$round == 1} {
+        set hold_floor $eco_hold_margin
+    } else {
+        set chosen [dict create]
+        set clock_split {}
+        set hold_floor [expr {$eco_hold_margin / 2.0}]
+    }
+    puts "ECO: round $round, hold endpoints within $hold_floor ns"
+    # Hold endpoints
+    # One delay cell in front of each endpoint pin within the margin, chosen by
+    # the pin's setup slack; a pin without room for either is reported.
+    set delays [dict create]
+    set hold_paths [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $hold_floor -sort_by_slack]
+    # A pin's setup slack starts a new search, which frees the paths found, so
+    # the endpoints are listed first.
+    set endpoints {}
+    foreach path $hold_paths {
+        lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+    foreach endpoint $endpoints {
+        lassign $endpoint name hold
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            # An output port: the delay cell goes in front of the input of the
+            # buffer that drives it (the routed top of commit 1b59a84 lacked up
+            # to 0.182 ns of the margin at 132 out_* ports).
+            set bterm [$block findBTerm $name]
+            set driver [expr {$bterm eq "NULL" ? "NULL" : [[$bterm getNet] getFirstOutput]}]
+            set input ""
+            if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+                set input [[$driver getInst] getName]/A
+            }
+            if {$input eq ""} {
+                puts [format "ECO: hold %.3f ns at port %s left, no buffer drives it" $hold $name]
+                continue
+            }
+            set name $input
+            set pin [get_pins $name]
         }
-        if {$input eq ""} {
-            puts [format "ECO: hold %.3f ns at port %s left, no buffer drives it" $hold $name]
+        set setup [get_property $pin slack_max]
+        set cell ""
+        set need [expr {$eco_hold_margin - $hold}]
+        foreach {candidate delay floor} $eco_hold_cells {
+            if {![string is double -strict $setup] || $setup <= $floor} {
+                continue
+            }
+            set cell $candidate
+            if {$delay >= $need} {
+                break
+            }
+        }
+        if {$cell eq ""} {
+            puts [format "ECO: hold %.3f ns at %s left, setup slack %s ns" $hold $name $setup]
             continue
         }
-        set name $input
-        set pin [get_pins $name]
+        dict set delays $name [list $cell $hold $setup]
     }
-    set setup [get_property $pin slack_max]
-    set cell ""
-    set need [expr {$eco_hold_margin - $hold}]
-    foreach {candidate delay floor} $eco_hold_cells {
-        if {![string is double -strict $setup] || $setup <= $floor} {
-            continue
-        }
-        set cell $candidate
-        if {$delay >= $need} {
-            break
-        }
-    }
-    if {$cell eq ""} {
-        puts [format "ECO: hold %.3f ns at %s left, setup slack %s ns" $hold $name $setup]
-        continue
-    }
-    dict set delays $name [list $cell $hold $setup]
-}
-puts "ECO: [llength $hold_paths] hold endpoints within the margin, [dict size $delays] delay cells to insert"
+    puts "ECO: [llength $hold_paths] hold endpoints within the margin, [dict size $delays] delay cells to insert"
 
-if {[dict size $chosen] || [dict size $delays] || [llength $clock_split]} {
+    if {!([dict size $chosen] || [dict size $delays] || [llength $clock_split])} {
+        break
+    }
+    set edited 1
     # Positions before, to find the cells that the legaliser moves
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -277,6 +298,7 @@ if {[dict size $chosen] || [dict size $delays] || [llength $clock_split]} {
 
     # Delay cells are named eco_hold<N>, at their endpoint's cell
     set count 0
+    set first $hold_total
     dict for {name change} $delays {
         lassign $change cell hold setup
         set pin [get_pins $name]
@@ -293,8 +315,9 @@ if {[dict size $chosen] || [dict size $delays] || [llength $clock_split]} {
         set y [ord::dbu_to_microns $y]
         puts [format "ECO: %s in front of %s (hold %.3f ns, setup slack %.3f ns)" $cell $name $hold $setup]
         insert_buffer -buffer_cell $cell -net $net -load_pins [list $pin] -location [list $x $y] \
-            -buffer_name eco_hold$count -net_name eco_hold_net$count
+            -buffer_name eco_hold$hold_total -net_name eco_hold_net$hold_total
         incr count
+        incr hold_total
     }
     puts "ECO: Inserted $count hold buffers"
     detailed_placement
@@ -340,7 +363,8 @@ if {[dict size $chosen] || [dict size $delays] || [llength $clock_split]} {
     eco_read_spef $out/6_3_1_eco_after.spef
     puts "ECO: worst setup slack [eco_slack] ns after the ECO"
     puts "ECO: worst hold slack [eco_slack min] ns after the ECO"
-} else {
+}
+if {!$edited} {
     check_loadless $block 6_3_1_eco
     check_routed $block 6_3_1_eco
     write_db $out/6_3_1_eco.odb
