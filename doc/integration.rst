@@ -172,7 +172,8 @@ Period                            8.680 ns (115.2 MHz) 40.0 ns (25 MHz)
 Setup uncertainty                 0.26 ns              0.26 ns
 Hold uncertainty                  0.05 ns              0.05 ns
 Driver of the pin                 ``sg13g2_buf_4``     ``sg13g2_buf_4``
-Clock-path slew limit in block    150 ps, typ corner   150 ps, typ corner
+Clock-path slew limit in block    150 ps typ, 0.23 ns  150 ps typ, 0.23 ns
+                                  slow                 slow
 ================================= ==================== ====================
 
 The insertion delays and the pin figures are given below. Arrivals are the

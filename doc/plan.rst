@@ -464,37 +464,45 @@ x axis.
 The statement of work estimates about 17,000 cells for a slice, 12,000 for the
 top and 80,000 as placed for the block. The slice estimate was met at synthesis
 through the phasor table size ``PHASOR_ENTRIES`` (section 2.1). With 512
-entries the slice has 16,648 cells at synthesis, flops and synthesis buffers
-included, and 256 entries gave 16,232. The top's own logic is 6,841 cells at
-synthesis with every unit of section 2 present, so the top estimate was not
-met, and nothing was added to meet it.
+entries the slice had 16,648 logic cells at synthesis in release 1.0.1
+(flops included, buffers and tie cells not; 17,740 standard cells in all),
+and 256 entries gave 16,232. The top's own logic was 6,841 cells. With the
+clock gates of release 1.1, which hold a register group without a
+multiplexer, the slice has 16,489 logic cells (17,568 in all) and the top
+4,800 (5,050), every unit of section 2 present, so the top estimate is not
+met, and nothing was added to meet it (``build/<level>/synth_stat.txt``).
 
-The cells of the final layouts are given below (``make cell-counts`` on the
-databases of runs s08 and t08). Physical cells (fill and antenna diodes) are
-not counted.
+The cells of the final layouts are given below (``make cell-counts``):
+release 1.0.1 as rebuilt by make from commit 8cc26f4 (105,018 cells; the
+release's own build held 105,019) and release 1.1 (runs s17 and t17).
+Physical cells (fill and antenna diodes) are not counted.
 
-=================================== ======== ======== =========== ========
-Kind                                Top      Slice    4 slices    Block
-=================================== ======== ======== =========== ========
-Standard cells as placed            12,770   23,065   92,260      105,030
-Logic, no buffers or inverters      4,600    12,334   49,336      53,936
-Flops                               1,471    2,348    9,392       10,863
-Clock gates                         0        25       100         100
-Tie cells                           1,889    2,792    11,168      13,057
-Buffers and inverters, all          4,810    5,566    22,264      27,074
-Buffers and inverters of synthesis  770      1,941    7,764       8,534
-Repair and timing buffers           3,063    2,311    9,244       12,307
-Clock tree cells                    407      722      2,888       3,295
-Hold buffers and delay cells        380      429      1,716       2,096
-Port buffers                        190      163      652         842
-=================================== ======== ======== =========== ========
+=================================== ======== ======== ======== ======== ======== ========
+Kind                                Top      Slice    Block    Top      Slice    Block
+                                    1.0.1    1.0.1    1.0.1    1.1      1.1      1.1
+=================================== ======== ======== ======== ======== ======== ========
+Standard cells as placed            12,758   23,065   105,018  8,774    19,829   88,090
+Logic, no buffers or inverters      4,600    12,334   53,936   2,903    12,157   51,531
+Flops                               1,471    2,348    10,863   1,471    2,348    10,863
+Clock gates                         0        25       100      24       36       168
+Tie cells                           1,889    2,792    13,057   400      518      2,472
+Buffers and inverters, all          4,798    5,566    27,062   3,976    4,770    23,056
+Buffers and inverters of synthesis  770      1,941    8,534    415      1,964    8,271
+Repair and timing buffers           3,056    2,311    12,300   1,888    1,451    7,692
+Clock tree cells                    409      722      3,297    719      764      3,775
+Hold buffers and delay cells        373      429      2,089    764      428      2,476
+Port buffers                        190      163      842      190      163      842
+=================================== ======== ======== ======== ======== ======== ========
 
-The block holds 105,030 standard cells as placed, 31% over the estimate of
-80,000. Two kinds of cell account for most of the difference. Each scan flop
-of the kit has a reset pin, so a flop without a reset takes a tie cell, and
-the tie cells are spread one to every few flops (13,057 in all). Electrical
-and timing repair, the clock trees and hold repair add 17,698 buffers to the
-8,534 of synthesis. Without the tie cells the block holds 91,973 cells.
+The block holds 88,090 standard cells as placed in release 1.1, 10% over
+the estimate of 80,000, against 105,018 (31%) in release 1.0.1. The tie
+cells fell from 13,057 to 2,472 (section 6.3), and the repair and timing
+buffers from 12,300 to 7,692 (section 6.4). The top's logic fell from 4,600
+to 2,903 cells, since a register group behind a clock gate needs no
+multiplexer to hold its value. The clock trees hold more cells than before
+(the gates' subtrees, the balance delays and the top's ECO parts, section
+7), and the top more hold cells, which the gated subtrees' arrivals need
+(section 7.3).
 
 6.3 Tie cells
 -------------
@@ -509,6 +517,52 @@ about the spread of a clock leaf net of eight flops (section 7), and a tie
 net carries no switching current, so its length costs only routing
 resource. A tie net that reaches a block pin is left alone. In the slice
 placed for release 1.0.1, the 2,792 tie cells become 514 at scan stitching.
+
+6.4 Buffers by cause
+--------------------
+
+``tools/buffer_causes.tcl`` traces every buffer, inverter and delay cell of
+a final layout back through the stage databases to the stage and command
+that made it. The table gives the counts of release 1.0.1, as rebuilt from
+commit 8cc26f4, and of release 1.1 (runs s17 and t17), for one slice and
+for the top's own cells.
+
+=============================================== ======== ======== ======== ========
+Cause                                           Slice    Slice    Top      Top
+                                                1.0.1    1.1      1.0.1    1.1
+=============================================== ======== ======== ======== ========
+Synthesis inverters                             1,941    1,948    770      402
+Timing-driven global placement                  1,004    976      804      446
+Port buffers                                    163      163      190      190
+Electrical repair at placement                  471      491      266      345
+Clock tree                                      722      764      409      731
+Hold repair at the clock tree stage             423      413      365      377
+Hold repair at global route                     6        15       8        93
+Hold repair in the top's ECO                    -        -        0        294
+Wire length and slew repair after global route  833      0        1,986    1,098
+Setup repair after global route                 3        0        0        0
+Total                                           5,566    4,770    4,798    3,976
+=============================================== ======== ======== ======== ========
+
+Sign-off holds the Liberty and SDC limits and the Liberty fanout limit, and
+no wire length. The repair after global route split every wire longer than
+a fixed length, which no sign-off limit asks for: at 1,500 um in the slice
+that repair made none of its 833 buffers, and the slice's slews and
+capacitances still meet their limits; the top keeps 600 um, since a wire
+doubled round a profile SRAM must stay inside the kit's 0.3 pF (a trial at
+global route of release 1.0.1's top: 400 um made 1,986 buffers and left
+setup +0.679 ns, 700 um 815 and +0.942 ns, 1,000 um 430 and +0.244 ns,
+1,500 um failed setup by 0.359 ns).
+
+The electrical repair at placement runs with margins of 10% on slew and
+capacitance. Repeated on the same placement without them, it makes 5
+fewer buffers in the slice and 70 fewer at the top, 66 of them on the
+parameter bus. A layout without them (run s14) left a bank SRAM input over
+its slew limit in sign-off, so they stay. Each macro input that the
+placement estimate reads over 0.40 ns now gets a buffer of its own (16 in
+the slice, one at the top; run s15). The top holds more hold cells than
+before: its gated subtrees and the ECO's clock edits move the registers
+behind them, and the ECO mends what the routed result lacks (section 7.2).
 
 7 Clock distribution
 ====================

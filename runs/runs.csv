@@ -28,3 +28,6 @@ s13,2026-12-25,9789444,channel_slice,signoff,0.259,0.000,0.019,0,0,320784
 t13,2026-12-25,9789444,aggregator,signoff (FAIL: electrical; flat skew and top clock slew failed),0.826,0.000,0.031,0,0,183182
 s14,2026-12-25,3f7d532,channel_slice,signoff (FAIL: electrical),0.255,0.000,0.017,0,0,320690
 s15,2026-12-25,cc3c09f,channel_slice,signoff (FAIL: electrical),0.263,0.000,0.016,0,0,320730
+s16,2026-12-25,7b22782,channel_slice,signoff,0.268,0.000,0.016,0,0,320844
+s17,2026-12-25,e797cac,channel_slice,signoff,0.268,0.000,0.016,0,0,320844
+t17,2026-12-25,e797cac,aggregator,signoff,0.823,0.000,0.019,0,0,185535

@@ -30,7 +30,8 @@
 #                           repair_timing -setup: rebuffer, split, clone, gain
 #                           repair_timing -hold: hold<N>
 #   6_2_global_route        repair_design, repair_timing -setup and -hold,
-#                           with the names above
+#                           with the names above; the balance on the global
+#                           routes: clkbalance_*
 #   6_3_1_eco (top)         eco.tcl: eco_hold<N>, eco_clock<N>
 #
 # A cell that no rule covers is listed by stage and name prefix, the report
@@ -224,6 +225,7 @@ set rules [list \
     6_1_clock_tree   {^clkdelay_}       "clock tree, insertion match delays" "aggregator/clock_tree.tcl add_buffer" \
     6_1_clock_tree   {^clkbalance_}     "clock tree, balance delays"        "balance_clock_tree (flow/clock.tcl)" \
     6_2_global_route $design_names      "electrical repair after global route" "repair_design (global_route)" \
+    6_2_global_route {^clkbalance_}     "clock tree, balance delays on the global routes" "balance_clock_tree (flow/clock.tcl)" \
     6_2_global_route $setup_names       "setup repair after global route"   "repair_timing -setup (global_route)" \
     6_2_global_route {^hold\d+$}        "hold repair after global route"    "repair_timing -hold (global_route)" \
     6_3_1_eco        {^eco_hold\d+$}    "ECO hold"                          "eco.tcl insert_buffer" \
