@@ -117,12 +117,12 @@ The measured figures are given below. Power is that of the bench run
 =========================================== ========= ====== =====
 Figure                                      Value     Limit  Run
 =========================================== ========= ====== =====
-Static IR drop, top, ``VDD``                0.083%    1.5%   t10
-Static IR drop, top, ``VSS``                0.075%    1.5%   t10
-Static IR drop, slice, ``VDD``              0.056%    1.5%   s10
-Static IR drop, slice, ``VSS``              0.051%    1.5%   s10
-Power of the block                          79.7 mW          t10
-Power of one slice, included above          15.8 mW          s10
+Static IR drop, top, ``VDD``                0.049%    1.5%   t17
+Static IR drop, top, ``VSS``                0.048%    1.5%   t17
+Static IR drop, slice, ``VDD``              0.037%    1.5%   s17
+Static IR drop, slice, ``VSS``              0.048%    1.5%   s17
+Power of the block                          58.3 mW          t17
+Power of one slice, included above          12.2 mW          s17
 =========================================== ========= ====== =====
 
 5 Routing layers
@@ -134,7 +134,9 @@ Metal1 to TopMetal2 across the block, so no chip wire crosses it.
 Chip signals reach the pins from outside the outline, on Metal3 at the west
 and east edges and on Metal4 at the south edge.
 
-The signal wire length by layer is given below.
+The signal wire length by layer of release 1.0.1 is given below; it was not
+measured again for release 1.1, whose top holds 1,297,600 um of wire in all
+(run t17) against 1,299,600 um.
 
 =========== ===================== =====
 Layer       Wire length (um)      Run
@@ -184,13 +186,13 @@ clock pins of the block, slices included.
 ========================================= =========== =========== =========== =====
 Figure                                    Slow        Typ         Fast        Run
 ========================================= =========== =========== =========== =====
-Mean arrival at the top's registers       3.295 ns    2.115 ns    1.482 ns    t10
-Earliest sink, flat                       3.139 ns                1.410 ns    t10
-Latest sink, flat                         3.762 ns                1.654 ns    t10
-Mean arrival over all sinks, flat         3.550 ns                1.576 ns    t10
-Skew over all sinks, flat                 0.623 ns                0.244 ns    t10
-Skew of the top's tree alone, flat        0.347 ns                0.154 ns    t10
-Worst clock-path slew in the top                      93.5 ps                 t10
+Mean arrival at the top's registers       4.159 ns    2.628 ns    1.794 ns    t17
+Earliest sink, flat                       3.906 ns                1.681 ns    t17
+Latest sink, flat                         4.649 ns                2.059 ns    t17
+Mean arrival over all sinks, flat         4.187 ns                1.814 ns    t17
+Skew over all sinks, flat                 0.743 ns                0.378 ns    t17
+Skew of the top's tree alone, flat        0.743 ns                0.378 ns    t17
+Worst clock-path slew in the top                      96.2 ps                 t17
 ========================================= =========== =========== =========== =====
 
 6.2 Ring clock ``ring_clk``
@@ -208,7 +210,7 @@ The ring clock figures are given below.
 ========================================= =========== =========== =========== =====
 Figure                                    Slow        Typ         Fast        Run
 ========================================= =========== =========== =========== =====
-Mean arrival at the top's registers       1.256 ns    0.797 ns    0.543 ns    t10
+Mean arrival at the top's registers       1.780 ns    1.090 ns    0.703 ns    t17
 ========================================= =========== =========== =========== =====
 
 7 Resets
@@ -263,10 +265,10 @@ The chain lengths are given below, counted in scan flops.
 ======= ============ ============ ============ ========== ==========
 Chain   Clock        Top segment  Each slice   Total      Run
 ======= ============ ============ ============ ========== ==========
-0       ``clk``      410          762          3,458      t10, s10
-1       ``clk``      410          762          3,458      t10, s10
-2       ``clk``      410          762          3,458      t10, s10
-3       ``ring_clk`` 241          62           489        t10, s10
+0       ``clk``      410          762          3,458      t17, s17
+1       ``clk``      410          762          3,458      t17, s17
+2       ``clk``      410          762          3,458      t17, s17
+3       ``ring_clk`` 241          62           489        t17, s17
 ======= ============ ============ ============ ========== ==========
 
 9 Port budgets
@@ -334,16 +336,16 @@ levels' netlists and parasitics together.
 ================== ================== ========= ========= =====
 Mode and corner    Timing             Setup     Hold      Run
 ================== ================== ========= ========= =====
-``func``, slow     hierarchical       +0.417 ns +0.125 ns t10
-``func``, typ      hierarchical       +2.851 ns +0.065 ns t10
-``func``, fast     hierarchical       +3.601 ns +0.032 ns t10
-``shift``, slow    hierarchical       +3.607 ns +0.125 ns t10
-``shift``, typ     hierarchical       +5.616 ns +0.065 ns t10
-``shift``, fast    hierarchical       +6.765 ns +0.032 ns t10
-``func``, slow     flat               +0.417 ns +0.091 ns t10
-``func``, fast     flat               +3.748 ns +0.012 ns t10
-``shift``, slow    flat               +3.607 ns +0.091 ns t10
-``shift``, fast    flat               +6.765 ns +0.012 ns t10
+``func``, slow     hierarchical       +0.823 ns +0.019 ns t17
+``func``, typ      hierarchical       +3.882 ns +0.022 ns t17
+``func``, fast     hierarchical       +4.256 ns +0.021 ns t17
+``shift``, slow    hierarchical       +4.445 ns +0.019 ns t17
+``shift``, typ     hierarchical       +6.223 ns +0.022 ns t17
+``shift``, fast    hierarchical       +7.190 ns +0.021 ns t17
+``func``, slow     flat               +0.763 ns +0.019 ns t17
+``func``, fast     flat               +3.678 ns +0.021 ns t17
+``shift``, slow    flat               +4.445 ns +0.019 ns t17
+``shift``, fast    flat               +7.189 ns +0.021 ns t17
 ================== ================== ========= ========= =====
 
 11 Views
@@ -486,10 +488,17 @@ The items below are open at the runs named in this datasheet.
 
    * - Item
      - Effect on the chip
-   * - The top's tree alone spreads more than the plan's part budget of
-       0.25 ns at the slow corner (section 6.1). The flat skew over all sinks
-       meets its limit of 0.8 ns.
+   * - The top's tree alone spreads 0.743 ns at the slow corner, and each
+       slice's tree 0.378 ns, against the plan's part budgets of 0.25 ns
+       (section 6.1, run t17). The flat skew over all sinks, 0.743 ns, meets
+       its limit of 0.8 ns.
      - None at the pins. The port budgets count from the mean arrival.
+   * - Five clock pins inside the top slew over the block's own clock-path
+       limit of 0.23 ns at the slow corner, the worst at 0.307 ns (run t17).
+       Every clock pin meets the sign-off's limit of 150 ps at the typical
+       corner (96.2 ps).
+     - None at the pins: the block's timing, signed off with these slews,
+       holds them.
    * - No capture mode is signed off. A capture cycle with ``scan_mode``
        high and ``scan_enable`` low is timed by neither mode.
      - The chip's test flow times the capture cycles.

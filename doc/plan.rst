@@ -652,29 +652,31 @@ flow's extraction.
 -----------
 
 The budgets below keep the flat targets of 5.1 ns insertion and 0.8 ns skew.
-The measured figures come from the flat clock report of run t08 at the slow
+The measured figures come from the flat clock report of run t17 at the slow
 corner (``make clock-report``). A slice's tree is measured from the first
 cells on its clock net to its flops and SRAM clock pins.
 
 =================================== ============== ============== ======== ========
 Part                                Insertion      Measured       Skew     Measured
 =================================== ============== ============== ======== ========
-trunk and H-tree to slice pins      2.5 ns         2.36-2.42 ns   0.1 ns   0.06 ns
-slice tree                          1.8 ns         1.16-1.43 ns   0.25 ns  0.28 ns
-top tree to its own flops and SRAMs matched, 4.3   3.32-3.78 ns   0.25 ns  0.46 ns
-flat total                          4.3 ns         3.86 ns        0.6 ns   0.54 ns
+trunk and H-tree to slice pins      2.5 ns         2.81-2.88 ns   0.1 ns   0.07 ns
+slice tree                          1.8 ns         1.19-1.57 ns   0.25 ns  0.38 ns
+top tree to its own flops and SRAMs matched, 4.3   3.91-4.65 ns   0.25 ns  0.74 ns
+flat total                          4.3 ns         4.65 ns        0.6 ns   0.74 ns
 =================================== ============== ============== ======== ========
 
-Two parts exceed their skew budgets, and the flat figures still meet both
-budget and target. In each slice the latest sink is the clock pin of bank 2,
-about 0.11 ns after the slice's latest flop, and the slice's flops alone spread
-0.17 ns (run s08). The top's own tree spreads 0.46 ns because of the buffers
-that are added after the tree is built, where a leaf net reaches across a
-profile SRAM or runs beyond 300 um with a slow slew. The 112 leaf nets without
-such a buffer arrive within 0.18 ns of each other, and the 49 behind one or two
-of them up to 0.31 ns later. The tree is not balanced again after they are
-inserted. Flat timing meets setup and hold on every boundary path of all four
-instances (run t08).
+Both flat targets are met, with 0.45 ns of insertion and 0.06 ns of skew to
+spare, and four budgets are not. The trunk and H-tree carry nine insertion
+match delays on each branch, which hold the slices' registers level with the
+top's own tree, itself deeper than in release 1.0.1 behind its clock gates
+and span buffers, so the slice pins arrive 0.4 ns later than the budget. In
+each slice the latest sink is the clock pin of bank 2, 0.11 ns after the
+slice's latest flop. The top's own tree spreads 0.74 ns: its latest
+registers, the port results behind each accumulator's result gate, sit
+behind five span buffers, and the balance of section 7.2 can delay an early
+subtree but not speed a late one; its earliest register arrives at 3.91 ns,
+before the slices' earliest at 4.00 ns. Flat timing meets setup and hold on
+every boundary path of all four instances (run t17).
 
 8 Power grid
 ============
@@ -789,7 +791,7 @@ input capture and ring rows in each slice and every gate of the top.
 
 The tables below give the workload power at the typical corner by the
 sign-off's power check, before (release 1.0.1, whose figures equal those of
-release 1.0) and after the changes of release 1.1. ``tools/power_table.tcl``
+release 1.0) and after the changes of release 1.1 (runs s17 and t17). ``tools/power_table.tcl``
 shares out the sign-off's per-instance power: each register group takes its
 flops, and each cell of the clock network is shared among the groups below
 it in the tree in proportion to the flops of each that it clocks. The power
@@ -803,11 +805,11 @@ By the sign-off's own groups, in mW:
 Group               Slice    Slice    Top own  Top own  Block    Block
                     1.0.1    1.1      1.0.1    1.1      1.0.1    1.1
 =================== ======== ======== ======== ======== ======== ========
-Clock network       7.27     4.40     8.36     4.22     37.43    21.81
-Sequential          6.17     5.71     6.23     3.19     30.92    26.01
-Combinational       1.98     1.80     2.03     1.77     9.94     8.98
+Clock network       7.27     4.39     8.36     4.39     37.43    21.94
+Sequential          6.17     5.71     6.23     3.19     30.92    26.02
+Combinational       1.98     1.80     2.03     1.75     9.94     8.95
 SRAMs               0.34     0.34     0.01     0.01     1.39     1.39
-Total               15.76    12.25    16.63    9.19     79.68    58.19
+Total               15.76    12.24    16.63    9.34     79.68    58.30
 =================== ======== ======== ======== ======== ======== ========
 
 By unit, flops with their share of the clock network, in mW:
@@ -819,25 +821,26 @@ Slice banks (4)               3.05    2.11    tree cells; write data gated by wi
 Slice interpolator            1.77    1.46    tree cells
 Slice pair registers          1.69    1.30    tree cells; gated in 1.0 already
 Slice NCO                     1.40    1.08    tree cells; phases gated in 1.0 already
-Slice rotator                 1.13    0.94    tree cells
-Slice beam gain               0.74    0.62    tree cells
+Slice rotator                 1.13    0.93    tree cells
+Slice beam gain               0.74    0.61    tree cells
 Slice input capture           0.87    0.53    latest samples, frame and index gated
 Slice ring node               0.24    0.14    held words and packet registers gated
-Top scaler                    1.98    0.45    scaled, lane and output registers gated
-Top crossbar                  1.82    1.70    loads every cycle, tree cells
-Top port results              1.61    0.35    gated, slot 7 of each port
-Top SRAM read data            1.40    1.24    loads every cycle, tree cells
-Top output data               1.36    0.15    gated, once per port interval
+Top scaler                    1.98    0.49    scaled, lane and output registers gated
+Top crossbar                  1.82    1.63    loads every cycle, tree cells
+Top port results              1.61    0.38    gated, slot 7 of each port
+Top SRAM read data            1.40    1.32    loads every cycle, tree cells
+Top output data               1.36    0.16    gated, once per port interval
 Top profile SRAM registers    1.41    0.24    write data and address gated
 Top parameter data            0.68    0.08    gated, on each emitted step
-Top ring controller           0.70    0.33    held words and packet registers gated
-Top port sums (4)             1.68    1.55    load in 99.4% of stream cycles, ungated
+Top ring controller           0.70    0.38    held words and packet registers gated
+Top port sums (4)             1.68    1.49    load in 99.4% of stream cycles, ungated
 ============================= ======= ======= ============================================
 
-Three changes account for the 21.49 mW that the block saves: the clock
+Three changes account for the 21.38 mW that the block saves: the clock
 gates on the register groups of section 10.1, which take the top's own
-flops and clock network from 14.51 mW to 7.25 mW; the tree cells of section
-7.1, which take a slice's clock network from 7.27 mW to 4.40 mW; and the
+flops and clock network from 14.51 mW to 7.42 mW; the tree cells of section
+7.1, which take a slice's clock network from 7.27 mW to 4.39 mW; and the
 shared tie cells and fewer repair buffers (sections 6.3 and 6.4), which
-switch nothing but take area. The block's workload power is 58.19 mW, 27%
-below release 1.0's 79.75 mW, against the target of at most 63.8 mW.
+switch nothing but take area. The block's workload power is 58.30 mW (run
+t17), 27% below release 1.0's 79.75 mW, against the target of at most
+63.8 mW.

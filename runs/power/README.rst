@@ -8,8 +8,9 @@ Generated files, each with the command that wrote it:
   ``tools/power_table.tcl`` on the sign-off power of release 1.0.1 (commit
   3400f4a, its layouts rebuilt by make in an empty build folder, and
   ``signoff run --only power`` on each level).
-- ``channel_slice_s12.txt`` and ``aggregator_t12.txt``:
-  ``tools/power_table.tcl`` on the sign-off output of runs s12 and t12.
+- ``channel_slice_s17.txt`` and ``aggregator_t17.txt``:
+  ``tools/power_table.tcl`` on the sign-off output of runs s17 and t17
+  (release 1.1).
 - ``load_shares_1.1.txt``: ``tools/load_shares.py`` on the RTL of release 1.1,
   the bench's workload run. Each gate's share of cycles with its enable
   high, over the whole run and over the sustained stream alone.
