@@ -19,10 +19,12 @@ for control. The macro is a complete layout that holds the four
 SRAMs and the hub logic. Its function, ports and registers are given in the
 plan and in the interface specification.
 
-This datasheet describes release 1.0.1 (commit 8cc26f4). Figures measured on
-a layout are taken from the signed-off runs t10 (top) and s10 (slice) of the
+This datasheet describes release 1.1 (commit fbb3b91). Figures measured on
+a layout are taken from the signed-off runs t17 (top) and s17 (slice) of the
 release build, and each table of such figures names its run. The release
-runs t11 and s11 gave the same figures on the same layout.
+runs t18 and s18 compared their figures with those of t17 and s17 on the
+same layout. The table that still names run t10 of release 1.0.1 gives
+figures that were not measured again.
 
 2 Outline and orientation
 =========================
@@ -404,15 +406,16 @@ standard cells, the two SRAM macros and the slice takes a name unique to the
 block: ``aggregator_`` ahead of the top's vias and the profile SRAM's cells,
 and ``aggregator_channel_slice_`` ahead of the slice's vias and the bank
 SRAM's cells. The SRAM macros keep their names, which the netlists and the
-kit's LVS netlists use. The cells by source are given below (run t11).
+kit's LVS netlists use. The cells by source are given below (``make views``
+of release 1.1).
 
 =========================================== =====
 Source                                      Cells
 =========================================== =====
 the top's routed layout (vias and the top)  16
-the kit's standard cells                    45
+the kit's standard cells                    48
 the kit's profile SRAM                      133
-the slice's layout, bank SRAM included      159
+the slice's layout, bank SRAM included      160
 =========================================== =====
 
 No name is held by two sources, and no cell is drawn from another source
@@ -449,24 +452,24 @@ both modes and writes the error of each (``<level>_model_error.txt``), and
 it fails where an arc reads better than flat timing by more than 5 ps. On
 the models of release 1.0 it failed on 2,256 slice arcs and 1,804 top arcs,
 by up to 0.254 ns. The error of the top's models by interface group is given
-below (run t11); a positive error is pessimistic.
+below (``make views`` of release 1.1); a positive error is pessimistic.
 
 ================== ====== ============ ============ ============ ============
 Group              Arcs   Setup worst  Setup best   Hold worst   Hold best
 ================== ====== ============ ============ ============ ============
 ``in_data``        576    +0.9 ps      +1.1 ps      +0.9 ps      +1.0 ps
-``in_tag``         72     +1.0 ps      +1.1 ps      +1.0 ps      +1.0 ps
+``in_tag``         72     +0.9 ps      +1.0 ps      +1.0 ps      +1.0 ps
 ``in_valid``       24     +1.0 ps      +1.0 ps      +1.0 ps      +1.0 ps
-``rst_n``          6      +1.0 ps      +1.0 ps      +1.0 ps      +1.0 ps
+``rst_n``          6      +0.9 ps      +1.0 ps      +1.0 ps      +1.0 ps
 ``out_data``       3072   -0.1 ps      +0.1 ps      -0.1 ps      +0.1 ps
-``out_valid``      96     -0.1 ps      +0.1 ps      +0.0 ps      +0.1 ps
-``ring_in_data``   192    +0.9 ps      +1.0 ps      +1.0 ps      +1.1 ps
-``ring_in_frame``  24     +1.0 ps      +1.0 ps      +1.0 ps      +1.0 ps
+``out_valid``      96     -0.1 ps      +0.0 ps      -0.1 ps      +0.0 ps
+``ring_in_data``   192    +0.9 ps      +1.1 ps      +1.0 ps      +1.1 ps
+``ring_in_frame``  24     +0.9 ps      +1.0 ps      +1.0 ps      +1.0 ps
 ``ring_rst_n``     6      +1.0 ps      +1.0 ps      +1.0 ps      +1.0 ps
-``ring_out_data``  192    -0.1 ps      +0.1 ps      -0.1 ps      +0.1 ps
-``ring_out_frame`` 24     -0.1 ps      +0.0 ps      -0.1 ps      +0.0 ps
-``scan_in``        96     +1.0 ps      +1.0 ps      +1.0 ps      +1.0 ps
-``scan_out``       96     -0.1 ps      +0.0 ps      -0.1 ps      +0.1 ps
+``ring_out_data``  192    -0.1 ps      +0.1 ps      -0.1 ps      +0.0 ps
+``ring_out_frame`` 24     -0.1 ps      +0.0 ps      -0.1 ps      +0.1 ps
+``scan_in``        96     +1.0 ps      +1.0 ps      +0.9 ps      +1.1 ps
+``scan_out``       96     -0.1 ps      +0.1 ps      -0.1 ps      +0.1 ps
 ================== ====== ============ ============ ============ ============
 
 The output arcs meet flat timing within 0.1 ps on both sides, with no

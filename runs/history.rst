@@ -91,7 +91,18 @@ The first layouts (s13, t13) met the power target but not the flat skew:
 the tree had been balanced on the placement estimate, which read the top's
 deepest gated branch 0.35 ns early and the scaler's lanes 0.6 ns late
 against the routes. The tree is now balanced a second time on the global
-routes, and the top's ECO raises the clock drivers whose routed nets slew
-past the limit and places its delay cells at their pin. A trial without the
-electrical repair margins at placement (s14) left a bank input over its slew
-limit, so the margins stay.
+routes. A trial without the electrical repair margins at placement (s14)
+left a bank input over its slew limit; so did the next layout with them
+(s15), and the cause was a slice net that every estimate before routing
+read low, so placement now buffers each macro input that its estimate reads
+over 0.40 ns. The top's ECO stage grew in three steps (t16): it puts the
+hold delay cell of an output port in front of its port buffer, raises or
+parts at their driver the clock nets that the routed top shows slow, and
+runs up to three rounds, since its clock edits move the registers behind
+them.
+
+Runs s17 and t17 signed off both levels at 58.30 mW of workload power,
+27% below release 1.0, with 88,090 cells as placed against 105,018. Five of
+the top's clock pins stay over the new clock-path limit of 0.23 ns at the
+slow corner, up to 0.307 ns, and the trees miss their part budgets while
+the flat skew meets its target (release 1.1, runs s18 and t18).

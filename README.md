@@ -17,7 +17,7 @@ logic and the two profile SRAMs.
 
 ## Status
 
-**Release 1.1** is commit @RELCOMMIT@, signed off at both levels with the
+**Release 1.1** is commit fbb3b91, signed off at both levels with the
 open items listed below. It cuts the block's workload power and its cell
 count with the function, latency, outline, pins and macro places of release
 1.0.1 (commit 8cc26f4) unchanged, and the locked bench unchanged:
@@ -44,7 +44,7 @@ count with the function, latency, outline, pins and macro places of release
 In a build folder that started empty, `make signoff SIGNOFF_FLAGS=--record`
 on commit e797cac gave `SIGNOFF PASS` at both levels (runs s17 and t17).
 `make views` and `make signoff SIGNOFF_FLAGS=--release` followed on
-@RELCOMMIT@, which changes no input of a stage or a view (runs @RELRUNS@).
+fbb3b91, which changes no input of a stage or a view (runs s18 and t18).
 The release record is `runs/release-1.1.rst`; those of the earlier releases
 are `runs/release-1.0.1.rst` and `runs/release-1.0.rst`. `tb/pending` is
 empty.
@@ -57,8 +57,10 @@ Open items (details in `doc/integration.rst`, section 12, and plan section
   `clkspan_67814118/A` (run t17), so `make signoff` exits non-zero on that
   one project check. Three methods were tried: splitting the slow nets of
   the tree on the placement estimate (run t13: 13 pins, worst 0.311 ns);
-  raising slow clock drivers one drive strength after routing; and parting
-  each slow net at its driver, one `sg13g2_buf_16` for each load (t17). The
+  raising slow clock drivers one drive strength after routing (a trial on
+  a routed top left the trunk's last net at 0.259 ns by the flow's
+  extraction, its driver already the strongest buffer); and parting each
+  slow net at its driver, one `sg13g2_buf_16` for each load (t17). The
   pins left are single long wires from such a part to a far load, which
   only a repeater along the wire or a tree built on the routes would mend.
   The sign-off's own limit of 150 ps at the typical corner is met (96.2 ps)
