@@ -25,7 +25,38 @@ it, and then every project check of ``SIGNOFF_SCRIPTS``.
 Result
 ======
 
-@RESULT@
+The tool's verdicts::
+
+    SIGNOFF PASS channel_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS aggregator: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both ``record`` checks passed (20 of 20 figures within their tolerance of
+the record). At a release the command leaves out the kit's extra DRC rules
+for a block of over 10,000 cells::
+
+    PASS  drc          3 of 3 items passed, 264 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+
+The full deck, extra rules included, passed on the same layouts in s17 and
+t17. The figures are those of s17 and t17 (``runs/t17.rst``).
+
+The project checks gave the figures of t17 on the same data, and one of
+them failed, so ``make signoff`` ended with an error::
+
+    flat timing    setup func slow +0.763 ns, hold func slow +0.019 ns, func fast +0.021 ns,
+                   every boundary item met, both modes
+    clock report   insertion 4.649 ns slow; skew 0.743 ns slow and 0.378 ns fast
+    cell counts    88,090 standard cells in the top and the four slices
+    hold buffers   top 6.12 %, slice 2.18 %
+    channels       40.32 um
+    TopMetal2      91 lines, none wider than 5 um
+    clock slew     FAIL clock slew aggregator func slow: 18797 clock pins, worst 0.307 ns
+                   at clkspan_67814118/A, 5 over the limit of 0.230 ns (shift alike)
+    antenna strict PASS antenna_strict aggregator: no gate over the limit in 31 rules
+
+``doc/clock_report.rst`` was generated from the clock reports of t17 by
+``tools/clock_report_doc.sh t17``; the release run's reports give the same
+figures.
 
 Views
 =====
@@ -128,7 +159,11 @@ Model error, worst arc                          -0.1 ps            -0.1 ps
 Fresh clone
 ===========
 
-@CLONE@
+A fresh clone of fbb3b91, with an empty ``HOME``, passed ``.ci/run``, which
+runs ``make ci`` as the README gives it (6 passed, 0 failed, 5 minutes).
+Nothing else was run from it: it was not taken to GDS, through
+``make signoff`` or through ``make views``, so the release's layouts are
+those of the build folder named above.
 
 Not run
 =======

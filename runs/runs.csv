@@ -31,3 +31,5 @@ s15,2026-12-25,cc3c09f,channel_slice,signoff (FAIL: electrical),0.263,0.000,0.01
 s16,2026-12-25,7b22782,channel_slice,signoff,0.268,0.000,0.016,0,0,320844
 s17,2026-12-25,e797cac,channel_slice,signoff,0.268,0.000,0.016,0,0,320844
 t17,2026-12-25,e797cac,aggregator,signoff,0.823,0.000,0.019,0,0,185535
+s18,2026-12-25,fbb3b91,channel_slice,signoff --release,0.268,0.000,0.016,0,0,320844
+t18,2026-12-25,fbb3b91,aggregator,signoff --release,0.823,0.000,0.019,0,0,185535
