@@ -170,6 +170,90 @@ proc split_slow_clock_nets {limit span buffer masters} {
     }
 }
 
+# Repeaters round the macros
+# A clock wire from a driver on one side of a blocked macro to a load on the
+# other must go round one of its ends. The span buffers above stand at the
+# centre of their sinks, across the macro, so that the wire to them still
+# goes round it: in the release 1.1 top (run t18) every clock pin over the
+# 0.23 ns limit was such a wire at the east profile SRAM, up to 1,150 um of
+# route from an sg13g2_buf_16 (0.066 ns at its output, 0.307 ns at the far
+# pin). Each load across a macro whose way round its nearer end is longer
+# than span gets a repeater beside that end, level with the macro's middle,
+# which halves the wire; loads of one net that go round the same end share
+# one. The hand-drawn trunk and H-tree are left as drawn. With routed set,
+# the new cells are placed and their nets routed at once.
+proc repeat_round_macros {span buffer masters gap {routed 0}} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $masters} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set margin [ord::microns_to_dbu $gap]
+    set groups [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [regexp {^(clktrunk|clkbranch|clkleaf)_} [$net getName]]} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            foreach box $boxes {
+                if {![across_macro $driver_x $driver_y $x $y [list $box]]} {
+                    continue
+                }
+                lassign $box left bottom right top
+                set west [expr {$left - $margin}]
+                set east [expr {$right + $margin}]
+                set rise [expr {abs($y - $driver_y)}]
+                set west_way [expr {($driver_x - $west) + ($x - $west) + $rise}]
+                set east_way [expr {($east - $driver_x) + ($east - $x) + $rise}]
+                if {$west_way <= $east_way} {
+                    set end_x $west
+                    set way $west_way
+                } else {
+                    set end_x $east
+                    set way $east_way
+                }
+                if {[ord::dbu_to_microns $way] > $span} {
+                    dict lappend groups [list [$net getName] $end_x [expr {($bottom + $top) / 2}]] \
+                        [list [$iterm getName] [ord::dbu_to_microns $way]]
+                }
+                break
+            }
+        }
+    }
+    if {$routed && [dict size $groups]} {
+        global_route -start_incremental
+        detailed_placement
+    }
+    dict for {key loads} $groups {
+        lassign $key net_name x y
+        set name clkround_[llength [$block getInsts]]
+        set pins [lmap load $loads {get_pins [lindex $load 0]}]
+        set inserted [sta::sta_to_db_inst [insert_buffer -buffer_cell $buffer -net $net_name -load_pins $pins \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name $name -net_name ${name}_net]]
+        [[$inserted findITerm X] getNet] setSigType CLOCK
+        puts [format "Clock net %s: %d sinks round a macro, up to %.0f um, behind %s" $net_name [llength $loads] \
+            [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 1}]] $name]
+    }
+    if {$routed && [dict size $groups]} {
+        detailed_placement
+        global_route -end_incremental
+    }
+    return [dict size $groups]
+}
+
 # Tree balance
 # The builder balances the levels of the tree, not the arrivals behind them,
 # and a gated subtree, or a leaf near its root, can clock its registers well

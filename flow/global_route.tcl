@@ -36,6 +36,11 @@ report_timing_summary 6_2_before_repair
 # which misses the routes round the macros (flow/clock.tcl). Each subtree
 # that the routes show early is delayed again, before the timing repair.
 source flow/clock.tcl
+if {[info exists clock_round_gap]} {
+    # Sinks still across a macro from their driver (nets made after the
+    # clock tree stage) get a repeater first, which the balance then sees.
+    repeat_round_macros $clock_round_way $clock_span_buffer $macro_masters $clock_round_gap 1
+}
 balance_clock_tree clk clk $clock_balance_window $clock_balance_step $clock_balance_buffer \
     [lindex $timing_corners 0] global_routing
 file delete $reports/6_2_global_route_tree.txt

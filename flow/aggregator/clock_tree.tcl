@@ -151,7 +151,19 @@ foreach inst [$block getInsts] {
     }
 }
 puts "Clock gates: [llength $gated_nets]"
-clock_tree_synthesis -clk_nets [join [concat [list $own_net ring_clk] $gated_nets] " "] \
+
+# Ring clock port
+# The builder roots the ring clock's tree where its sinks lie, at the hub,
+# about 750 um from the port on the south edge, and the constraints drive the
+# port with an sg13g2_buf_4: in a trial of release 1.1 that wire reached
+# 0.229 ns at the root's input at the slow corner (sign-off parasitics),
+# against the limit of 0.23 ns. A buffer of the trunk's kind stands at the
+# port, as the trunk's first does for clk, and the builder starts from its
+# output. It delays every ring_clk sink alike.
+set ring_port [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
+set ring_net [add_buffer ring_clk $trunk_buffer clkport_ring \
+    [list [um [expr {([$ring_port xMin] + [$ring_port xMax]) / 2}]] [um [$core yMin]]]]
+clock_tree_synthesis -clk_nets [join [concat [list $own_net $ring_net] $gated_nets] " "] \
     -sink_clustering_enable \
     -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
@@ -233,6 +245,7 @@ read_sdc constraints/$level.sdc
 # Long clock nets, judged with the clocks propagated
 estimate_parasitics -placement
 split_slow_clock_nets $clock_slew_limit $clock_span $clock_span_buffer $macro_masters
+repeat_round_macros $clock_round_way $clock_span_buffer $macro_masters $clock_round_gap
 balance_clock_tree clk clk $clock_balance_window $clock_balance_step $clock_balance_buffer slow
 
 proc clock_gap {} {

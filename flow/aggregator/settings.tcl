@@ -102,6 +102,16 @@ set clock_split_buffer     sg13g2_buf_8
 set clock_slew_limit       0.18
 set clock_span             300.0
 set clock_span_buffer      sg13g2_buf_8
+# A clock sink across a profile SRAM from its driver whose way round the
+# SRAM's nearer end is over 700 um gets a repeater 15 um beyond that end
+# (flow/clock.tcl), at the clock tree and again on the global routes. In
+# run t18 such a wire, routed 1.18 times its way, slewed from 0.066 ns at an
+# sg13g2_buf_16 to 0.307 ns at 1,150 um; as the wire's share grows with the
+# square of its length, a way of 700 um (826 um routed) keeps it near
+# 0.16 ns, and a shorter way needs no repeater, whose delay would add to
+# the tree's insertion.
+set clock_round_gap        [expr {$macro_halo + 5.0}]
+set clock_round_way        700.0
 # A subtree of the own tree whose flops all arrive at least 0.12 ns before
 # the latest flop at the slow corner, and some more than 0.18 ns before it,
 # gets a delay buffer ahead of its root, as in the slice; the own tree's part
