@@ -617,6 +617,31 @@ each part, and the sinks left on the net get one too, so that every sink of
 the net stays at the same depth of the tree. The builder's delay nets are
 judged alike, since one can join the clock pins of two banks 900 um apart.
 
+At the top no signal crosses a profile SRAM: its abstract obstructs
+Metal1 to Metal4, and the top blocks Metal4, Metal5 and TopMetal1 over it,
+where its supply pins, stripes and straps run (``flow/aggregator/pdn.tcl``).
+The tree builder, which does not see the blockages, hangs sinks on both
+sides of an SRAM on one net; a span buffer at the centre of such sinks still takes its own
+input round the SRAM. In run t18 every clock pin over the limit was such a
+wire at the east SRAM: up to 1,150 um of route from an ``sg13g2_buf_16``,
+0.066 ns at its output and 0.307 ns at the far pin. So each sink across a
+profile SRAM from its driver, whose way round the SRAM's nearer end is over
+700 um, gets an ``sg13g2_buf_8`` 15 um beyond that end, level with the
+SRAM's middle, which halves the wire; sinks of one net that go round the same
+end share one. The wire's share of the slew grows with the square of its
+length, and t18's routes ran 1.18 times the way, so a way of 700 um keeps it
+near 0.16 ns; a shorter way gets no repeater, whose delay would add to the
+insertion. This runs at the clock tree stage, before the balance, and again
+on the global routes for nets made after it. The hand-drawn trunk and H-tree
+go round the SRAMs as drawn.
+
+The ring clock's tree is the builder's, rooted at the hub where its sinks
+lie, about 750 um from the ``ring_clk`` port on the south edge. The
+constraints drive the port with an ``sg13g2_buf_4``, and with the repeaters
+alone that wire read 0.229 ns at the root's input; an ``sg13g2_buf_16`` at
+the port now drives it, as the trunk's first buffer does for ``clk``. It
+delays every ``ring_clk`` sink alike.
+
 The builder balances the levels of the tree, not the arrivals behind them,
 and a gated subtree or a leaf near the root can clock its registers well
 before the rest. After the split, the arrival of every register at the slow
@@ -643,10 +668,12 @@ on them, before the timing repair of the global route stage.
 Once routed, a tree cell that drives loads far apart can still slew past
 the limit: in t13 an ``sg13g2_buf_8`` with three loads slewed 0.249 ns at
 its own output by the flow's extraction, and sign-off read its far load at
-0.311 ns. Such a slew is the driver's, so the ECO stage of the top raises
-every clock-network cell whose net slews past 0.20 ns by the flow's
-extraction one drive strength; sign-off read these pins 11% slower than the
-flow's extraction.
+0.311 ns. The ECO stage of the top raises every clock-network cell whose net
+slews past 0.19 ns by the flow's extraction one drive strength, since
+sign-off read these pins 11% slower than the flow's extraction; a net over
+0.25 ns, or one whose driver has no stronger cell, gets an
+``sg13g2_buf_16`` beside its driver for each load. Neither shortens a wire,
+which is why the repeaters above were added (run t19).
 
 7.3 Budgets
 -----------

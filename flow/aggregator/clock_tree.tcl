@@ -158,11 +158,15 @@ puts "Clock gates: [llength $gated_nets]"
 # port with an sg13g2_buf_4: in a trial of release 1.1 that wire reached
 # 0.229 ns at the root's input at the slow corner (sign-off parasitics),
 # against the limit of 0.23 ns. A buffer of the trunk's kind stands at the
-# port, as the trunk's first does for clk, and the builder starts from its
-# output. It delays every ring_clk sink alike.
+# port, as the trunk's first does for clk, and drives the wire to the root.
+# The builder moves the driver of each net that it is given to the root of
+# its tree (a single buffer at the port was found at the hub), so a second
+# buffer follows the first, and the builder starts from its output. Both
+# delay every ring_clk sink alike.
 set ring_port [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
-set ring_net [add_buffer ring_clk $trunk_buffer clkport_ring \
-    [list [um [expr {([$ring_port xMin] + [$ring_port xMax]) / 2}]] [um [$core yMin]]]]
+set ring_location [list [um [expr {([$ring_port xMin] + [$ring_port xMax]) / 2}]] [um [$core yMin]]]
+set ring_net [add_buffer ring_clk $trunk_buffer clkport_ring $ring_location]
+set ring_net [add_buffer $ring_net $trunk_buffer clkroot_ring $ring_location]
 clock_tree_synthesis -clk_nets [join [concat [list $own_net $ring_net] $gated_nets] " "] \
     -sink_clustering_enable \
     -sink_clustering_size $clock_cluster_size \
