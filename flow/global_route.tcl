@@ -41,8 +41,14 @@ if {[info exists clock_round_gap]} {
     # clock tree stage) get a repeater first, which the balance then sees.
     repeat_round_macros $clock_round_way $clock_span_buffer $macro_masters $clock_round_gap 1
 }
-balance_clock_tree clk clk $clock_balance_window $clock_balance_step $clock_balance_buffer \
-    [lindex $timing_corners 0] global_routing
+# The top balances its ring clock's tree too (flow/aggregator/settings.tcl).
+if {![info exists clock_balance_clocks]} {
+    set clock_balance_clocks clk
+}
+foreach clock $clock_balance_clocks {
+    balance_clock_tree $clock $clock $clock_balance_window $clock_balance_step $clock_balance_buffer \
+        [lindex $timing_corners 0] global_routing
+}
 file delete $reports/6_2_global_route_tree.txt
 report_clock_tree $reports/6_2_global_route_tree.txt "Clock tree after the balance on the global routes"
 

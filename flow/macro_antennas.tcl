@@ -87,6 +87,49 @@ proc macro_input_diodes {block figures prefix} {
         }
     }
 
+    # Gates driven by a block
+    # The abstract gives each block output its driver's diffusion, so the
+    # router requires no ratio of the gates on its net, but the driver joins
+    # the net only at the block pin's layer, and the kit's deck read
+    # strictly counts the metal below it: in run t19 a gate that a slice
+    # output drives over 126 um of Metal3 and 300 um of Metal4 read 201.4
+    # there, over the limit of 200. Each such gate whose cumulative area
+    # ratio by the router, at any layer, passes the limit less the margin
+    # gets a diode too. The router's figure counts the whole net's metal on
+    # each gate, so it reads higher than the deck's (326.7 for that gate).
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $::block_masters} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            set net [$output getNet]
+            if {$net eq "NULL" || ![$output isOutputSignal] || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            utl::redirectStringBegin
+            check_antennas -net [$net getName] -verbose
+            set report [utl::redirectStringEnd]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] in $::block_masters} {
+                    continue
+                }
+                set start [string first "Pin:   [[$iterm getInst] getName]/[[$iterm getMTerm] getName] (" $report]
+                if {$start < 0} {
+                    continue
+                }
+                set section [lindex [split [string map [list "\n  Pin:" \x01] [string range $report $start end]] \x01] 0]
+                set ratio 0
+                foreach {all cumulative} [regexp -all -inline \
+                    {Cumulative area ratio:\s+([0-9.]+)\s+Required ratio:\s+[0-9.]+ \(Cumulative area\)} $section] {
+                    set ratio [expr {max($ratio, $cumulative)}]
+                }
+                if {$ratio > $ratio_limit} {
+                    lappend targets $iterm
+                }
+            }
+        }
+    }
+
     set diode_master [[ord::get_db] findMaster $::antenna_cell]
     set count [llength [$block getInsts]]
     foreach iterm $targets {
@@ -95,6 +138,7 @@ proc macro_input_diodes {block figures prefix} {
         $diode setLocation $x $y
         $diode setPlacementStatus PLACED
         [$diode findITerm A] connect [$iterm getNet]
+        puts "Diode [$diode getName] beside [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
     puts "Macro input diodes ($prefix): [llength $targets]"
     return [llength $targets]

@@ -250,7 +250,9 @@ read_sdc constraints/$level.sdc
 estimate_parasitics -placement
 split_slow_clock_nets $clock_slew_limit $clock_span $clock_span_buffer $macro_masters
 repeat_round_macros $clock_round_way $clock_span_buffer $macro_masters $clock_round_gap
-balance_clock_tree clk clk $clock_balance_window $clock_balance_step $clock_balance_buffer slow
+foreach clock $clock_balance_clocks {
+    balance_clock_tree $clock $clock $clock_balance_window $clock_balance_step $clock_balance_buffer slow
+}
 
 proc clock_gap {} {
     set times {}

@@ -119,6 +119,12 @@ set clock_round_way        700.0
 set clock_balance_window   0.18
 set clock_balance_step     0.12
 set clock_balance_buffer   sg13g2_buf_2
+# The ring clock's tree is balanced alike. Its gated subtrees arrived up to
+# 0.32 ns after its plain one at the fast corner in run t19, and flat timing
+# takes the ring ports' budgets from the register nearest the mean arrival
+# over the slices' ring registers too, so an early ring_out_* register
+# missed hold at its port by 0.009 ns there.
+set clock_balance_clocks   {clk ring_clk}
 
 # Timing repair
 set setup_margin           0.05
