@@ -176,7 +176,7 @@ plusargs (``aggregator_tb``).
        table left it out. Section 10.1 now names it in every such row.
      - ``test=resets +seed=1`` and ``+seed=2`` (core reset alone in
        mid-traffic, then the stream against the model), on RTL and on the
-       final netlists (sign-off ``bench`` and ``gatesim``, runs s17 and t17).
+       final netlists (sign-off ``bench`` and ``gatesim``, runs s20 and t20).
    * - C2
      - The -0.30 ns minimum delay of the slice ports (section 9.1) counts
        0.125 ns for half of the top tree's 0.25 ns skew budget, but the top
@@ -191,7 +191,7 @@ plusargs (``aggregator_tb``).
        the top tree's spread from the new runs. Boundary hold is judged flat,
        with 5% OCV on the whole clock path of both levels.
      - ``make flat-timing`` (hold at the fast corner on every boundary path
-       of all four instances, both modes) and ``make clock-report``, run t17.
+       of all four instances, both modes) and ``make clock-report``, run t20.
    * - C3
      - The 0.23 ns slow-corner limit stands for 150 ps at the typical corner
        only where the slew scales as the cells do. A pin whose slew is mostly
@@ -202,10 +202,12 @@ plusargs (``aggregator_tb``).
        holds every clock pin to 150 ps at the typical corner, and the SDC limit
        holds at every corner. Section 7.2 says so.
      - Sign-off ``clocks`` (typical corner, 150 ps) and ``make clock-slew``
-       (slow and fast corners, both modes), runs s17 and t17. ``clocks``
-       passed at both levels (62.0 ps and 96.2 ps). ``make clock-slew``
-       passed at the slice (0.125 ns) and failed at the top's slow corner:
-       5 pins over 0.23 ns, worst 0.307 ns, an open item of the README.
+       (slow and fast corners, both modes), runs s20 and t20. ``clocks``
+       passed at both levels (62.0 ps and 79.7 ps), and so did ``make
+       clock-slew`` (slice 0.125 ns, top 0.194 ns at the slow corner). In
+       run t17 the top had failed it, 5 pins over 0.23 ns and the worst
+       0.307 ns, all wires round a profile SRAM, which the repeaters of
+       section 7.2 mended (run t19).
    * - C4
      - ``sg13g2_slgcp_1`` drives about an eighth of ``sg13g2_buf_8``. A gate
        driving a leaf of eight flops directly (45 fF) would reach about
@@ -217,7 +219,7 @@ plusargs (``aggregator_tb``).
        gates drives one ``sg13g2_buf_8``, with 0.071 to 0.094 ns at the gate
        output at the slow corner.
      - ``make clock-slew`` and sign-off ``clocks`` and ``electrical``, runs
-       s17 and t17.
+       s20 and t20.
    * - C5
      - Section 10.1 put every ring row on ``ring_clk``, which would place the
        core side of the status crossing and ``STEP_FRAMES``, read by the
@@ -228,7 +230,7 @@ plusargs (``aggregator_tb``).
        mirrors and the held write words on ``ring_clk``. Each gate takes the
        clock of its registers. The note in section 10.1 now says so.
      - Sign-off ``crossings`` and the scan check that each chain keeps one
-       clock domain (``make check-floorplan``), runs s17 and t17.
+       clock domain (``make check-floorplan``), runs s20 and t20.
    * - C6
      - The bank 2 write-data hold margin at the slice's sign-off was +0.006 ns
        on the release 1.0 tree. A new tree that moves bank 2's clock by more
@@ -236,5 +238,5 @@ plusargs (``aggregator_tb``).
      - medium
      - Hold is repaired on the new tree at both corners with the flow's
        0.05 ns margin, after the tree and again after global route.
-     - Sign-off ``slack`` (hold, fast corner) at the slice, run s17, and
-       ``make flat-timing`` in all four instances, run t17.
+     - Sign-off ``slack`` (hold, fast corner) at the slice, run s20, and
+       ``make flat-timing`` in all four instances, run t20.

@@ -19,11 +19,13 @@ for control. The macro is a complete layout that holds the four
 SRAMs and the hub logic. Its function, ports and registers are given in the
 plan and in the interface specification.
 
-This datasheet describes release 1.1 (commit fbb3b91). Figures measured on
-a layout are taken from the signed-off runs t17 (top) and s17 (slice) of the
-release build, and each table of such figures names its run. The release
-runs t18 and s18 compared their figures with those of t17 and s17 on the
-same layout. The table that still names run t10 of release 1.0.1 gives
+This datasheet describes release 1.1, whose record is
+``runs/release-1.1.rst``. Figures measured on a layout are taken from the
+signed-off runs t20 (top) and s20 (slice) of the release build, and each
+table of such figures names its run. The release runs t21 and s21 compared
+their figures with those of t20 and s20 on the same layout. Tables that
+name runs t17 and s17 give figures of the first cut of release 1.1 that
+the top's clock repeaters (plan, section 7.2) do not change. The table that still names run t10 of release 1.0.1 gives
 figures that were not measured again.
 
 2 Outline and orientation
@@ -119,12 +121,12 @@ The measured figures are given below. Power is that of the bench run
 =========================================== ========= ====== =====
 Figure                                      Value     Limit  Run
 =========================================== ========= ====== =====
-Static IR drop, top, ``VDD``                0.049%    1.5%   t17
-Static IR drop, top, ``VSS``                0.048%    1.5%   t17
-Static IR drop, slice, ``VDD``              0.037%    1.5%   s17
-Static IR drop, slice, ``VSS``              0.048%    1.5%   s17
-Power of the block                          58.3 mW          t17
-Power of one slice, included above          12.2 mW          s17
+Static IR drop, top, ``VDD``                0.061%    1.5%   t20
+Static IR drop, top, ``VSS``                0.058%    1.5%   t20
+Static IR drop, slice, ``VDD``              0.037%    1.5%   s20
+Static IR drop, slice, ``VSS``              0.048%    1.5%   s20
+Power of the block                          58.4 mW          t20
+Power of one slice, included above          12.2 mW          s20
 =========================================== ========= ====== =====
 
 5 Routing layers
@@ -137,8 +139,8 @@ Chip signals reach the pins from outside the outline, on Metal3 at the west
 and east edges and on Metal4 at the south edge.
 
 The signal wire length by layer of release 1.0.1 is given below; it was not
-measured again for release 1.1, whose top holds 1,297,600 um of wire in all
-(run t17) against 1,299,600 um.
+measured again for release 1.1, whose top holds 1,295,600 um of wire in all
+(run t20) against 1,299,600 um.
 
 =========== ===================== =====
 Layer       Wire length (um)      Run
@@ -188,13 +190,13 @@ clock pins of the block, slices included.
 ========================================= =========== =========== =========== =====
 Figure                                    Slow        Typ         Fast        Run
 ========================================= =========== =========== =========== =====
-Mean arrival at the top's registers       4.159 ns    2.628 ns    1.794 ns    t17
-Earliest sink, flat                       3.906 ns                1.681 ns    t17
-Latest sink, flat                         4.649 ns                2.059 ns    t17
-Mean arrival over all sinks, flat         4.187 ns                1.814 ns    t17
-Skew over all sinks, flat                 0.743 ns                0.378 ns    t17
-Skew of the top's tree alone, flat        0.743 ns                0.378 ns    t17
-Worst clock-path slew in the top                      96.2 ps                 t17
+Mean arrival at the top's registers       4.346 ns    2.738 ns    1.867 ns    t20
+Earliest sink, flat                       4.182 ns                1.796 ns    t20
+Latest sink, flat                         4.780 ns                2.052 ns    t20
+Mean arrival over all sinks, flat         4.507 ns                1.944 ns    t20
+Skew over all sinks, flat                 0.598 ns                0.256 ns    t20
+Skew of the top's tree alone, flat        0.533 ns                0.214 ns    t20
+Worst clock-path slew in the top                      79.7 ps                 t20
 ========================================= =========== =========== =========== =====
 
 6.2 Ring clock ``ring_clk``
@@ -212,7 +214,7 @@ The ring clock figures are given below.
 ========================================= =========== =========== =========== =====
 Figure                                    Slow        Typ         Fast        Run
 ========================================= =========== =========== =========== =====
-Mean arrival at the top's registers       1.780 ns    1.090 ns    0.703 ns    t17
+Mean arrival at the top's registers       1.878 ns    1.175 ns    0.783 ns    t20
 ========================================= =========== =========== =========== =====
 
 7 Resets
@@ -338,16 +340,16 @@ levels' netlists and parasitics together.
 ================== ================== ========= ========= =====
 Mode and corner    Timing             Setup     Hold      Run
 ================== ================== ========= ========= =====
-``func``, slow     hierarchical       +0.823 ns +0.019 ns t17
-``func``, typ      hierarchical       +3.882 ns +0.022 ns t17
-``func``, fast     hierarchical       +4.256 ns +0.021 ns t17
-``shift``, slow    hierarchical       +4.445 ns +0.019 ns t17
-``shift``, typ     hierarchical       +6.223 ns +0.022 ns t17
-``shift``, fast    hierarchical       +7.190 ns +0.021 ns t17
-``func``, slow     flat               +0.763 ns +0.019 ns t17
-``func``, fast     flat               +3.678 ns +0.021 ns t17
-``shift``, slow    flat               +4.445 ns +0.019 ns t17
-``shift``, fast    flat               +7.189 ns +0.021 ns t17
+``func``, slow     hierarchical       +0.309 ns +0.043 ns t20
+``func``, typ      hierarchical       +3.647 ns +0.037 ns t20
+``func``, fast     hierarchical       +4.212 ns +0.015 ns t20
+``shift``, slow    hierarchical       +4.090 ns +0.043 ns t20
+``shift``, typ     hierarchical       +6.040 ns +0.037 ns t20
+``shift``, fast    hierarchical       +7.089 ns +0.015 ns t20
+``func``, slow     flat               +0.309 ns +0.043 ns t20
+``func``, fast     flat               +3.804 ns +0.015 ns t20
+``shift``, slow    flat               +4.089 ns +0.043 ns t20
+``shift``, fast    flat               +7.089 ns +0.015 ns t20
 ================== ================== ========= ========= =====
 
 11 Views
@@ -452,7 +454,10 @@ both modes and writes the error of each (``<level>_model_error.txt``), and
 it fails where an arc reads better than flat timing by more than 5 ps. On
 the models of release 1.0 it failed on 2,256 slice arcs and 1,804 top arcs,
 by up to 0.254 ns. The error of the top's models by interface group is given
-below (``make views`` of release 1.1); a positive error is pessimistic.
+below (``make views`` of the first cut of release 1.1, on runs s17 and t17;
+on the layouts of s20 and t20 the 4,476 top arcs and 3,936 slice arcs lie
+within the same bounds, -0.1 ps to +1.1 ps); a positive error is
+pessimistic.
 
 ================== ====== ============ ============ ============ ============
 Group              Arcs   Setup worst  Setup best   Hold worst   Hold best
@@ -491,17 +496,11 @@ The items below are open at the runs named in this datasheet.
 
    * - Item
      - Effect on the chip
-   * - The top's tree alone spreads 0.743 ns at the slow corner, and each
+   * - The top's tree alone spreads 0.533 ns at the slow corner, and each
        slice's tree 0.378 ns, against the plan's part budgets of 0.25 ns
-       (section 6.1, run t17). The flat skew over all sinks, 0.743 ns, meets
+       (section 6.1, run t20). The flat skew over all sinks, 0.598 ns, meets
        its limit of 0.8 ns.
      - None at the pins. The port budgets count from the mean arrival.
-   * - Five clock pins inside the top slew over the block's own clock-path
-       limit of 0.23 ns at the slow corner, the worst at 0.307 ns (run t17).
-       Every clock pin meets the sign-off's limit of 150 ps at the typical
-       corner (96.2 ps).
-     - None at the pins: the block's timing, signed off with these slews,
-       holds them.
    * - No capture mode is signed off. A capture cycle with ``scan_mode``
        high and ``scan_enable`` low is timed by neither mode.
      - The chip's test flow times the capture cycles.

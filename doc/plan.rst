@@ -474,34 +474,34 @@ met, and nothing was added to meet it (``build/<level>/synth_stat.txt``).
 
 The cells of the final layouts are given below (``make cell-counts``):
 release 1.0.1 as rebuilt by make from commit 8cc26f4 (105,018 cells; the
-release's own build held 105,019) and release 1.1 (runs s17 and t17).
+release's own build held 105,019) and release 1.1 (runs s20 and t20).
 Physical cells (fill and antenna diodes) are not counted.
 
 =================================== ======== ======== ======== ======== ======== ========
 Kind                                Top      Slice    Block    Top      Slice    Block
                                     1.0.1    1.0.1    1.0.1    1.1      1.1      1.1
 =================================== ======== ======== ======== ======== ======== ========
-Standard cells as placed            12,758   23,065   105,018  8,774    19,829   88,090
+Standard cells as placed            12,758   23,065   105,018  8,751    19,829   88,067
 Logic, no buffers or inverters      4,600    12,334   53,936   2,903    12,157   51,531
 Flops                               1,471    2,348    10,863   1,471    2,348    10,863
 Clock gates                         0        25       100      24       36       168
 Tie cells                           1,889    2,792    13,057   400      518      2,472
-Buffers and inverters, all          4,798    5,566    27,062   3,976    4,770    23,056
-Buffers and inverters of synthesis  770      1,941    8,534    415      1,964    8,271
-Repair and timing buffers           3,056    2,311    12,300   1,888    1,451    7,692
-Clock tree cells                    409      722      3,297    719      764      3,775
-Hold buffers and delay cells        373      429      2,089    764      428      2,476
+Buffers and inverters, all          4,798    5,566    27,062   3,953    4,770    23,033
+Buffers and inverters of synthesis  770      1,941    8,534    409      1,964    8,265
+Repair and timing buffers           3,056    2,311    12,300   1,897    1,451    7,701
+Clock tree cells                    409      722      3,297    792      764      3,848
+Hold buffers and delay cells        373      429      2,089    665      428      2,377
 Port buffers                        190      163      842      190      163      842
 =================================== ======== ======== ======== ======== ======== ========
 
-The block holds 88,090 standard cells as placed in release 1.1, 10% over
+The block holds 88,067 standard cells as placed in release 1.1, 10% over
 the estimate of 80,000, against 105,018 (31%) in release 1.0.1. The tie
 cells fell from 13,057 to 2,472 (section 6.3), and the repair and timing
-buffers from 12,300 to 7,692 (section 6.4). The top's logic fell from 4,600
+buffers from 12,300 to 7,701 (section 6.4). The top's logic fell from 4,600
 to 2,903 cells, since a register group behind a clock gate needs no
 multiplexer to hold its value. The clock trees hold more cells than before
-(the gates' subtrees, the balance delays and the top's ECO parts, section
-7), and the top more hold cells, which the gated subtrees' arrivals need
+(the gates' subtrees, the balance delays, the repeaters round the profile
+SRAMs and the top's ECO parts, section 7), and the top more hold cells, which the gated subtrees' arrivals need
 (section 7.3).
 
 6.3 Tie cells
@@ -524,8 +524,10 @@ placed for release 1.0.1, the 2,792 tie cells become 514 at scan stitching.
 ``tools/buffer_causes.tcl`` traces every buffer, inverter and delay cell of
 a final layout back through the stage databases to the stage and command
 that made it. The table gives the counts of release 1.0.1, as rebuilt from
-commit 8cc26f4, and of release 1.1 (runs s17 and t17), for one slice and
-for the top's own cells.
+commit 8cc26f4, and of release 1.1 (runs s17 and t20; the slice's cell counts
+of run s20 equal those of s17), for one slice and for the top's own cells. At the
+top, the clock tree's count includes the repeaters round the profile SRAMs
+and the ring clock's port buffers.
 
 =============================================== ======== ======== ======== ========
 Cause                                           Slice    Slice    Top      Top
@@ -535,13 +537,13 @@ Synthesis inverters                             1,941    1,948    770      402
 Timing-driven global placement                  1,004    976      804      446
 Port buffers                                    163      163      190      190
 Electrical repair at placement                  471      491      266      345
-Clock tree                                      722      764      409      731
-Hold repair at the clock tree stage             423      413      365      377
-Hold repair at global route                     6        15       8        93
-Hold repair in the top's ECO                    -        -        0        294
-Wire length and slew repair after global route  833      0        1,986    1,098
+Clock tree                                      722      764      409      798
+Hold repair at the clock tree stage             423      413      365      455
+Hold repair at global route                     6        15       8        33
+Hold repair in the top's ECO                    -        -        0        177
+Wire length and slew repair after global route  833      0        1,986    1,107
 Setup repair after global route                 3        0        0        0
-Total                                           5,566    4,770    4,798    3,976
+Total                                           5,566    4,770    4,798    3,953
 =============================================== ======== ======== ======== ========
 
 Sign-off holds the Liberty and SDC limits and the Liberty fanout limit, and
@@ -679,31 +681,34 @@ which is why the repeaters above were added (run t19).
 -----------
 
 The budgets below keep the flat targets of 5.1 ns insertion and 0.8 ns skew.
-The measured figures come from the flat clock report of run t17 at the slow
+The measured figures come from the flat clock report of run t20 at the slow
 corner (``make clock-report``). A slice's tree is measured from the first
 cells on its clock net to its flops and SRAM clock pins.
 
 =================================== ============== ============== ======== ========
 Part                                Insertion      Measured       Skew     Measured
 =================================== ============== ============== ======== ========
-trunk and H-tree to slice pins      2.5 ns         2.81-2.88 ns   0.1 ns   0.07 ns
+trunk and H-tree to slice pins      2.5 ns         3.14-3.21 ns   0.1 ns   0.07 ns
 slice tree                          1.8 ns         1.19-1.57 ns   0.25 ns  0.38 ns
-top tree to its own flops and SRAMs matched, 4.3   3.91-4.65 ns   0.25 ns  0.74 ns
-flat total                          4.3 ns         4.65 ns        0.6 ns   0.74 ns
+top tree to its own flops and SRAMs matched, 4.3   4.18-4.72 ns   0.25 ns  0.53 ns
+flat total                          4.3 ns         4.78 ns        0.6 ns   0.60 ns
 =================================== ============== ============== ======== ========
 
-Both flat targets are met, with 0.45 ns of insertion and 0.06 ns of skew to
-spare, and four budgets are not. The trunk and H-tree carry nine insertion
-match delays on each branch, which hold the slices' registers level with the
-top's own tree, itself deeper than in release 1.0.1 behind its clock gates
-and span buffers, so the slice pins arrive 0.4 ns later than the budget. In
-each slice the latest sink is the clock pin of bank 2, 0.11 ns after the
-slice's latest flop. The top's own tree spreads 0.74 ns: its latest
-registers, the port results behind each accumulator's result gate, sit
-behind five span buffers, and the balance of section 7.2 can delay an early
-subtree but not speed a late one; its earliest register arrives at 3.91 ns,
-before the slices' earliest at 4.00 ns. Flat timing meets setup and hold on
-every boundary path of all four instances (run t17).
+Both flat targets are met, with 0.32 ns of insertion and 0.20 ns of skew to
+spare, and four budgets are not: the trunk and H-tree's insertion, the
+slice tree's and the top tree's skew, and the flat insertion. The flat
+skew of 0.598 ns meets its 0.6 ns budget. The trunk and H-tree carry the
+insertion match delays on each branch, which hold the slices' registers
+level with the top's own tree, itself deeper than in release 1.0.1 behind
+its clock gates, span buffers and repeaters round the profile SRAMs, so the
+slice pins arrive 0.7 ns later than the budget. In each slice the latest
+sink is the clock pin of bank 2, 0.11 ns after the slice's latest flop, and
+the latest sink of the block is that of ``u_slice1``. The top's own tree
+spreads 0.53 ns: the balance of section 7.2 can delay an early subtree but
+not speed a late one. It spread 0.743 ns in run t17, before the
+repeaters; which subtrees moved was not traced.
+Flat timing meets setup and hold on every boundary path of all four
+instances (run t20).
 
 8 Power grid
 ============
@@ -868,6 +873,9 @@ gates on the register groups of section 10.1, which take the top's own
 flops and clock network from 14.51 mW to 7.42 mW; the tree cells of section
 7.1, which take a slice's clock network from 7.27 mW to 4.39 mW; and the
 shared tie cells and fewer repair buffers (sections 6.3 and 6.4), which
-switch nothing but take area. The block's workload power is 58.30 mW (run
-t17), 27% below release 1.0's 79.75 mW, against the target of at most
-63.8 mW.
+switch nothing but take area. The block's workload power is 58.36 mW (run
+t20), 27% below release 1.0's 79.75 mW, against the target of at most
+63.8 mW. The tables above are those of run t17; the repeaters and port
+buffers of run t20 changed only the top, whose own cells draw 9.40 mW in
+t20 against 9.34 mW (``runs/power/aggregator_t20.txt``), and the slice's
+figures are unchanged.

@@ -106,3 +106,17 @@ Runs s17 and t17 signed off both levels at 58.30 mW of workload power,
 the top's clock pins stay over the new clock-path limit of 0.23 ns at the
 slow corner, up to 0.307 ns, and the trees miss their part budgets while
 the flat skew meets its target (release 1.1, runs s18 and t18).
+
+The first cut of release 1.1 failed one project check, the top's clock-path
+slew. Every pin over the limit was a wire that had to go round a profile
+SRAM, from a tree that the builder had drawn across it; neither a stronger
+driver nor a part at the driver shortens such a wire. A repeater beyond the
+SRAM's nearer end, for each such wire with a way round of over 700 um,
+brought the worst pin to 0.188 ns (t19), with two buffers at the
+``ring_clk`` port for the wire from the port to the ring tree's root. That
+run missed flat hold at five ring ports by up to 0.009 ns, since the ring
+clock's tree had never been balanced by arrival, and the strict antenna
+reading at one gate driven by a slice (201.4 against 200). With the ring
+tree balanced and a diode beside each top gate that a slice drives past
+the limit less the margin, runs s20 and t20 passed every check, with the
+flat skew at 0.598 ns and the flat insertion at 4.780 ns.

@@ -10,7 +10,10 @@ Generated files, each with the command that wrote it:
   ``signoff run --only power`` on each level).
 - ``channel_slice_s17.txt`` and ``aggregator_t17.txt``:
   ``tools/power_table.tcl`` on the sign-off output of runs s17 and t17
-  (release 1.1).
+  (the first cut of release 1.1).
+- ``aggregator_t20.txt``: ``tools/power_table.tcl`` on the sign-off output
+  of run t20 (release 1.1, with the top's clock repeaters). The slice of
+  run s20 has the figures of s17.
 - ``load_shares_1.1.txt``: ``tools/load_shares.py`` on the RTL of release 1.1,
   the bench's workload run. Each gate's share of cycles with its enable
   high, over the whole run and over the sustained stream alone.

@@ -17,13 +17,14 @@ logic and the two profile SRAMs.
 
 ## Status
 
-**Release 1.1** is commit fbb3b91, signed off at both levels with the
+**Release 1.1** is the commit whose runs s21 and t21 (`--release`) are
+recorded in `runs/release-1.1.rst`, signed off at both levels with the
 open items listed below. It cuts the block's workload power and its cell
 count with the function, latency, outline, pins and macro places of release
 1.0.1 (commit 8cc26f4) unchanged, and the locked bench unchanged:
 
-- **Power.** The block draws 58.30 mW on the workload at the typical corner
-  (run t17), against 79.68 mW in release 1.0.1 and 79.75 mW in release 1.0:
+- **Power.** The block draws 58.36 mW on the workload at the typical corner
+  (run t20), against 79.68 mW in release 1.0.1 and 79.75 mW in release 1.0:
   27% less, against the target of at most 63.8 mW. Plan section 10 gives
   the power by group, unit and register group, before and after.
 - **Clock gates.** Every register group that holds for most cycles loads
@@ -32,55 +33,53 @@ count with the function, latency, outline, pins and macro places of release
   RTL changed only there; equivalence, the locked bench, mutants and
   coverage pass.
 - **Clock trees.** Both SDCs set a clock-path transition limit of 0.23 ns
-  at the slow corner (plan section 7.2). The trees use `sg13g2_buf_8`, are
-  balanced by subtree at the clock tree stage and again on the global
-  routes, and the top's ECO raises or parts the clock nets that the routed
+  at the slow corner (plan section 7.2), which both levels meet (slice
+  0.125 ns, top 0.194 ns, `make clock-slew`, run t20). The trees use
+  `sg13g2_buf_8`, are balanced by subtree at the clock tree stage and
+  again on the global routes (at the top the ring clock's tree too), a
+  clock wire that must go round a profile SRAM for over 700 um gets a
+  repeater beyond the SRAM's end, the ring clock enters through two port
+  buffers, and the top's ECO raises or parts the clock nets that the routed
   top shows slow.
-- **Area.** 88,090 standard cells as placed (105,018 in release 1.0.1 as
-  rebuilt here): 2,472 tie cells (13,057) and 7,692 repair and timing
+- **Area.** 88,067 standard cells as placed (105,018 in release 1.0.1 as
+  rebuilt here): 2,472 tie cells (13,057) and 7,701 repair and timing
   buffers (12,300). Plan sections 6.2 to 6.4 give the cells by kind and the
   buffers by the repair that made them.
 
-In a build folder that started empty, `make signoff SIGNOFF_FLAGS=--record`
-on commit e797cac gave `SIGNOFF PASS` at both levels (runs s17 and t17).
-`make views` and `make signoff SIGNOFF_FLAGS=--release` followed on
-fbb3b91, which changes no input of a stage or a view (runs s18 and t18).
-The release record is `runs/release-1.1.rst`; those of the earlier releases
-are `runs/release-1.0.1.rst` and `runs/release-1.0.rst`. `tb/pending` is
-empty.
+In a build folder that started empty at commit cb22393, and which make
+brought up to date, `make signoff SIGNOFF_FLAGS=--record` on commit ef1c610
+gave `SIGNOFF PASS` at both levels and passed every project check (runs s20
+and t20). `make views` followed on the same layouts, and `make signoff
+SIGNOFF_FLAGS=--release` on the release commit, which changes no input of a
+stage or a view (runs s21 and t21). The first cut of release 1.1, commit
+fbb3b91 (runs s17, t17, s18, t18), failed the project's clock-slew check at
+the top; runs t19 and t20 record the fix. The release record is
+`runs/release-1.1.rst`; those of the earlier releases are
+`runs/release-1.0.1.rst` and `runs/release-1.0.rst`. `tb/pending` is empty.
 
 Open items (details in `doc/integration.rst`, section 12, and plan section
 7):
 
-- **Clock-path slew at the top.** `make clock-slew` fails at the top's slow
-  corner: 5 clock pins over the limit of 0.23 ns, the worst 0.307 ns at
-  `clkspan_67814118/A` (run t17), so `make signoff` exits non-zero on that
-  one project check. Three methods were tried: splitting the slow nets of
-  the tree on the placement estimate (run t13: 13 pins, worst 0.311 ns);
-  raising slow clock drivers one drive strength after routing (a trial on
-  a routed top left the trunk's last net at 0.259 ns by the flow's
-  extraction, its driver already the strongest buffer); and parting each
-  slow net at its driver, one `sg13g2_buf_16` for each load (t17). The
-  pins left are single long wires from such a part to a far load, which
-  only a repeater along the wire or a tree built on the routes would mend.
-  The sign-off's own limit of 150 ps at the typical corner is met (96.2 ps)
-  and the slice meets 0.23 ns (0.125 ns).
-- **Tree part budgets.** The top's own tree spreads 0.743 ns and each
+- **Tree part budgets.** The top's own tree spreads 0.533 ns and each
   slice's 0.378 ns at the slow corner against the plan's part budgets of
-  0.25 ns: the balance can delay early subtrees but not speed a late one,
-  and the top's latest registers sit behind five span buffers. The flat
-  skew over all 10,392 sinks is 0.743 ns against the target of 0.8 ns
-  (`make clock-report`, run t17).
-- **Size.** The block holds 88,090 standard cells as placed against the
+  0.25 ns, and the trunk and H-tree reach the slice pins at 3.14 to
+  3.21 ns against 2.5 ns: the balance can delay early subtrees but not
+  speed a late one. The flat skew over all 10,392 sinks is 0.598 ns and
+  the flat insertion 4.780 ns, against the targets of 0.8 ns and 5.1 ns
+  (`make clock-report`, run t20).
+- **Size.** The block holds 88,067 standard cells as placed against the
   statement's estimate of about 80,000 (+10%), and the top's own logic
   4,800 cells at synthesis against about 12,000; nothing was added or cut
   (plan, section 6.2).
 - **Hold margins.** The smallest hold margins are +0.016 ns in the slice's
-  sign-off, +0.019 ns in the top's and +0.019 ns flat.
+  sign-off, +0.015 ns in the top's and +0.015 ns flat (runs s20 and t20).
 - **Models.** The models' setup and hold arcs are scalar in the input slew
   and hold for an `sg13g2_buf_4` at the pin.
+- **Top setup margin.** The top's setup margin fell from +0.823 ns (t17)
+  to +0.309 ns (t20) on the top's own path from `u_sequencer.current_reg`
+  to `sram_address[7]_reg`; its cause was not traced.
 - At a release the sign-off command leaves out the kit's extra DRC rules
-  for a block of over 10,000 cells; the full deck passed in s17 and t17.
+  for a block of over 10,000 cells; the full deck passed in s20 and t20.
   Metal density is not checked.
 
 ## Targets
@@ -90,31 +89,31 @@ Runs are described in `runs/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Output interval per port | 8 cycles | 8 | bench `test=workload`; sign-off `goals`, runs s17 and t17 |
+| Output interval per port | 8 cycles | 8 | bench `test=workload`; sign-off `goals`, runs s20 and t20 |
 | Latency beyond the programmed delay | at most 28 cycles | 26 | same runs |
 | Latency spread over the 32 pairs | 0 | 0 | same runs |
 | Port accumulator add and restart | one cycle | one cycle | bench `test=accumulator` |
-| Workload power of the block | at most 63.8 mW (release 1.0 less 20%) | 58.30 mW (release 1.0.1: 79.68 mW) | sign-off `power`, run t17 |
-| Slice size | about 17,000 cells | 17,568 at synthesis with `PHASOR_ENTRIES` = 512 (16,489 without buffers and ties), 19,829 as placed | `make synth`; `make cell-counts`, run t17 |
-| Top size | about 12,000 cells | 5,050 at synthesis, 8,774 as placed | same |
-| Block size as placed | about 80,000 cells, 18 SRAMs | 88,090 standard cells (2,472 of them tie cells), 18 SRAMs | `make cell-counts`, run t17 |
-| Die area | slice 1,157,200 um2, top 6,805,400 um2 | 1,157,181 and 6,805,393 um2 | sign-off `goals`, runs s17 and t17 |
+| Workload power of the block | at most 63.8 mW (release 1.0 less 20%) | 58.36 mW (release 1.0.1: 79.68 mW) | sign-off `power`, run t20 |
+| Slice size | about 17,000 cells | 17,568 at synthesis with `PHASOR_ENTRIES` = 512 (16,489 without buffers and ties), 19,829 as placed | `make synth`; `make cell-counts`, run t20 |
+| Top size | about 12,000 cells | 5,050 at synthesis, 8,751 as placed | same |
+| Block size as placed | about 80,000 cells, 18 SRAMs | 88,067 standard cells (2,472 of them tie cells), 18 SRAMs | `make cell-counts`, run t20 |
+| Die area | slice 1,157,200 um2, top 6,805,400 um2 | 1,157,181 and 6,805,393 um2 | sign-off `goals`, runs s20 and t20 |
 | Slice starting utilization | 53% | 52.8% at the floorplan | `make check-floorplan` in `make ci` |
-| Plain channels between slices | at most 50 um | 40.32 um | `make slice-channels`, run t17 |
-| Slice setup and hold, extracted | 0 ns | +0.268 ns, +0.016 ns | sign-off `slack`, run s17 |
-| Top setup and hold, slice by its fitted model | 0 ns | +0.823 ns, +0.019 ns | sign-off `slack`, run t17 |
-| Flat setup and hold, both levels' SPEFs | 0 ns | +0.763 ns, +0.019 ns, every boundary item met | `make flat-timing`, run t17 |
-| Insertion delay to every flop and SRAM clock pin, flat | at most 5.1 ns | 4.649 ns slow, 2.059 ns fast | `make clock-report`, run t17 |
-| Skew over all core-clock sinks, flat | at most 0.8 ns | 0.743 ns slow, 0.378 ns fast | same |
-| Clock-path slew, sign-off | 150 ps at the typical corner | slice 62.0 ps, top 96.2 ps | sign-off `clocks`, runs s17 and t17 |
-| Clock-path slew, constraints | 0.23 ns at every corner (plan 7.2) | slice 0.125 ns; top 0.307 ns, 5 pins over: **not met** | `make clock-slew`, run t17 |
-| Hold buffers | under 10% of cell area | slice 2.18%, top 6.12% | `make hold-buffers`, run t17 |
-| Static IR drop | 3% per rail, 1.5% at each level | slice 0.048%, top 0.049% | sign-off `ir`, runs s17 and t17 |
-| TopMetal2 wide-line spacing | 5 um beside lines over 5 um | no line over 5 um (91 lines) | `make tm2-spacing`, run t17 |
-| DRC and LVS | clean | clean at both levels | sign-off `drc`, `lvs`, runs s17 and t17 |
-| Antenna rule, strict reading, merged top | ratio at most 200 | no gate over the limit in 31 rules | `make antenna-strict`, run t17 |
+| Plain channels between slices | at most 50 um | 40.32 um | `make slice-channels`, run t20 |
+| Slice setup and hold, extracted | 0 ns | +0.268 ns, +0.016 ns | sign-off `slack`, run s20 |
+| Top setup and hold, slice by its fitted model | 0 ns | +0.309 ns, +0.015 ns | sign-off `slack`, run t20 |
+| Flat setup and hold, both levels' SPEFs | 0 ns | +0.309 ns, +0.015 ns, every boundary item met | `make flat-timing`, run t20 |
+| Insertion delay to every flop and SRAM clock pin, flat | at most 5.1 ns | 4.780 ns slow, 2.052 ns fast | `make clock-report`, run t20 |
+| Skew over all core-clock sinks, flat | at most 0.8 ns | 0.598 ns slow, 0.256 ns fast | same |
+| Clock-path slew, sign-off | 150 ps at the typical corner | slice 62.0 ps, top 79.7 ps | sign-off `clocks`, runs s20 and t20 |
+| Clock-path slew, constraints | 0.23 ns at every corner (plan 7.2) | slice 0.125 ns, top 0.194 ns (0.307 ns in t17, before the repeaters) | `make clock-slew`, run t20 |
+| Hold buffers | under 10% of cell area | slice 2.18%, top 5.37% | `make hold-buffers`, run t20 |
+| Static IR drop | 3% per rail, 1.5% at each level | slice 0.048%, top 0.061% | sign-off `ir`, runs s20 and t20 |
+| TopMetal2 wide-line spacing | 5 um beside lines over 5 um | no line over 5 um (91 lines) | `make tm2-spacing`, run t20 |
+| DRC and LVS | clean | clean at both levels | sign-off `drc`, `lvs`, runs s20 and t20 |
+| Antenna rule, strict reading, merged top | ratio at most 200 | no gate over the limit in 31 rules (t19: 201.4 at one gate, mended in t20) | `make antenna-strict`, run t20 |
 | Timing models against flat timing | never better by over 5 ps | worst -0.1 ps over 8,412 arcs, none optimistic by over 5 ps | `make views`, release 1.1 |
-| Coverage and mutants | every line and branch, mutants caught | 100% of lines and branches at both levels; mutants 29 of 30 (all) and 19 of 20 (control) at the slice, 29 of 30 and 20 of 20 at the top | sign-off `coverage`, `mutants`, runs s17 and t17 |
+| Coverage and mutants | every line and branch, mutants caught | 100% of lines and branches at both levels; mutants 29 of 30 (all) and 19 of 20 (control) at the slice, 29 of 30 and 20 of 20 at the top | sign-off `coverage`, `mutants`, runs s20 and t20 |
 
 The surviving mutants, and why no test of the locked bench catches them:
 
