@@ -19,7 +19,7 @@ for control. The macro is a complete layout that holds the four
 SRAMs and the hub logic. Its function, ports and registers are given in the
 plan and in the interface specification.
 
-This datasheet describes release 1.1, whose record is
+This datasheet describes release 1.1 (commit 446b4e0), whose record is
 ``runs/release-1.1.rst``. Figures measured on a layout are taken from the
 signed-off runs t20 (top) and s20 (slice) of the release build, and each
 table of such figures names its run. The release runs t21 and s21 compared

@@ -37,3 +37,5 @@ s19,2026-12-26,0694baa,channel_slice,signoff --record,0.268,0.000,0.016,0,0,3208
 t19,2026-12-26,0694baa,aggregator,signoff --record (project checks FAIL: flat hold -0.009 at ring ports; strict antenna 201.4),0.285,0.000,0.023,0,0,185820
 s20,2026-12-26,ef1c610,channel_slice,signoff --record,0.268,0.000,0.016,0,0,320844
 t20,2026-12-26,ef1c610,aggregator,signoff --record,0.309,0.000,0.015,0,0,185640
+s21,2026-12-26,446b4e0,channel_slice,signoff --release,0.268,0.000,0.016,0,0,320844
+t21,2026-12-26,446b4e0,aggregator,signoff --release,0.309,0.000,0.015,0,0,185640

@@ -17,10 +17,9 @@ logic and the two profile SRAMs.
 
 ## Status
 
-**Release 1.1** is the commit whose runs s21 and t21 (`--release`) are
-recorded in `runs/release-1.1.rst`, signed off at both levels with the
-open items listed below. It cuts the block's workload power and its cell
-count with the function, latency, outline, pins and macro places of release
+**Release 1.1** is commit 446b4e0, signed off at both levels (runs s21
+and t21, `--release`) with the open items listed below. It cuts the
+block's workload power and its cell count with the function, latency, outline, pins and macro places of release
 1.0.1 (commit 8cc26f4) unchanged, and the locked bench unchanged:
 
 - **Power.** The block draws 58.36 mW on the workload at the typical corner
@@ -50,8 +49,9 @@ In a build folder that started empty at commit cb22393, and which make
 brought up to date, `make signoff SIGNOFF_FLAGS=--record` on commit ef1c610
 gave `SIGNOFF PASS` at both levels and passed every project check (runs s20
 and t20). `make views` followed on the same layouts, and `make signoff
-SIGNOFF_FLAGS=--release` on the release commit, which changes no input of a
-stage or a view (runs s21 and t21). The first cut of release 1.1, commit
+SIGNOFF_FLAGS=--release` on the release commit 446b4e0, which changes no
+input of a stage or a view: `SIGNOFF PASS` at both levels, `record` 20 of
+20, and every project check passed (runs s21 and t21). The first cut of release 1.1, commit
 fbb3b91 (runs s17, t17, s18, t18), failed the project's clock-slew check at
 the top; runs t19 and t20 record the fix. The release record is
 `runs/release-1.1.rst`; those of the earlier releases are
