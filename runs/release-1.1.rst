@@ -22,9 +22,9 @@ make rebuilt nothing, and on 446b4e0::
 top, comparing every figure with ``runs/signoff.csv`` as t20 wrote it, and
 then every project check of ``SIGNOFF_SCRIPTS``.
 
-The issue asks for the record, the views and the release on one commit.
-Here they ran on two commits that differ in documents and recorded figures
-alone, and the build folder was not empty at ef1c610.
+The record, the views and the release also ran on the release commit
+alone, from an empty build folder (runs s22, t22, s23 and t23, "Clean
+build" below).
 
 The first cut of release 1.1, commit fbb3b91 (runs s17 and t17, released
 as s18 and t18), failed the project's clock-slew check at the top: 5 clock
@@ -180,6 +180,29 @@ A fresh clone of 446b4e0, with an empty ``HOME``, passed ``.ci/run``, which
 runs ``make ci`` as the README gives it (6 passed, 0 failed, 6 minutes).
 Nothing else was run from it, so the release's layouts are those of the
 build folder named above.
+
+Clean build
+===========
+
+In a build folder that started empty, on commit 446b4e0 (worktree of that
+commit, nothing else changed)::
+
+    make signoff SIGNOFF_FLAGS=--record
+    make views
+    make signoff SIGNOFF_FLAGS=--release
+
+The record run (s22, t22) gave ``SIGNOFF PASS`` at both levels (29 and 30
+passed) and every project check passed with the figures of s20 and t20;
+``--record`` left ``runs/signoff.csv`` unchanged, so the worktree stayed
+at 446b4e0 for the views and the release. ``make views`` passed its checks
+at both levels (every arc of 3,936 and 4,476 within -0.1 ps to +1.1 ps of
+flat timing; no shared layout name). The release run (s23, t23)::
+
+    SIGNOFF PASS channel_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS aggregator: 31 passed; not applicable: frozen, rebuilt, faults
+
+with both ``record`` checks at 20 of 20, and every project check passed.
+The GDS files of the two builds differ as files; their figures do not.
 
 Not run
 =======

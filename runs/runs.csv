@@ -39,3 +39,7 @@ s20,2026-12-26,ef1c610,channel_slice,signoff --record,0.268,0.000,0.016,0,0,3208
 t20,2026-12-26,ef1c610,aggregator,signoff --record,0.309,0.000,0.015,0,0,185640
 s21,2026-12-26,446b4e0,channel_slice,signoff --release,0.268,0.000,0.016,0,0,320844
 t21,2026-12-26,446b4e0,aggregator,signoff --release,0.309,0.000,0.015,0,0,185640
+s22,2026-12-26,446b4e0,channel_slice,signoff --record (empty build folder),0.268,0.000,0.016,0,0,320844
+t22,2026-12-26,446b4e0,aggregator,signoff --record (empty build folder),0.309,0.000,0.015,0,0,185640
+s23,2026-12-26,446b4e0,channel_slice,signoff --release (empty build folder),0.268,0.000,0.016,0,0,320844
+t23,2026-12-26,446b4e0,aggregator,signoff --release (empty build folder),0.309,0.000,0.015,0,0,185640

@@ -51,7 +51,9 @@ gave `SIGNOFF PASS` at both levels and passed every project check (runs s20
 and t20). `make views` followed on the same layouts, and `make signoff
 SIGNOFF_FLAGS=--release` on the release commit 446b4e0, which changes no
 input of a stage or a view: `SIGNOFF PASS` at both levels, `record` 20 of
-20, and every project check passed (runs s21 and t21). The first cut of release 1.1, commit
+20, and every project check passed (runs s21 and t21). The same three
+steps then ran on 446b4e0 alone in a build folder that started empty, with
+the same figures and verdicts (runs s22 and t22, s23 and t23). The first cut of release 1.1, commit
 fbb3b91 (runs s17, t17, s18, t18), failed the project's clock-slew check at
 the top; runs t19 and t20 record the fix. The release record is
 `runs/release-1.1.rst`; those of the earlier releases are
