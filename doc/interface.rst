@@ -182,7 +182,8 @@ Address  Name               Domain Access Fields (reset value)
 0x0003   ``PROFILE_LOADED`` ring   R/W1S  1:0 loaded flags (0), 3:2 release pending (0)
 0x0004   ``SEQ_STATUS``     core   R      0 step running, 1 SRAM, 4:2 step,
                                           5 holding for the other SRAM
-0x0005   ``STATUS``         core   R/W1C  0 ``LOAD_ABORTED``, 1 ``FRAME_DROPPED``
+0x0005   ``STATUS``         core   R/W1C  0 ``LOAD_ABORTED``, 1 ``FRAME_DROPPED``,
+                                          2 ``OUT_SATURATED`` (release 1.2)
 0x0100   ``PROFILE0[w]``    core   W      word w (0 to 255) of profile SRAM 0
 0x0200   ``PROFILE1[w]``    core   W      word w (0 to 255) of profile SRAM 1
 ======== ================== ====== ====== ==========================================
@@ -191,6 +192,18 @@ Address  Name               Domain Access Fields (reset value)
 awaited while holding, and the SRAM that plays next while idle or stopped. The
 step field is zero unless a step runs. A write to ``SEQ_STATUS`` is treated as
 a core register write with no effect.
+
+``STATUS`` bit 2, ``OUT_SATURATED``, is new in release 1.2. It is set at the
+edge at which any port's lane result loads in the output scaler with its I or
+Q half limited to 0x7FFF or 0x8000, because the shifted and rounded sum lies
+outside the 16-bit range. A result that fits, the limits 32767 and -32768
+included, does not set it. The lane result of port p in frame n loads at edge
+t7(n) + 22 + p, so a clip on port p sets the bit at that edge, ahead of the
+frame's output at edge t7(n) + 26 (section 1.2). Like bits 1:0, the bit
+is sticky, is cleared by writing 1 to it (writing 0 keeps it), stays set when
+a clip meets the clearing write in the same cycle, and is cleared by a core
+reset but not by a ring reset alone. It is read through the status mirror, as
+bits 1:0 are.
 
 Bits 3:2 of ``PROFILE_LOADED`` read the release requests of the sequencer as
 seen by the ring side. Writing 1 to bit 0 or 1 sets that flag, subject to
