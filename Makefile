@@ -21,6 +21,12 @@ SHELL := /bin/bash
 slice := channel_slice
 top   := aggregator
 
+# Build folder of each level's released layout. The top's is that of the
+# release 1.2 ECO, and RELEASE_TOP=aggregator selects release 1.1's.
+RELEASE_TOP ?= aggregator_eco
+dir_$(slice) := $(BUILD)/$(slice)
+dir_$(top)   := $(BUILD)/$(RELEASE_TOP)
+
 # Sources
 rtl_common        := $(sort $(wildcard $(RTL)/common/*.sv))
 rtl_channel_slice := $(rtl_common) $(sort $(wildcard $(RTL)/slice/*.sv))
@@ -203,7 +209,7 @@ check-floorplan: $(BUILD)/$(slice)/5_detail_place.odb $(BUILD)/$(top)/5_detail_p
 # Both levels take one Verilator library of the slice netlist, which the
 # top's bench holds four times. SCAN_STAGE names the database whose netlist
 # is flushed.
-SCAN_STAGE  ?= 5_detail_place
+SCAN_STAGE  ?= 6_final
 scan_sim    := $(BUILD)/scan_sim
 slice_model := $(scan_sim)/slice_model/lib$(slice).a
 scan_models := $(scan_sim)/cells.v tests/scan/sg13g2_slgcp_1.v
@@ -219,9 +225,15 @@ $(scan_sim)/cells.v: tests/scan/cells.tcl flow/kit.tcl
 	@mkdir -p $(scan_sim)
 	MODELS=$@ $(YOSYS) -q -c tests/scan/cells.tcl > $(scan_sim)/cells.log 2>&1 || { tail -n 40 $(scan_sim)/cells.log; exit 1; }
 
-$(scan_sim)/%.v: $(BUILD)/%/$(SCAN_STAGE).odb tests/scan/netlist.tcl
+# $(1) level
+define scan_netlist
+$(scan_sim)/$(1).v: $(dir_$(1))/$(SCAN_STAGE).odb tests/scan/netlist.tcl
 	@mkdir -p $(scan_sim)
-	$(call run,$*,STAGE=$(SCAN_STAGE) NETLIST=$@ $(openroad) tests/scan/netlist.tcl,$(scan_sim)/$*_netlist.log)
+	LEVEL=$(1) BUILD_DIR=$(dir_$(1)) STAGE=$(SCAN_STAGE) NETLIST=$$@ $(openroad) tests/scan/netlist.tcl \
+	    > $(scan_sim)/$(1)_netlist.log 2>&1 || { tail -n 40 $(scan_sim)/$(1)_netlist.log; exit 1; }
+endef
+
+$(foreach level,$(slice) $(top),$(eval $(call scan_netlist,$(level))))
 
 $(slice_model): $(scan_sim)/$(slice).v $(scan_models)
 	$(verilate) --cc --build --top-module $(slice) --lib-create $(slice) --Mdir $(@D) $^ \
@@ -238,7 +250,7 @@ $(scan_sim)/$(top)_tb/scan_shift: tests/scan/scan_shift_tb.sv $(scan_sim)/$(top)
 scan-sim: $(scan_sim)/$(slice)_tb/scan_shift $(scan_sim)/$(top)_tb/scan_shift
 	$(call run,$(slice),tests/scan/scan_sim.sh,$(scan_sim)/$(slice).log)
 	@grep -E '^(chain|SCAN)' $(scan_sim)/$(slice).log
-	$(call run,$(top),tests/scan/scan_sim.sh,$(scan_sim)/$(top).log)
+	LEVEL=$(top) BUILD_DIR=$(dir_$(top)) tests/scan/scan_sim.sh > $(scan_sim)/$(top).log 2>&1 || { tail -n 40 $(scan_sim)/$(top).log; exit 1; }
 	@grep -E '^(chain|SCAN)' $(scan_sim)/$(top).log
 
 # Four-state reset check of the RTL
@@ -274,10 +286,10 @@ signoff: $(BUILD)/$(slice)/6_final.gds
 	@status=0; \
 	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/$(slice).toml --out $(BUILD)/signoff-$(slice) \
 	    > $(BUILD)/signoff-$(slice).log 2>&1 & slice_run=$$!; \
-	$(MAKE) --no-print-directory $(BUILD)/$(top)/6_final.gds || status=1; \
+	$(MAKE) --no-print-directory $(dir_$(top))/6_final.gds || status=1; \
 	wait $$slice_run || status=1; \
 	tail -n 40 $(BUILD)/signoff-$(slice).log; \
-	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/$(top).toml --out $(BUILD)/signoff-$(top) || status=1; \
+	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/$(RELEASE_TOP).toml --out $(BUILD)/signoff-$(RELEASE_TOP) || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$script || status=1; done; \
 	exit $$status
 
@@ -290,7 +302,7 @@ SIGNOFF_SCRIPTS ?= flat-timing clock-report cell-counts hold-buffers slice-chann
 SIGNOFF_STAGE   ?= 6_final
 KLAYOUT         ?= klayout
 export SIGNOFF_DIR_channel_slice ?= $(BUILD)/signoff-$(slice)
-export SIGNOFF_DIR_aggregator    ?= $(BUILD)/signoff-$(top)
+export SIGNOFF_DIR_aggregator    ?= $(BUILD)/signoff-$(RELEASE_TOP)
 
 signoff_corners := slow fast
 flat_reports    := $(BUILD)/flat_timing
@@ -319,35 +331,35 @@ clock-report:
 
 cell-counts:
 	@failed=0; \
-	for level in $(slice) $(top); do \
-		mkdir -p $(BUILD)/$$level; \
-		$(call session,LEVEL=$$level DATABASE=$(BUILD)/$$level/$(SIGNOFF_STAGE).odb CELL_COUNTS=$(BUILD)/$$level/cell_counts.txt \
-		    $(openroad) flow/signoff/cell_counts.tcl,$(BUILD)/$$level/cell_counts.log) \
-		cat $(BUILD)/$$level/cell_counts.txt; \
+	for pair in $(slice):$(dir_$(slice)) $(top):$(dir_$(top)); do \
+		level=$${pair%%:*}; dir=$${pair#*:}; mkdir -p $$dir; \
+		$(call session,LEVEL=$$level DATABASE=$$dir/$(SIGNOFF_STAGE).odb CELL_COUNTS=$$dir/cell_counts.txt \
+		    $(openroad) flow/signoff/cell_counts.tcl,$$dir/cell_counts.log) \
+		cat $$dir/cell_counts.txt; \
 	done; \
 	exit $$failed
 
 hold-buffers:
 	@failed=0; \
-	for level in $(slice) $(top); do \
-		mkdir -p $(BUILD)/$$level; \
-		$(call session,LEVEL=$$level DATABASE=$(BUILD)/$$level/$(SIGNOFF_STAGE).odb \
-		    $(openroad) flow/signoff/hold_buffers.tcl,$(BUILD)/$$level/hold_buffers.log) \
+	for pair in $(slice):$(dir_$(slice)) $(top):$(dir_$(top)); do \
+		level=$${pair%%:*}; dir=$${pair#*:}; mkdir -p $$dir; \
+		$(call session,LEVEL=$$level DATABASE=$$dir/$(SIGNOFF_STAGE).odb \
+		    $(openroad) flow/signoff/hold_buffers.tcl,$$dir/hold_buffers.log) \
 	done; \
 	exit $$failed
 
 slice-channels:
-	@mkdir -p $(BUILD)/$(top); failed=0; \
-	$(call session,LEVEL=$(top) DATABASE=$(BUILD)/$(top)/$(SIGNOFF_STAGE).odb \
-	    $(openroad) flow/signoff/slice_channels.tcl,$(BUILD)/$(top)/slice_channels.log) \
+	@mkdir -p $(dir_$(top)); failed=0; \
+	$(call session,LEVEL=$(top) DATABASE=$(dir_$(top))/$(SIGNOFF_STAGE).odb \
+	    $(openroad) flow/signoff/slice_channels.tcl,$(dir_$(top))/slice_channels.log) \
 	exit $$failed
 
 tm2-spacing:
 	@failed=0; \
-	for level in $(slice) $(top); do \
-		mkdir -p $(BUILD)/$$level; \
-		$(call session,GDS=$(BUILD)/$$level/6_final.gds TOP=$$level \
-		    $(KLAYOUT) -b -r flow/signoff/tm2_spacing.py,$(BUILD)/$$level/tm2_spacing.log) \
+	for pair in $(slice):$(dir_$(slice)) $(top):$(dir_$(top)); do \
+		level=$${pair%%:*}; dir=$${pair#*:}; mkdir -p $$dir; \
+		$(call session,GDS=$$dir/6_final.gds TOP=$$level \
+		    $(KLAYOUT) -b -r flow/signoff/tm2_spacing.py,$$dir/tm2_spacing.log) \
 	done; \
 	exit $$failed
 
@@ -373,7 +385,7 @@ antenna-strict:
 	@mkdir -p $(antenna_strict); rm -f $(antenna_strict)/strict.drc $(antenna_strict)/$(top).lyrdb; failed=0; \
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	    -e "s|^ *script_dir = .*|script_dir = '$(antenna_decks)'|" $(antenna_decks)/antenna.drc > $(antenna_strict)/strict.drc; \
-	$(KLAYOUT) -b -r $(antenna_strict)/strict.drc -rd input=$(abspath $(BUILD)/$(top)/6_final.gds) -rd topcell=$(top) \
+	$(KLAYOUT) -b -r $(antenna_strict)/strict.drc -rd input=$(abspath $(dir_$(top))/6_final.gds) -rd topcell=$(top) \
 	    -rd report=$(abspath $(antenna_strict))/$(top).lyrdb -rd threads=$(THREADS) > $(antenna_strict)/$(top)_deck.log 2>&1 \
 	    || { failed=1; echo "Error antenna-strict: the deck stopped, see $(antenna_strict)/$(top)_deck.log"; }; \
 	$(call session,REPORT=$(antenna_strict)/$(top).lyrdb DECK=$(antenna_strict)/strict.drc \
@@ -401,7 +413,7 @@ view_files      = $(views)/$(1)/$(1).gds $(views)/$(1)/$(1)_gds_cells.txt $(view
     $(views)/$(1)/$(1)_clock_insertion.txt \
     $(views)/$(1)/$(1).v $(foreach corner,$(view_corners),$(views)/$(1)/$(1)_$(view_$(corner)).spef) \
     $(foreach mode,$(signoff_modes),$(views)/$(1)/$(1)_$(mode).sdc)
-view_run        = LEVEL=$(1) VIEWS=$(views)/$(1) BUILD_DIR=$(BUILD)/$(1) $(2) > $(3) 2>&1 || { tail -n 40 $(3); exit 1; }
+view_run        = LEVEL=$(1) VIEWS=$(views)/$(1) BUILD_DIR=$(dir_$(1)) $(2) > $(3) 2>&1 || { tail -n 40 $(3); exit 1; }
 
 .PHONY: views
 
@@ -409,7 +421,7 @@ views: $(call view_files,$(slice)) $(call view_files,$(top))
 
 # $(1) level
 define view_level
-$(views)/$(1)/$(1).gds: $(BUILD)/$(1)/6_final.gds
+$(views)/$(1)/$(1).gds: $(dir_$(1))/6_final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -418,7 +430,7 @@ $(views)/$(1)/$(1)_gds_cells.txt: $(views)/$(1)/$(1).gds flow/views/gds_cells.py
 	$(call view_run,$(1),$(KLAYOUT) -b -rd design=$(1) -rd block=$(top) -rd gds_file=$$< -rd gds_files="$(gds_$(1))" -rd report=$$@ \
 	    -r flow/views/gds_cells.py,$(view_logs)/$(1)_gds_cells.log)
 
-$(views)/$(1)/$(1).lef: $(BUILD)/$(1)/6_final.odb flow/views/abstract.tcl flow/lef_antenna.py
+$(views)/$(1)/$(1).lef: $(dir_$(1))/6_final.odb flow/views/abstract.tcl flow/lef_antenna.py
 	@mkdir -p $$(@D) $(view_logs)
 	$(call view_run,$(1),$(openroad) flow/views/abstract.tcl,$(view_logs)/$(1)_abstract.log)
 
@@ -426,7 +438,7 @@ $(views)/$(1)/$(1)_lef_check.txt: $(views)/$(1)/$(1).lef flow/views/check_lef.tc
 	$(call view_run,$(1),LEF=$$< $(openroad) flow/views/check_lef.tcl,$$@)
 	@grep -E '^(PASS|FAIL)|passed, ' $$@
 
-$(views)/$(1)/$(1).v: $(BUILD)/$(1)/6_final.odb flow/views/netlist.tcl $(if $(filter $(top),$(1)),$(views)/$(slice)/$(slice).v)
+$(views)/$(1)/$(1).v: $(dir_$(1))/6_final.odb flow/views/netlist.tcl $(if $(filter $(top),$(1)),$(views)/$(slice)/$(slice).v)
 	@mkdir -p $$(@D) $(view_logs)
 	$(call view_run,$(1),$(openroad) flow/views/netlist.tcl,$(view_logs)/$(1)_netlist.log)
 
@@ -440,7 +452,7 @@ $(views)/$(1)/$(1)_clock_insertion.txt: $(foreach corner,$(view_corners),$(forea
 	   printf "%-6s %-6s %-9s %6s %8s %8s %8s\n" Corner Mode Clock Sinks Min Mean Max; \
 	   cat $(foreach corner,$(view_corners),$(foreach mode,$(signoff_modes),$(view_logs)/$(1)_clock_$(corner)_$(mode).txt)); } > $$@
 
-$(foreach mode,$(signoff_modes),$(views)/$(1)/$(1)_$(mode).sdc): $(views)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/6_final.odb \
+$(foreach mode,$(signoff_modes),$(views)/$(1)/$(1)_$(mode).sdc): $(views)/$(1)/$(1)_%.sdc: $(dir_$(1))/6_final.odb \
     flow/views/constraints.tcl constraints/$(1).sdc $(if $(filter $(top),$(1)),$(views)/$(slice)/$(slice)_slow_%.lib)
 	@mkdir -p $$(@D) $(view_logs)
 	$(call view_run,$(1),SIGNOFF_MODE=$$* $(openroad) flow/views/constraints.tcl,$(view_logs)/$(1)_$$*_sdc.log)
@@ -453,7 +465,7 @@ $(views)/$(1)/$(1)_$(view_$(2)).spef: $(SIGNOFF_DIR_$(1))/parasitics/$(view_$(2)
 	cp $$< $$@
 
 $(foreach mode,$(signoff_modes),$(view_logs)/$(1)_$(2)_$(mode)_raw.lib): $(view_logs)/$(1)_$(2)_%_raw.lib: \
-    $(BUILD)/$(1)/6_final.odb $(SIGNOFF_DIR_$(1))/parasitics/$(view_$(2)).spef $(view_logs)/$(1)_model.sdc \
+    $(dir_$(1))/6_final.odb $(SIGNOFF_DIR_$(1))/parasitics/$(view_$(2)).spef $(view_logs)/$(1)_model.sdc \
     flow/views/timing_model.tcl $(if $(filter $(top),$(1)),$(views)/$(slice)/$(slice)_$(2)_%.lib)
 	@mkdir -p $$(@D)
 	$(call view_run,$(1),CORNER=$(2) SIGNOFF_MODE=$$* MODEL_SDC=$(view_logs)/$(1)_model.sdc MODEL=$$@ \
@@ -504,11 +516,77 @@ endef
 
 $(foreach level,$(slice) $(top),$(eval $(call view_error,$(level))))
 
+# ==========================================================================
+# Release 1.2 ECO
+# ==========================================================================
+
+# Patched sources
+# The RTL, bench and model stay those of release 1.1. The patches in eco/
+# are applied to a copy of them, and every later ECO step reads the copy.
+eco_top     := $(top)_eco
+eco_src     := $(BUILD)/eco
+eco_patches := $(sort $(wildcard eco/*.patch))
+eco_inputs  := $(sort $(wildcard rtl/*/*.sv tb/*.sv model/*.py)) $(eco_patches)
+eco_rtl      = $(patsubst rtl/%,$(eco_src)/rtl/%,$(rtl_aggregator))
+
+.PHONY: eco-sources
+
+$(eco_src)/sources.sha: FORCE
+	@flow/stamp.sh $@ $(eco_inputs)
+
+$(eco_src)/patched: $(eco_src)/sources.sha
+	rm -rf $(eco_src)/rtl $(eco_src)/tb $(eco_src)/model
+	cp -r rtl tb model $(eco_src)/
+	for patch in $(eco_patches); do patch -s -p1 -d $(eco_src) < $$patch || exit 1; done
+	touch $@
+
+eco-sources: $(eco_src)/patched
+
+# Synthesis of the patched RTL
+$(BUILD)/$(eco_top)/1_synth.sha: $(eco_src)/patched FORCE
+	@flow/stamp.sh $@ flow/synth.tcl flow/abc.script flow/kit.tcl flow/$(top)/settings.tcl $(eco_rtl)
+
+$(BUILD)/$(eco_top)/1_synth.v: $(BUILD)/$(eco_top)/1_synth.sha
+	LEVEL=$(top) BUILD_DIR=$(BUILD)/$(eco_top) RTL_FILES="$(eco_rtl)" $(YOSYS) -c flow/synth.tcl \
+	    > $(BUILD)/$(eco_top)/1_synth.log 2>&1 || { tail -n 40 $(BUILD)/$(eco_top)/1_synth.log; exit 1; }
+
+# ECO stages of the top
+# They start from the release 1.1 top as make rebuilds it, run on the top's
+# settings and views, and keep their results in a folder of their own. Fill
+# and the final stage are the top's own scripts.
+eco_dir     := $(BUILD)/$(eco_top)
+eco_scripts := flow/eco/settings.tcl flow/eco/cones.py flow/eco/antennas.tcl flow/loadless.tcl flow/routed.tcl \
+    flow/extract.tcl $(top_views)
+
+# $(1) stage, $(2) script, $(3) previous result, $(4) other inputs
+define eco_stage
+$(eco_dir)/$(1).sha: $(3) $(4) FORCE
+	@flow/stamp.sh $$@ $(2) $(call openroad_inputs,$(top)) $(3) $(4)
+
+$(eco_dir)/$(1).odb: $(eco_dir)/$(1).sha
+	@mkdir -p $(eco_dir)/reports
+	LEVEL=$(top) BUILD_DIR=$(eco_dir) STAGE_INPUT=$(3) $(openroad) $(2) > $(eco_dir)/$(1).log 2>&1 \
+	    || { tail -n 40 $(eco_dir)/$(1).log; exit 1; }
+endef
+
+$(eval $(call eco_stage,eco_1_patch,flow/eco/patch.tcl,$(BUILD)/$(top)/6_final.odb,$(eco_scripts) $(BUILD)/$(top)/1_synth.v $(eco_dir)/1_synth.v))
+$(eval $(call eco_stage,eco_2_timing,flow/eco/timing.tcl,$(eco_dir)/eco_1_patch.odb,$(eco_scripts)))
+$(eval $(call eco_stage,6_4_fill,flow/fill.tcl,$(eco_dir)/eco_2_timing.odb,$(top_views)))
+$(eval $(call eco_stage,6_final,flow/final.tcl,$(eco_dir)/6_4_fill.odb,$(top_views) $(report_inputs)))
+
+$(eco_dir)/6_final.gds: $(eco_dir)/6_final.odb flow/stream.py $(filter $(BUILD)/%,$(lefs_$(top)) $(gds_$(top)))
+	LEVEL=$(top) BUILD_DIR=$(eco_dir) klayout -zz -rd design=$(top) -rd block=$(top) -rd def_file=$(eco_dir)/6_final.def \
+	    -rd lef_files="$(lefs_$(top))" -rd gds_files="$(gds_$(top))" -rd layer_map=$(layer_map) -rd gds_file=$@ -r flow/stream.py \
+	    > $(eco_dir)/6_final_gds.log 2>&1 || { tail -n 40 $(eco_dir)/6_final_gds.log; exit 1; }
+
+.PHONY: eco
+eco: $(eco_dir)/6_final.gds
+
 # Landing checks: bench, mutants, flow through placement, early sign-off
 ci:
 	tools/ci_checks.sh
 
 clean:
-	rm -rf $(BUILD)/$(slice) $(BUILD)/$(top)
+	rm -rf $(BUILD)/$(slice) $(BUILD)/$(top) $(BUILD)/$(eco_top) $(eco_src)
 
 FORCE:
