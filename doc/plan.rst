@@ -879,3 +879,83 @@ t20), 27% below release 1.0's 79.75 mW, against the target of at most
 buffers of run t20 changed only the top, whose own cells draw 9.40 mW in
 t20 against 9.34 mW (``runs/power/aggregator_t20.txt``), and the slice's
 figures are unchanged.
+
+11 Release 1.2: output saturation flag
+======================================
+
+Release 1.2 adds ``OUT_SATURATED``, bit 2 of the top's ``STATUS`` register
+(interface specification, section 3.3), so that firmware can see when an
+``OUT_SHIFT`` setting lets a port's output clip. It is made as an ECO on the
+routed top of release 1.1. The slices, the ports, the latency and every other
+register are unchanged.
+
+11.1 Detection point
+--------------------
+
+The clip is detected in the output scaler's stage 2, on the scaled I and Q
+registers (``u_scaler.scaled_i``, ``u_scaler.scaled_q``), in the cycle in
+which one of the four lane result registers loads. A half clips when bits
+18:15 of its scaled value are not all equal, which is exactly the case in
+which ``sat16`` replaces it by 0x7FFF or 0x8000. The load condition is the
+OR of the four lane gates' enables (``schedule[4:1]``). The event is combined
+into the sticky bit in the same cycle, so the bit is set at the edge at which
+the clipped lane result loads.
+
+11.2 Registers and crossing
+---------------------------
+
+The change adds the three registers below and changes the next state of a
+fourth. None has a clock gate of its own: each takes the clock of the
+register group that it joins.
+
+========================================== ============ =================================== =====
+Register                                   Clock        Clock source at the top             Reset
+========================================== ============ =================================== =====
+``u_ring.status[2]``                       ``clk``      ungated tree, as ``status[1:0]``    core
+``u_ring.u_status_crossing.word[27]``      ``clk``      ``u_status_crossing.u_word_gate``   none
+``u_ring.mirror[27]``                      ``ring_clk`` ``u_status_crossing.u_mirror_gate`` none
+``u_ring.u_packet.read_hold[2]`` (changed) ``ring_clk`` ``u_packet.u_read_hold_gate``       none
+========================================== ============ =================================== =====
+
+The bit crosses into the ring domain in the existing status crossing, whose
+held word grows from 27 to 28 bits. Bit 27 of the word loads with the rest
+of it, and bit 27 of the mirror is captured with the rest on the
+synchronized request, so the crossing's scheme and its proof are unchanged.
+A read of ``STATUS`` then takes mirror bit 27 into bit 2 of the read value,
+which is the only change to the read cone of ``read_hold[2]``.
+
+11.3 Scan
+---------
+
+Each new register is a scan flop (``sg13g2_sdfrbpq_1``, as the rest of the
+top) and joins a chain of its own clock domain, right after the register of
+its vector beside which it is placed. ``status[2]`` and ``word[27]`` join
+``clk`` chains and ``mirror[27]`` joins the ``ring_clk`` chain, so each
+chain stays in one domain and none ends on a synchronizer. Their scan enable
+is taken from the nearest branch of the ``scan_enable`` tree with room under
+the fanout limit of 8.
+
+11.4 Cells from synthesis
+-------------------------
+
+The patched RTL is synthesised with the top's own script. The ECO copies
+only the fan-in cones of the four registers of section 11.2, up to registers,
+ports and constants of the start design, and looks through synthesis
+buffers as the floorplan stage does. The cones hold the cells below.
+
+======================================================== =====
+Cone                                                     Cells
+======================================================== =====
+Range check of the scaled I and Q values                    10
+Lane load condition (four enables)                           5
+``STATUS`` write with data bit 2 (clear)                    10
+Sticky update and core reset                                 4
+Read value bit 2 of ``read_hold[2]``                        34
+Registers ``status[2]``, ``word[27]`` and ``mirror[27]``     3
+Total                                                       66
+======================================================== =====
+
+Synthesis of the whole patched top gives 5,319 cells against 5,056, because
+the logic optimizer restructures the netlist around any change. Those
+differences are not carried into the layout, since outside the cones the
+routed top stays as it is.
