@@ -119,3 +119,25 @@ and failed there. The make targets are listed in the README.
      - a build folder without ``6_1_clock_tree.odb``, and one whose
        ``4_global_place.odb`` is the floorplan's
      - stops on the missing database; 1,004 cells match no rule and it fails
+   * - ``scan-sim`` on the release 1.2 top, chain lengths from the ECO's
+       chain report
+     - chain 0 of the ECO's report stated one flop short (411 for 412)
+     - 261 of 513 bits wrong on chain 0
+   * - ECO patch stage (``flow/eco/patch.tcl``), fanout
+     - the scan enable of ``word[27]`` taken only from its clock siblings,
+       all of whose scan-enable nets carry 8 loads
+     - stops: no net has room under the fanout limit
+   * - ECO patch stage, nets into slices
+     - a scan-enable net that also drives ``u_slice3/scan_mode`` offered to
+       a new flop
+     - stops: the net reaches a slice input whose antenna only the top's
+       stages judge
+   * - ECO patch stage, chain report
+     - the walk of each chain allowed to end on any ``u_slice0`` pin
+     - chain 0 reported 46 flops, against 412 found by ``scan-sim``; the
+       walk now ends only on the slice's ``scan_in`` pins
+   * - sign-off ``frozen`` with the ECO's ``[frozen]`` table
+     - the ECO's top with an empty ``except`` list
+     - ``placement`` fails on the three swept cells and ``clock_tree`` on the
+       three new registers
+

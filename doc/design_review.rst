@@ -16,7 +16,9 @@ its severity, the change made and the test or run that covers it. Rows R1 to
 R10 come from the first review and rows S1 to S4 from a second one. Rows C1 to
 C6 come from a review of the changed clock plan of release 1.1 (clock gating,
 tree cells, clock-path transition limit and tie cells), held in the same way
-on the requirements and the plan alone. Bench runs are named by their
+on the requirements and the plan alone. Rows E1 to E3 come from a review of
+the release 1.2 change (plan section 11 and interface section 3.3), held on
+the change's requirement, the plan and the interface specification alone. Bench runs are named by their
 plusargs (``aggregator_tb``).
 
 .. list-table::
@@ -240,3 +242,35 @@ plusargs (``aggregator_tb``).
        0.05 ns margin, after the tree and again after global route.
      - Sign-off ``slack`` (hold, fast corner) at the slice, run s20, and
        ``make flat-timing`` in all four instances, run t20.
+   * - E1
+     - The mirror's validity after a ring reset was stated three ways:
+       sections 3.2 and 4.2 accepted a core read after one refresh, and
+       section 4.1 after two. A status request whose word was loaded before
+       a ring reset is captured as the first refresh after it, so a read
+       accepted then returns ``OUT_SATURATED`` clear although a clip during
+       the reset has set it (bits 1:0 alike).
+     - medium
+     - Sections 3.2 and 4.2 now give the rule of section 4.1: core reads are
+       refused until the second refresh after a ring reset. The design
+       already refused them (release 1.1).
+     - ``test=crossings``, ``test=resets`` and, in the release 1.2 bench,
+       ``test=saturation``: every accepted read after a ring reset alone
+       shows the flag, runs e03 and e04.
+   * - E2
+     - Section 3.2 promised the written value to a read 12 cycles after a
+       write, which a W1C bit does not return, and gave no time from the
+       edge that sets a sticky bit to the first read that shows it.
+     - medium
+     - Section 3.2 now gives a W1C bit's value after a write, and states
+       that a read whose header enters ``ring_in`` 12 ``ring_clk`` cycles or
+       more after the setting edge returns the bit set.
+     - ``test=saturation`` reads the flag exactly after each clearing write
+       and after each clip. The 12-cycle bound from the setting edge is not
+       checked cycle by cycle by any test (README, open items).
+   * - E3
+     - Section 11.4 compared the patched top's synthesis with 5,056 cells,
+       section 6.2 gives 5,050 standard cells for release 1.1.
+     - low
+     - Section 11.4 now compares standard cells with standard cells, 5,313
+       against 5,050.
+     - ``make synth`` of both tops, runs e03 and e04.

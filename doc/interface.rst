@@ -154,8 +154,9 @@ write of a core register or profile SRAM word   the core is out of reset, as see
 write of profile SRAM b                         also: loaded flag b clear
 read of a core register                         the core is out of reset, as seen by the
                                                 ring side, and the status mirror has been
-                                                refreshed since the core left reset or
-                                                the ring reset ended
+                                                refreshed since the core left reset, and
+                                                twice since the ring reset ended (section
+                                                4.1)
 set of loaded flag b (``PROFILE_LOADED``)       the write crossing is idle and no release
                                                 of SRAM b is pending
 unknown address, read of a write-only register  never (HIT only)
@@ -164,8 +165,13 @@ unknown address, read of a write-only register  never (HIT only)
 A read of a core register returns the node's status mirror, which the core
 refreshes continuously. A read whose header enters ``ring_in`` at least 12
 ``ring_clk`` cycles after the last byte of an accepted write to the same
-register returns the written value. A write to a core register takes effect in
-the core within 6 ``clk`` cycles of the status byte passing the node.
+register returns the register's value after that write: the written value of
+an RW field, and for a sticky R/W1C bit its old value with the bits written
+with 1 cleared, unless an event has set such a bit again since the write took
+effect. A write to a core register takes effect in the core within 6 ``clk``
+cycles of the status byte passing the node. A sticky bit set by an event is
+returned by every read whose header enters ``ring_in`` at least 12
+``ring_clk`` cycles after the edge that set it, until a write clears it.
 
 3.3 Top registers (node 0)
 --------------------------
@@ -272,8 +278,9 @@ ring-to-core write in flight, ring reset        performed exactly as sent, or no
 ring-to-core write in flight, core reset        a register write is lost with the rest of the
                                                 core state; a profile SRAM word may hold the
                                                 old or the new value and must be rewritten
-status mirror transfer, ring reset              mirror invalid until the next refresh; core
-                                                reads refused until then
+status mirror transfer, ring reset              mirror invalid until the second refresh
+                                                after the reset; core reads refused until
+                                                then (section 4.1)
 status mirror transfer, core reset              mirror invalid; core reads refused until the
                                                 first refresh after the core leaves reset
 release of a profile SRAM, ring reset           both flags clear; the release completes

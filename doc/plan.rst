@@ -955,7 +955,8 @@ Registers ``status[2]``, ``word[27]`` and ``mirror[27]``     3
 Total                                                       66
 ======================================================== =====
 
-Synthesis of the whole patched top gives 5,319 cells against 5,056, because
-the logic optimizer restructures the netlist around any change. Those
+Synthesis of the whole patched top gives 5,313 standard cells against the
+5,050 of release 1.1 (section 6.2), because the logic optimizer restructures
+the netlist around any change. Those
 differences are not carried into the layout, since outside the cones the
 routed top stays as it is.

@@ -18,8 +18,8 @@ gds   = "build/aggregator_eco/6_final.gds"
 [frozen]
 start  = "build/aggregator/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "STATUS bit 2 adds three registers, which join the clock tree as sinks, and the sweep of the replaced read cone removes its cells"
+except = ["u_ring.status[2]_reg", "u_ring.u_status_crossing.word[27]_reg", "u_ring.mirror[27]_reg", "_6714_", "_6716_", "_6717_"]
+reason = "STATUS bit 2 adds three registers, which join the clock tree as sinks; the three gates are the part of read_hold[2]'s start cone that its new cone replaces, swept once they drove nothing"
 
 [[goal]]
 figure = "cells_added"           # patch, repair and hold cells

@@ -63,12 +63,6 @@ foreach inst [$block getInsts] {
     dict set start_status [$inst getName] [$inst getPlacementStatus]
     dict set start_place  [$inst getName] [$inst getLocation]
 }
-set start_fill 0
-foreach inst [$block getInsts] {
-    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
-        incr start_fill
-    }
-}
 remove_fillers
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "FIRM"} {
@@ -77,11 +71,6 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-
-# Loads of a net, input pins and ports
-proc load_count {net} {
-    return [net_loads $net]
-}
 
 # Leaf nets
 # A leaf of a cone is a register, macro or block output, a port or a
@@ -136,7 +125,7 @@ proc nearest_net {candidates place} {
     set best ""
     set best_distance inf
     foreach net $candidates {
-        if {[load_count $net] >= $::eco_max_fanout || [reaches_macro $net]} {
+        if {[net_loads $net] >= $::eco_max_fanout || [reaches_macro $net]} {
             continue
         }
         set gap [distance [net_place $net] $place]

@@ -36,3 +36,5 @@ set eco_hold_cells   {
 }
 set eco_start_margin 0.8
 set eco_start_slew   0.4
+set eco_net_slew     0.5
+set eco_drive_buffer sg13g2_buf_8

@@ -76,6 +76,34 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1
     }
 }
 
+# Long patch nets
+# A patch net between distant groups of the patch, such as the clip check
+# beside the scaler and STATUS beside the ring controller, can be far too
+# long for the small gate that synthesis gave it. One whose slowest load
+# slews past eco_net_slew gets an eco_drive_buffer right after its driver.
+set long_nets [dict create]
+foreach inst [$block getInsts] {
+    if {![patch_cell [$inst getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [dict exists $long_nets [$net getName]]} {
+            continue
+        }
+        set worst 0.0
+        foreach load [$net getITerms] {
+            set slew [get_property [get_pins [$load getName]] slew_max]
+            if {$slew ne "" && $slew > $worst} {
+                set worst $slew
+            }
+        }
+        if {$worst > $eco_net_slew} {
+            dict set long_nets [$net getName] [list $iterm $worst]
+        }
+    }
+}
+
 # Start cells on close paths
 # The flow's extraction reads the top's worst path, from
 # u_sequencer.current_reg to sram_address[7]_reg, 0.42 ns better than
@@ -136,6 +164,7 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$round > 1} {
         set chosen [dict create]
         set start_raise [dict create]
+        set long_nets [dict create]
     }
     # Hold
     # An endpoint within the hold floor at the fast corner gets a delay cell in
@@ -172,10 +201,10 @@ for {set round 1} {$round <= 3} {incr round} {
         }
         dict set delays $name [list $cell $hold $setup]
     }
-    puts "ECO timing: round $round, [dict size $chosen] patch cells to raise, [dict size $start_raise] start cells\
-        to raise where they fit, [dict size $delays] delay cells to insert"
+    puts "ECO timing: round $round, [dict size $long_nets] long patch nets, [dict size $chosen] patch cells to raise,\
+        [dict size $start_raise] start cells to raise where they fit, [dict size $delays] delay cells to insert"
 
-    set edits [expr {[dict size $chosen] + [dict size $start_raise] + [dict size $delays]}]
+    set edits [expr {[dict size $long_nets] + [dict size $chosen] + [dict size $start_raise] + [dict size $delays]}]
     if {!$edits} {
         break
     }
@@ -221,6 +250,16 @@ for {set round 1} {$round <= 3} {incr round} {
         lassign $change master next slew
         puts [format "ECO timing: %s %s to %s (output slew %.3f ns)" $name $master $next $slew]
         [$block findInst $name] swapMaster [[ord::get_db] findMaster $next]
+    }
+    set drives 0
+    dict for {name entry} $long_nets {
+        lassign $entry driver slew
+        lassign [$driver getAvgXY] found x y
+        puts [format "ECO timing: %s after %s (slowest load %.3f ns)" $eco_drive_buffer [$driver getName] $slew]
+        insert_buffer -buffer_cell $eco_drive_buffer -net $name \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_drive$drives -net_name eco_drive_net$drives
+        incr drives
     }
     dict for {name change} $delays {
         lassign $change cell hold setup
