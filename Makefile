@@ -298,7 +298,7 @@ signoff: $(BUILD)/$(slice)/6_final.gds
 # Flat timing, the clock report and the clock slew read each level's
 # sign-off output. SIGNOFF_STAGE names the database of the hold-buffer and
 # channel checks, so that they can also run on a placed level.
-SIGNOFF_SCRIPTS ?= flat-timing clock-report cell-counts hold-buffers slice-channels tm2-spacing clock-slew antenna-strict
+SIGNOFF_SCRIPTS ?= flat-timing clock-report cell-counts hold-buffers slice-channels tm2-spacing clock-slew antenna-strict scan-sim
 SIGNOFF_STAGE   ?= 6_final
 KLAYOUT         ?= klayout
 export SIGNOFF_DIR_channel_slice ?= $(BUILD)/signoff-$(slice)
