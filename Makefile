@@ -137,9 +137,14 @@ $(foreach level,$(slice) $(top),$(eval $(call stream_stage,$(level))))
 # Layout pictures of the routed levels
 images: doc/images/$(slice)_routed.png doc/images/$(top)_routed.png
 
-doc/images/%_routed.png: $(BUILD)/%/6_final.gds flow/picture.py
-	klayout -zz -rd gds_file=$< -rd layer_props=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
-	    -rd png_file=$@ -rd width=800 -r flow/picture.py
+# $(1) level
+define image_level
+doc/images/$(1)_routed.png: $(dir_$(1))/6_final.gds flow/picture.py
+	klayout -zz -rd gds_file=$$< -rd layer_props=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+	    -rd png_file=$$@ -rd width=800 -r flow/picture.py
+endef
+
+$(foreach level,$(slice) $(top),$(eval $(call image_level,$(level))))
 
 # Slice abstract and timing models
 # Each corner's model is written in a session of its own, because with

@@ -261,6 +261,7 @@ for {set round 1} {$round <= 3} {incr round} {
             -buffer_name eco_drive$drives -net_name eco_drive_net$drives
         incr drives
     }
+    set inserted 0
     dict for {name change} $delays {
         lassign $change cell hold setup
         set pin [get_pins $name]
@@ -270,7 +271,9 @@ for {set round 1} {$round <= 3} {incr round} {
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name eco_delay$count -net_name eco_delay_net$count
         incr count
+        incr inserted
     }
+    puts "ECO timing: Inserted $inserted hold buffers"
     detailed_placement
     check_placement -verbose
     global_connect

@@ -19,8 +19,9 @@ set block [ord::get_db_block]
 
 # Cell area
 # Macros, slices, fill and decap are left out, as in the flow's own area
-# figures. Hold repair names each buffer that it inserts hold<N>, and the
-# top's ECO stage its delay cells eco_hold<N>.
+# figures. Hold repair names each buffer that it inserts hold<N>, the
+# top's ECO stage its delay cells eco_hold<N>, and the timing round of the
+# release 1.2 ECO its delay cells eco_delay<N>.
 set area      0.0
 set hold_area 0.0
 set hold_count 0
@@ -31,7 +32,7 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     set area [expr {$area + $cell_area}]
-    if {[regexp {^(eco_)?hold\d+$} [$inst getName]]} {
+    if {[regexp {^((eco_)?hold|eco_delay)\d+$} [$inst getName]]} {
         set hold_area [expr {$hold_area + $cell_area}]
         incr hold_count
     }
