@@ -9,8 +9,9 @@ Both runs took the release 1.1 build of commit 446b4e0 (runs s22 and t22,
 whose layouts make rebuilt unchanged) as their start, ran the ECO stages
 of ``make eco`` on it and then ``signoff run
 signoff/aggregator_eco.toml`` alone. Run e01 had the patch stage of commit
-92a8062 and a timing round of one pass. Run e02 had the stages of commit
-41a286f, which the release runs e03 and e04 use.
+92a8062 and a timing round of one pass. Run e02 had the ECO stages that
+the release runs e03 and e04 use, but for unused lines of the patch stage
+and a log line of the timing round, which change no result.
 
 Result of e01
 =============
