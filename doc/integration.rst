@@ -19,14 +19,19 @@ for control. The macro is a complete layout that holds the four
 SRAMs and the hub logic. Its function, ports and registers are given in the
 plan and in the interface specification.
 
-This datasheet describes release 1.1 (commit 446b4e0), whose record is
-``runs/release-1.1.rst``. Figures measured on a layout are taken from the
-signed-off runs t20 (top) and s20 (slice) of the release build, and each
-table of such figures names its run. The release runs t21 and s21 compared
-their figures with those of t20 and s20 on the same layout. Tables that
-name runs t17 and s17 give figures of the first cut of release 1.1 that
-the top's clock repeaters (plan, section 7.2) do not change. The table that still names run t10 of release 1.0.1 gives
-figures that were not measured again.
+This datasheet describes release 1.2, the ECO of release 1.1 that adds
+``OUT_SATURATED``, bit 2 of the top's ``STATUS`` register (interface
+specification, section 3.3). Its record is ``runs/release-1.2.rst``. The
+ECO changed only the top's own logic inside its outline: the outline, pins,
+supply pins, placement of every release 1.1 cell and the slices are those
+of release 1.1, and the views are written from the ECO's routed top
+(``build/aggregator_eco/6_final.odb``). Figures measured on a layout are
+taken from the signed-off runs e03 (top) and s24 (slice) of the release
+build, and each table of such figures names its run. The release runs e04
+and s25 compared their figures with those of e03 and s24 on the same
+layout. Tables that name runs t20, t17 and s17 give figures of release 1.1
+that the ECO does not change. The table that still names run t10 of
+release 1.0.1 gives figures that were not measured again.
 
 2 Outline and orientation
 =========================
@@ -121,12 +126,12 @@ The measured figures are given below. Power is that of the bench run
 =========================================== ========= ====== =====
 Figure                                      Value     Limit  Run
 =========================================== ========= ====== =====
-Static IR drop, top, ``VDD``                0.061%    1.5%   t20
-Static IR drop, top, ``VSS``                0.058%    1.5%   t20
-Static IR drop, slice, ``VDD``              0.037%    1.5%   s20
-Static IR drop, slice, ``VSS``              0.048%    1.5%   s20
-Power of the block                          58.4 mW          t20
-Power of one slice, included above          12.2 mW          s20
+Static IR drop, top, ``VDD``                0.050%    1.5%   e03
+Static IR drop, top, ``VSS``                0.048%    1.5%   e03
+Static IR drop, slice, ``VDD``              0.037%    1.5%   s24
+Static IR drop, slice, ``VSS``              0.048%    1.5%   s24
+Power of the block                          58.5 mW          e03
+Power of one slice, included above          12.2 mW          s24
 =========================================== ========= ====== =====
 
 5 Routing layers
@@ -138,20 +143,19 @@ Metal1 to TopMetal2 across the block, so no chip wire crosses it.
 Chip signals reach the pins from outside the outline, on Metal3 at the west
 and east edges and on Metal4 at the south edge.
 
-The signal wire length by layer of release 1.0.1 is given below; it was not
-measured again for release 1.1, whose top holds 1,295,600 um of wire in all
-(run t20) against 1,299,600 um.
+The top's own signal wire length by layer is given below (sign-off, run
+e03).
 
 =========== ===================== =====
 Layer       Wire length (um)      Run
 =========== ===================== =====
-Metal1      0                     t10
-Metal2      245,333               t10
-Metal3      559,832               t10
-Metal4      133,747               t10
-Metal5      358,627               t10
-TopMetal1   2,055                 t10
-TopMetal2   0                     t10
+Metal1      0                     e03
+Metal2      169,830               e03
+Metal3      552,546               e03
+Metal4      202,606               e03
+Metal5      381,468               e03
+TopMetal1   3,308                 e03
+TopMetal2   0                     e03
 =========== ===================== =====
 
 6 Clocks
@@ -190,13 +194,13 @@ clock pins of the block, slices included.
 ========================================= =========== =========== =========== =====
 Figure                                    Slow        Typ         Fast        Run
 ========================================= =========== =========== =========== =====
-Mean arrival at the top's registers       4.346 ns    2.738 ns    1.867 ns    t20
-Earliest sink, flat                       4.182 ns                1.796 ns    t20
-Latest sink, flat                         4.780 ns                2.052 ns    t20
-Mean arrival over all sinks, flat         4.507 ns                1.944 ns    t20
-Skew over all sinks, flat                 0.598 ns                0.256 ns    t20
-Skew of the top's tree alone, flat        0.533 ns                0.214 ns    t20
-Worst clock-path slew in the top                      79.7 ps                 t20
+Mean arrival at the top's registers       4.502 ns    2.841 ns    1.939 ns    e03
+Earliest sink, flat                       4.315 ns                1.860 ns    e03
+Latest sink, flat                         4.979 ns                2.115 ns    e03
+Mean arrival over all sinks, flat         4.541 ns                1.955 ns    e03
+Skew over all sinks, flat                 0.663 ns                0.254 ns    e03
+Skew of the top's tree alone, flat        0.663 ns                0.254 ns    e03
+Worst clock-path slew in the top                      86.4 ps                 e03
 ========================================= =========== =========== =========== =====
 
 6.2 Ring clock ``ring_clk``
@@ -214,7 +218,7 @@ The ring clock figures are given below.
 ========================================= =========== =========== =========== =====
 Figure                                    Slow        Typ         Fast        Run
 ========================================= =========== =========== =========== =====
-Mean arrival at the top's registers       1.878 ns    1.175 ns    0.783 ns    t20
+Mean arrival at the top's registers       1.916 ns    1.203 ns    0.807 ns    e03
 ========================================= =========== =========== =========== =====
 
 7 Resets
@@ -269,10 +273,10 @@ The chain lengths are given below, counted in scan flops.
 ======= ============ ============ ============ ========== ==========
 Chain   Clock        Top segment  Each slice   Total      Run
 ======= ============ ============ ============ ========== ==========
-0       ``clk``      410          762          3,458      t17, s17
-1       ``clk``      410          762          3,458      t17, s17
-2       ``clk``      410          762          3,458      t17, s17
-3       ``ring_clk`` 241          62           489        t17, s17
+0       ``clk``      412          762          3,460      e03, s24
+1       ``clk``      410          762          3,458      e03, s24
+2       ``clk``      410          762          3,458      e03, s24
+3       ``ring_clk`` 242          62           490        e03, s24
 ======= ============ ============ ============ ========== ==========
 
 9 Port budgets
@@ -340,16 +344,16 @@ levels' netlists and parasitics together.
 ================== ================== ========= ========= =====
 Mode and corner    Timing             Setup     Hold      Run
 ================== ================== ========= ========= =====
-``func``, slow     hierarchical       +0.309 ns +0.043 ns t20
-``func``, typ      hierarchical       +3.647 ns +0.037 ns t20
-``func``, fast     hierarchical       +4.212 ns +0.015 ns t20
-``shift``, slow    hierarchical       +4.090 ns +0.043 ns t20
-``shift``, typ     hierarchical       +6.040 ns +0.037 ns t20
-``shift``, fast    hierarchical       +7.089 ns +0.015 ns t20
-``func``, slow     flat               +0.309 ns +0.043 ns t20
-``func``, fast     flat               +3.804 ns +0.015 ns t20
-``shift``, slow    flat               +4.089 ns +0.043 ns t20
-``shift``, fast    flat               +7.089 ns +0.015 ns t20
+``func``, slow     hierarchical       +0.507 ns +0.028 ns e03
+``func``, typ      hierarchical       +3.122 ns +0.027 ns e03
+``func``, fast     hierarchical       +3.754 ns +0.029 ns e03
+``shift``, slow    hierarchical       +4.314 ns +0.028 ns e03
+``shift``, typ     hierarchical       +6.160 ns +0.027 ns e03
+``shift``, fast    hierarchical       +7.155 ns +0.029 ns e03
+``func``, slow     flat               +0.507 ns +0.028 ns e03
+``func``, fast     flat               +3.802 ns +0.029 ns e03
+``shift``, slow    flat               +4.314 ns +0.028 ns e03
+``shift``, fast    flat               +7.155 ns +0.029 ns e03
 ================== ================== ========= ========= =====
 
 11 Views
@@ -409,7 +413,7 @@ block: ``aggregator_`` ahead of the top's vias and the profile SRAM's cells,
 and ``aggregator_channel_slice_`` ahead of the slice's vias and the bank
 SRAM's cells. The SRAM macros keep their names, which the netlists and the
 kit's LVS netlists use. The cells by source are given below (``make views``
-of release 1.1).
+of release 1.2, the same as of release 1.1).
 
 =========================================== =====
 Source                                      Cells
@@ -455,9 +459,9 @@ it fails where an arc reads better than flat timing by more than 5 ps. On
 the models of release 1.0 it failed on 2,256 slice arcs and 1,804 top arcs,
 by up to 0.254 ns. The error of the top's models by interface group is given
 below (``make views`` of the first cut of release 1.1, on runs s17 and t17;
-on the layouts of s20 and t20 the 4,476 top arcs and 3,936 slice arcs lie
-within the same bounds, -0.1 ps to +1.1 ps); a positive error is
-pessimistic.
+on the layouts of release 1.1 (s20, t20) and of release 1.2 (s24, e03) the
+4,476 top arcs and 3,936 slice arcs lie within the same bounds, -0.1 ps to
++1.1 ps); a positive error is pessimistic.
 
 ================== ====== ============ ============ ============ ============
 Group              Arcs   Setup worst  Setup best   Hold worst   Hold best
@@ -496,9 +500,9 @@ The items below are open at the runs named in this datasheet.
 
    * - Item
      - Effect on the chip
-   * - The top's tree alone spreads 0.533 ns at the slow corner, and each
+   * - The top's tree alone spreads 0.663 ns at the slow corner, and each
        slice's tree 0.378 ns, against the plan's part budgets of 0.25 ns
-       (section 6.1, run t20). The flat skew over all sinks, 0.598 ns, meets
+       (section 6.1, run e03). The flat skew over all sinks, 0.663 ns, meets
        its limit of 0.8 ns.
      - None at the pins. The port budgets count from the mean arrival.
    * - No capture mode is signed off. A capture cycle with ``scan_mode``
@@ -529,3 +533,15 @@ The items below are open at the runs named in this datasheet.
        copy by name in a merge. Both copies are the kit's layout, under
        other subcell names.
      - None on geometry.
+   * - The release 1.2 top is the ECO on the release 1.1 top as make
+       rebuilt it, which differs from the release 1.1 database from the
+       top's clock tree stage on, because the stage's final mirroring gave
+       another result on the same inputs (``runs/release-1.2.rst``).
+     - None at the pins. The outline, pins, supply pins and the slice are
+       those of release 1.1; the timing views and figures are release
+       1.2's own.
+   * - A read of ``STATUS`` is specified to show ``OUT_SATURATED`` 12
+       ``ring_clk`` cycles after the edge that sets it (interface section
+       3.2); no test checks that bound cycle by cycle.
+     - None found. The testbench judges each read of the flag against the
+       events of the last 200 ``clk`` cycles, not against the bound.

@@ -681,34 +681,36 @@ which is why the repeaters above were added (run t19).
 -----------
 
 The budgets below keep the flat targets of 5.1 ns insertion and 0.8 ns skew.
-The measured figures come from the flat clock report of run t20 at the slow
-corner (``make clock-report``). A slice's tree is measured from the first
-cells on its clock net to its flops and SRAM clock pins.
+The measured figures come from the flat clock report of run e03 at the slow
+corner (``make clock-report``), on the release 1.2 top. A slice's tree is
+measured from the first cells on its clock net to its flops and SRAM clock
+pins.
 
 =================================== ============== ============== ======== ========
 Part                                Insertion      Measured       Skew     Measured
 =================================== ============== ============== ======== ========
-trunk and H-tree to slice pins      2.5 ns         3.14-3.21 ns   0.1 ns   0.07 ns
+trunk and H-tree to slice pins      2.5 ns         3.15-3.23 ns   0.1 ns   0.08 ns
 slice tree                          1.8 ns         1.19-1.57 ns   0.25 ns  0.38 ns
-top tree to its own flops and SRAMs matched, 4.3   4.18-4.72 ns   0.25 ns  0.53 ns
-flat total                          4.3 ns         4.78 ns        0.6 ns   0.60 ns
+top tree to its own flops and SRAMs matched, 4.3   4.32-4.98 ns   0.25 ns  0.66 ns
+flat total                          4.3 ns         4.98 ns        0.6 ns   0.66 ns
 =================================== ============== ============== ======== ========
 
-Both flat targets are met, with 0.32 ns of insertion and 0.20 ns of skew to
-spare, and four budgets are not: the trunk and H-tree's insertion, the
-slice tree's and the top tree's skew, and the flat insertion. The flat
-skew of 0.598 ns meets its 0.6 ns budget. The trunk and H-tree carry the
-insertion match delays on each branch, which hold the slices' registers
-level with the top's own tree, itself deeper than in release 1.0.1 behind
-its clock gates, span buffers and repeaters round the profile SRAMs, so the
-slice pins arrive 0.7 ns later than the budget. In each slice the latest
-sink is the clock pin of bank 2, 0.11 ns after the slice's latest flop, and
-the latest sink of the block is that of ``u_slice1``. The top's own tree
-spreads 0.53 ns: the balance of section 7.2 can delay an early subtree but
-not speed a late one. It spread 0.743 ns in run t17, before the
-repeaters; which subtrees moved was not traced.
+Both flat targets are met, with 0.12 ns of insertion and 0.14 ns of skew to
+spare, and five budgets are not: the trunk and H-tree's insertion, the
+slice tree's and the top tree's skew, and the flat insertion and skew. The
+trunk and H-tree carry the insertion match delays on each branch, which
+hold the slices' registers level with the top's own tree, itself deeper
+than in release 1.0.1 behind its clock gates, span buffers and repeaters
+round the profile SRAMs, so the slice pins arrive 0.7 ns later than the
+budget. In each slice the latest sink is the clock pin of bank 2, 0.11 ns
+after the slice's latest flop. The top's own tree spreads 0.66 ns, with its
+latest sink at ``results[141]_reg``: the balance of section 7.2 can delay an
+early subtree but not speed a late one. Release 1.1's own build of the top
+spread 0.53 ns, with a flat insertion of 4.78 ns (run t20); the top that
+make rebuilt for release 1.2 differs from it from the clock tree stage on
+(``runs/release-1.2.rst``) and spreads 0.67 ns before the ECO (run t24).
 Flat timing meets setup and hold on every boundary path of all four
-instances (run t20).
+instances (run e03).
 
 8 Power grid
 ============
@@ -878,7 +880,8 @@ t20), 27% below release 1.0's 79.75 mW, against the target of at most
 63.8 mW. The tables above are those of run t17; the repeaters and port
 buffers of run t20 changed only the top, whose own cells draw 9.40 mW in
 t20 against 9.34 mW (``runs/power/aggregator_t20.txt``), and the slice's
-figures are unchanged.
+figures are unchanged. Release 1.2 draws 58.47 mW (run e03): its top as make
+rebuilt it draws 58.46 mW (run t24), and the ECO adds 0.01 mW.
 
 11 Release 1.2: output saturation flag
 ======================================
@@ -960,3 +963,35 @@ Synthesis of the whole patched top gives 5,313 standard cells against the
 the netlist around any change. Those
 differences are not carried into the layout, since outside the cones the
 routed top stays as it is.
+
+11.5 ECO on the routed top
+--------------------------
+
+The ECO runs as make stages from the release 1.1 top as make rebuilds it
+(``build/aggregator/6_final.odb``) into ``build/aggregator_eco``. Every cell
+of release 1.1 is locked in place while the patch is legalised, and only
+nets whose pins change lose their wires and are routed again.
+
+1. Patch (``flow/eco/patch.tcl``). The cones of section 11.4 are copied
+   from the patched netlist. Each leaf is hung on the start design's net of
+   the same register, port or constant, or on the output of a buffer behind
+   it, whichever is nearest with fewer than 8 loads; a net that reaches a
+   slice or SRAM input is never used, since only the top's own stages judge
+   such antennas. The new flops take the clock leaf net of a register that
+   shares their clock in the patched netlist, and join their chains as
+   section 11.3 gives. The start cone of ``read_hold[2]`` is then swept of
+   the cells that drive nothing.
+2. Timing round (``flow/eco/timing.tcl``). On the flow's extraction, a
+   patch net whose slowest load slews past 0.5 ns gets an ``sg13g2_buf_8``
+   after its driver, a start cell on a path within 0.8 ns whose output
+   slews past 0.4 ns is raised by up to two drive steps where the larger
+   cell fits in place, and every endpoint within 0.02 ns of hold at the
+   fast corner gets a delay cell, in up to three rounds.
+3. Fill and the final stage are the top's own (``flow/fill.tcl``,
+   ``flow/final.tcl``).
+
+The ECO has its own sign-off configuration, ``signoff/aggregator_eco.toml``,
+with the locked limits of the top, a ``[frozen]`` table whose start is the
+release 1.1 top and which keeps ports, pins, pin order, outline, placement
+and clock tree, and the goals of at most 150 added cells and no moved
+cell. The figures of the release are in ``runs/release-1.2.rst``.

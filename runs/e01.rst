@@ -6,7 +6,7 @@ Run
 ===
 
 Both runs took the release 1.1 build of commit 446b4e0 (runs s22 and t22,
-whose layouts make rebuilt unchanged) as their start, ran the ECO stages
+whose top is the release 1.1 database itself) as their start, ran the ECO stages
 of ``make eco`` on it and then ``signoff run
 signoff/aggregator_eco.toml`` alone. Run e01 had the patch stage of commit
 92a8062 and a timing round of one pass. Run e02 had the ECO stages that
@@ -62,7 +62,11 @@ Every check but ``record`` passed, the kit's extra DRC rules included::
     SIGNOFF FAIL aggregator_eco (not signed off): 31 passed; failed: record; not applicable: rebuilt, faults
 
 ``record`` had no figures of ``aggregator_eco`` to compare with, which the
-record run e03 writes. The project checks on the same layout all passed:
+record run e03 writes. The top that the release build rebuilt differs from
+this start from its clock tree stage on (``runs/release-1.2.rst``), so the
+figures of e02 below differ from those of e03: there the timing round
+raised ``place1190`` in place and gave 13 hold delay cells, and in e03
+neither was needed. The project checks on the same layout all passed:
 flat setup +0.529 ns and hold +0.011 ns, insertion 4.780 ns and skew
 0.598 ns, clock slew at most 0.099 ns at the fast corner, no gate over the
 strict antenna limit, and the scan flush through every chain (3,460 flops

@@ -120,3 +120,19 @@ reading at one gate driven by a slice (201.4 against 200). With the ring
 tree balanced and a diode beside each top gate that a slice drives past
 the limit less the margin, runs s20 and t20 passed every check, with the
 flat skew at 0.598 ns and the flat insertion at 4.780 ns.
+
+Release 1.2 adds one register bit, ``OUT_SATURATED``, as an ECO on the
+routed top of release 1.1, whose RTL, bench and model stay as they are. The
+cones of the changed registers are copied from the patched netlist into the
+routed top with every start cell locked, the new flops take their clocks
+from the tree nets that their RTL clocks give, and only the nets whose pins
+change are routed again. The first run (e01) left a millimetre-long patch
+net behind a small gate, over its slew limit, so the timing round now
+buffers such nets, and mends hold in up to three rounds. The release build
+then showed that make does not rebuild release 1.1's top exactly: the
+mirroring at the end of its clock tree stage gives one of two results on
+the same inputs, and the rebuilt top reads +0.529 ns of setup (run t24)
+where release 1.1 read +0.309 ns. The ECO on it signed off at +0.507 ns
+(runs e03 and e04). The fall of the top's setup margin in release 1.1 was
+traced to the clock balance's later target after the SRAM repeaters and
+to another split of one long wire.

@@ -43,3 +43,10 @@ s22,2026-12-26,446b4e0,channel_slice,signoff --record (empty build folder),0.268
 t22,2026-12-26,446b4e0,aggregator,signoff --record (empty build folder),0.309,0.000,0.015,0,0,185640
 s23,2026-12-26,446b4e0,channel_slice,signoff --release (empty build folder),0.268,0.000,0.016,0,0,320844
 t23,2026-12-26,446b4e0,aggregator,signoff --release (empty build folder),0.309,0.000,0.015,0,0,185640
+e01,2026-12-26,92a8062,aggregator_eco,signoff (FAIL: electrical slew on a patch net; frozen; lvs of a restreamed slice GDS; stopped in drc),,,,0,,
+e02,2026-12-26,41a286f,aggregator_eco,signoff (FAIL: record only; no recorded figures yet),0.529,0.000,0.011,0,0,186753
+s24,2026-12-26,c32945e,channel_slice,signoff --record (empty build folder),0.268,0.000,0.016,0,0,320844
+e03,2026-12-26,c32945e,aggregator_eco,signoff --record (empty build folder),0.507,0.000,0.027,0,0,186870
+t24,2026-12-26,c32945e,aggregator,signoff of the rebuilt release 1.1 top (FAIL: drc and lvs without a GDS; record against t20),0.529,0.000,0.025,0,,185860
+s25,2026-12-26,c32945e,channel_slice,signoff --release (empty build folder),0.268,0.000,0.016,0,0,320844
+e04,2026-12-26,c32945e,aggregator_eco,signoff --release (empty build folder),0.507,0.000,0.027,0,0,186870
