@@ -135,7 +135,11 @@ Tests
 The release 1.2 bench passed its 12 runs on the patched RTL, and on the
 ECO's netlist and the patched netlist from four starts (sign-off ``bench``
 and ``gatesim``). The locked runs print the same results as on release
-1.1. The flag test covers each port in I and in Q, above and below the
+1.1. The locked bench itself, unpatched, also passed all its 10 runs on the
+patched RTL and, from four starts, on the patched netlist and the ECO's
+final netlist (``signoff run --only design,bench,gatesim`` on a scratch
+copy of the ECO's configuration that names the locked bench, in the release
+build after e04). The flag test covers each port in I and in Q, above and below the
 range, values at the limits that do not clip, clearing and keeping writes,
 a clip against the clearing write at every offset, and reads after each
 reset alone::

@@ -177,7 +177,7 @@ check. It ends with a line `N passed, N failed` and takes about ten
 minutes.
 
 The whole sign-off rebuilds both levels and the ECO from the committed
-files and takes about two and a half hours. It signs off the slice and the
+files and takes about 80 minutes on 15 cores. It signs off the slice and the
 ECO's top (`RELEASE_TOP=aggregator` takes release 1.1's top instead):
 
     make signoff                         # both levels and the ECO to GDS, signoff run on each, the own checks
