@@ -3,7 +3,12 @@
 # Implementation flow of channel_slice and aggregator
 # ==========================================================================
 
-THREADS  ?= 4
+# Thread counts are fixed, since some steps give another result at another
+# count (plan section 7.4): THREADS for synthesis, views, sign-off scripts and
+# other tools, STAGE_THREADS for the physical stages but routing, and
+# ROUTE_THREADS for the routing stages, which set it themselves.
+THREADS       := 4
+export STAGE_THREADS := 1
 BUILD    ?= build
 RTL      ?= rtl
 YOSYS    ?= yosys
@@ -21,11 +26,9 @@ SHELL := /bin/bash
 slice := channel_slice
 top   := aggregator
 
-# Build folder of each level's released layout. The top's is that of the
-# release 1.2 ECO, and RELEASE_TOP=aggregator selects release 1.1's.
-RELEASE_TOP ?= aggregator_eco
+# Build folder of each level's released layout
 dir_$(slice) := $(BUILD)/$(slice)
-dir_$(top)   := $(BUILD)/$(RELEASE_TOP)
+dir_$(top)   := $(BUILD)/$(top)
 
 # Sources
 rtl_common        := $(sort $(wildcard $(RTL)/common/*.sv))
@@ -63,7 +66,7 @@ openroad = $(OPENROAD) -exit -no_splash -threads $(THREADS)
 sta      = $(STA) -exit -no_splash -threads $(THREADS)
 
 # Routing stages alone run on more threads, which they set themselves
-export ROUTE_THREADS ?= 8
+export ROUTE_THREADS := 8
 
 .PHONY: all synth place abstract route gds images signoff check-floorplan ci-flow ci clean FORCE
 .PHONY: flat-timing clock-report cell-counts hold-buffers slice-channels tm2-spacing clock-slew antenna-strict
@@ -95,7 +98,8 @@ $(BUILD)/$(1)/$(2)_$(3).sha: $(4) $(5) FORCE
 
 $(BUILD)/$(1)/$(2)_$(3).odb: $(BUILD)/$(1)/$(2)_$(3).sha
 	@mkdir -p $(BUILD)/$(1)/reports
-	$(call run,$(1),STAGE_INPUT=$(4) $(openroad) $(call script,$(1),$(3)),$(BUILD)/$(1)/$(2)_$(3).log)
+	$(call run,$(1),STAGE_INPUT=$(4) THREADS=$(STAGE_THREADS) $(OPENROAD) -exit -no_splash -threads $(STAGE_THREADS) \
+	    $(call script,$(1),$(3)),$(BUILD)/$(1)/$(2)_$(3).log)
 endef
 
 $(foreach level,$(slice) $(top),$(eval $(call synth_stage,$(level))))
@@ -294,7 +298,7 @@ signoff: $(BUILD)/$(slice)/6_final.gds
 	$(MAKE) --no-print-directory $(dir_$(top))/6_final.gds || status=1; \
 	wait $$slice_run || status=1; \
 	tail -n 40 $(BUILD)/signoff-$(slice).log; \
-	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/$(RELEASE_TOP).toml --out $(BUILD)/signoff-$(RELEASE_TOP) || status=1; \
+	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/$(top).toml --out $(BUILD)/signoff-$(top) || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$script || status=1; done; \
 	exit $$status
 
@@ -307,7 +311,7 @@ SIGNOFF_SCRIPTS ?= flat-timing clock-report cell-counts hold-buffers slice-chann
 SIGNOFF_STAGE   ?= 6_final
 KLAYOUT         ?= klayout
 export SIGNOFF_DIR_channel_slice ?= $(BUILD)/signoff-$(slice)
-export SIGNOFF_DIR_aggregator    ?= $(BUILD)/signoff-$(RELEASE_TOP)
+export SIGNOFF_DIR_aggregator    ?= $(BUILD)/signoff-$(top)
 
 signoff_corners := slow fast
 flat_reports    := $(BUILD)/flat_timing
@@ -521,77 +525,11 @@ endef
 
 $(foreach level,$(slice) $(top),$(eval $(call view_error,$(level))))
 
-# ==========================================================================
-# Release 1.2 ECO
-# ==========================================================================
-
-# Patched sources
-# The RTL, bench and model stay those of release 1.1. The patches in eco/
-# are applied to a copy of them, and every later ECO step reads the copy.
-eco_top     := $(top)_eco
-eco_src     := $(BUILD)/eco
-eco_patches := $(sort $(wildcard eco/*.patch))
-eco_inputs  := $(sort $(wildcard rtl/*/*.sv tb/*.sv model/*.py)) $(eco_patches)
-eco_rtl      = $(patsubst rtl/%,$(eco_src)/rtl/%,$(rtl_aggregator))
-
-.PHONY: eco-sources
-
-$(eco_src)/sources.sha: FORCE
-	@flow/stamp.sh $@ $(eco_inputs)
-
-$(eco_src)/patched: $(eco_src)/sources.sha
-	rm -rf $(eco_src)/rtl $(eco_src)/tb $(eco_src)/model
-	cp -r rtl tb model $(eco_src)/
-	for patch in $(eco_patches); do patch -s -p1 -d $(eco_src) < $$patch || exit 1; done
-	touch $@
-
-eco-sources: $(eco_src)/patched
-
-# Synthesis of the patched RTL
-$(BUILD)/$(eco_top)/1_synth.sha: $(eco_src)/patched FORCE
-	@flow/stamp.sh $@ flow/synth.tcl flow/abc.script flow/kit.tcl flow/$(top)/settings.tcl $(eco_rtl)
-
-$(BUILD)/$(eco_top)/1_synth.v: $(BUILD)/$(eco_top)/1_synth.sha
-	LEVEL=$(top) BUILD_DIR=$(BUILD)/$(eco_top) RTL_FILES="$(eco_rtl)" $(YOSYS) -c flow/synth.tcl \
-	    > $(BUILD)/$(eco_top)/1_synth.log 2>&1 || { tail -n 40 $(BUILD)/$(eco_top)/1_synth.log; exit 1; }
-
-# ECO stages of the top
-# They start from the release 1.1 top as make rebuilds it, run on the top's
-# settings and views, and keep their results in a folder of their own. Fill
-# and the final stage are the top's own scripts.
-eco_dir     := $(BUILD)/$(eco_top)
-eco_scripts := flow/eco/settings.tcl flow/eco/cones.py flow/eco/antennas.tcl flow/loadless.tcl flow/routed.tcl \
-    flow/extract.tcl $(top_views)
-
-# $(1) stage, $(2) script, $(3) previous result, $(4) other inputs
-define eco_stage
-$(eco_dir)/$(1).sha: $(3) $(4) FORCE
-	@flow/stamp.sh $$@ $(2) $(call openroad_inputs,$(top)) $(3) $(4)
-
-$(eco_dir)/$(1).odb: $(eco_dir)/$(1).sha
-	@mkdir -p $(eco_dir)/reports
-	LEVEL=$(top) BUILD_DIR=$(eco_dir) STAGE_INPUT=$(3) $(openroad) $(2) > $(eco_dir)/$(1).log 2>&1 \
-	    || { tail -n 40 $(eco_dir)/$(1).log; exit 1; }
-endef
-
-$(eval $(call eco_stage,eco_1_patch,flow/eco/patch.tcl,$(BUILD)/$(top)/6_final.odb,$(eco_scripts) $(BUILD)/$(top)/1_synth.v $(eco_dir)/1_synth.v))
-$(eval $(call eco_stage,eco_2_timing,flow/eco/timing.tcl,$(eco_dir)/eco_1_patch.odb,$(eco_scripts)))
-$(eval $(call eco_stage,6_4_fill,flow/fill.tcl,$(eco_dir)/eco_2_timing.odb,$(top_views)))
-$(eval $(call eco_stage,6_final,flow/final.tcl,$(eco_dir)/6_4_fill.odb,$(top_views) $(report_inputs)))
-
-$(eco_dir)/6_final.gds: $(eco_dir)/6_final.odb flow/stream.py $(filter $(BUILD)/%,$(lefs_$(top)) $(gds_$(top)))
-	LEVEL=$(top) BUILD_DIR=$(eco_dir) klayout -zz -rd design=$(top) -rd block=$(top) -rd def_file=$(eco_dir)/6_final.def \
-	    -rd lef_files="$(lefs_$(top))" -rd gds_files="$(gds_$(top))" -rd layer_map=$(layer_map) -rd gds_file=$@ -r flow/stream.py \
-	    > $(eco_dir)/6_final_gds.log 2>&1 || { tail -n 40 $(eco_dir)/6_final_gds.log; exit 1; }
-
-.PHONY: eco
-eco: $(eco_dir)/6_final.gds
-
 # Landing checks: bench, mutants, flow through placement, early sign-off
 ci:
 	tools/ci_checks.sh
 
 clean:
-	rm -rf $(BUILD)/$(slice) $(BUILD)/$(top) $(BUILD)/$(eco_top) $(eco_src)
+	rm -rf $(BUILD)/$(slice) $(BUILD)/$(top)
 
 FORCE:

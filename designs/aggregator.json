@@ -75,7 +75,9 @@
       "+test=resets +seed=2",
       "+test=crossings",
       "+test=marker +bank_fault_slice=0 +bank_fault_bank=0 +bank_fault_address=15 +bank_fault_ns=37000",
-      "+test=phasor"
+      "+test=phasor",
+      "+test=saturation",
+      "+test=marker +bank_fault_slice=2 +bank_fault_bank=0 +bank_fault_address=15 +bank_fault_ns=37000 +bank_fault_set=00010000"
     ],
     "defines": {
       "TB_PHASOR_ENTRIES": 512

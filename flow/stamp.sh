@@ -1,7 +1,7 @@
 #!/bin/sh
 # ==========================================================================
 # stamp.sh
-# Checksum stamp that changes only with its inputs
+# Checksum stamp that changes only with its inputs and thread counts
 # ==========================================================================
 
 set -e
@@ -9,7 +9,7 @@ stamp=$1
 shift
 
 mkdir -p "$(dirname "$stamp")"
-sha256sum "$@" > "$stamp.new"
+{ sha256sum "$@"; echo "threads ${STAGE_THREADS:-} ${ROUTE_THREADS:-}"; } > "$stamp.new"
 if cmp -s "$stamp.new" "$stamp"; then
     rm -f "$stamp.new"
 else

@@ -218,13 +218,14 @@ def write_case(folder, name, profile, stimulus, engine, step_frames, out_shift, 
     write_hex(os.path.join(folder, "%s_expected_%d.hex" % (name, entries)), 160,
               [(edge << 128) | word for edge, word in engine.outputs])
 
-    # Settings and the state expected after the last output
+    # Settings and the state expected after the last output. The top's status word keeps bits
+    # 1:0, as in release 1.1; the bench checks OUT_SATURATED (bit 2) with its own scoreboard.
     config = [
         len(stimulus),
         len(engine.outputs),
         step_frames,
         out_shift,
-        engine.top_status(),
+        engine.top_status() & 0x3,
         engine.slice_status[0],
         engine.slice_status[1],
         engine.slice_status[2],

@@ -16,6 +16,7 @@ package cae_tb_pkg;
   localparam int PAIRS         = 32;
   localparam int SLICES        = 4;
   localparam int LATENCY       = 26;
+  localparam int LANE_LOAD     = 22;
   localparam int COMMIT_OFFSET = 36;
   localparam int FRAME_SPACING = 8;
   localparam int DELAY_MAX     = 24'hFFFFFF;
@@ -111,6 +112,14 @@ package cae_tb_pkg;
     if (value < -32768)
       value = -32768;
     return value;
+  endfunction
+
+  // A port sum whose shifted and rounded value lies outside the 16-bit range, which the
+  // scaler limits and which sets OUT_SATURATED
+  function automatic bit saturates(int total, int shift);
+    int value;
+    value = (total + ((shift == 0) ? 0 : (1 << (shift - 1)))) >>> shift;
+    return value > 32767 || value < -32768;
   endfunction
 
   function automatic logic [63:0] profile_word(int delay, int rate, int phase_inc, int gain);

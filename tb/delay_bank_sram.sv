@@ -6,6 +6,9 @@
 // The kit's functional model with one addition. With +bank_fault_ns=T the
 // instance in slice +bank_fault_slice, bank +bank_fault_bank inverts the marker
 // of word +bank_fault_address at the first falling A_CLK edge at or after T ns.
+// With +bank_fault_set=M as well (8 binary digits, marker bit 7 first) it sets
+// the marker bits of M to 1 instead and keeps the others, a fault in those bits
+// alone.
 // The instance finds its slice and bank in its own path, which reads
 // ...u_sliceK...bank[B].u_delay_bank... in the RTL and in flattened netlists.
 module RM_IHPSG13_1P_512x32_c2_bm_bist (
@@ -52,13 +55,14 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
   );
 
   // Fault settings
-  int  slice_number  = -1;
-  int  bank_number   = -1;
-  int  fault_slice   = -1;
-  int  fault_bank    = -1;
-  int  fault_address = 0;
-  real fault_ns      = 0.0;
-  bit  armed         = 1'b0;
+  int         slice_number  = -1;
+  int         bank_number   = -1;
+  int         fault_slice   = -1;
+  int         fault_bank    = -1;
+  int         fault_address = 0;
+  real        fault_ns      = 0.0;
+  logic [7:0] fault_set     = '0;
+  bit         armed         = 1'b0;
 
   initial begin
     string path;
@@ -78,17 +82,21 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
         $value$plusargs("bank_fault_bank=%d", fault_bank) &&
         $value$plusargs("bank_fault_address=%d", fault_address))
       armed = in_bank && slice_number == fault_slice && bank_number == fault_bank;
+    if (!$value$plusargs("bank_fault_set=%b", fault_set))
+      fault_set = '0;
   end
 
   // Fault
   always @(negedge A_CLK) begin
     logic [31:0] held;
+    logic [31:0] faulty;
     if (armed && $realtime >= fault_ns) begin
-      armed = 1'b0;
-      held  = i_SRAM_1P_behavioral_bm_bist.memory[fault_address];
-      i_SRAM_1P_behavioral_bm_bist.memory[fault_address] = {~held[31:24], held[23:0]};
+      armed  = 1'b0;
+      held   = i_SRAM_1P_behavioral_bm_bist.memory[fault_address];
+      faulty = (fault_set != 0) ? {held[31:24] | fault_set, held[23:0]} : {~held[31:24], held[23:0]};
+      i_SRAM_1P_behavioral_bm_bist.memory[fault_address] = faulty;
       $display("BANK FAULT slice %0d bank %0d address %0d changed from %h to %h at %0.3f ns",
-               slice_number, bank_number, fault_address, held, {~held[31:24], held[23:0]}, $realtime);
+               slice_number, bank_number, fault_address, held, faulty, $realtime);
     end
   end
 

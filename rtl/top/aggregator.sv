@@ -46,6 +46,7 @@ module aggregator (
   logic [15:0]      step_frames;
   logic [5:0]       seq_status;
   logic             load_aborted;
+  logic             out_clipped;
   logic [1:0]       loaded;
   logic [1:0]       release_request;
   logic [1:0]       sram_read;
@@ -257,7 +258,8 @@ module aggregator (
     .out_shift   (out_shift),
     .results     (results),
     .out_data    (out_data),
-    .out_valid   (out_valid)
+    .out_valid   (out_valid),
+    .out_clipped (out_clipped)
   );
 
   // Trajectory sequencer and profile SRAMs
@@ -329,6 +331,7 @@ module aggregator (
     .seq_status      (seq_status),
     .load_aborted    (load_aborted),
     .frame_dropped   (frame_drop),
+    .out_clipped     (out_clipped),
     .loaded          (loaded),
     .release_request (release_request),
     .sram_write      (sram_write),

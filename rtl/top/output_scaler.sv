@@ -11,7 +11,8 @@ module output_scaler (
   input  logic [1:0]   out_shift,
   input  logic [151:0] results,
   output logic [127:0] out_data,
-  output logic [3:0]   out_valid
+  output logic [3:0]   out_valid,
+  output logic         out_clipped
 );
 
   logic [5:0]         schedule;
@@ -91,6 +92,13 @@ module output_scaler (
   endfunction
 
   assign saturated = {saturate(scaled_i), saturate(scaled_q)};
+
+  // Clip event, in the cycle in which a lane result loads
+  function automatic logic outside(input logic [18:0] value);
+    return !(value[18:15] == 4'b0000 || value[18:15] == 4'b1111);
+  endfunction
+
+  assign out_clipped = (|schedule[4:1]) && (outside(scaled_i) || outside(scaled_q));
 
   // Each port's lane result loads only when that port is in stage 2, so
   // each one is clocked through a gate that opens in that cycle alone.

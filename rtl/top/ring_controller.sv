@@ -23,6 +23,7 @@ module ring_controller (
   input  logic [5:0]  seq_status,
   input  logic        load_aborted,
   input  logic        frame_dropped,
+  input  logic        out_clipped,
   output logic [1:0]  loaded,
   input  logic [1:0]  release_request,
   output logic [1:0]  sram_write,
@@ -50,7 +51,7 @@ module ring_controller (
   logic        write_accept;
   logic        core_ready;
   logic        mirror_ready;
-  logic [26:0] mirror;
+  logic [27:0] mirror;
   logic        mirror_valid;
   logic        crossing_idle;
   logic        core_register;
@@ -69,8 +70,8 @@ module ring_controller (
   logic        register_write;
   logic        step_frames_write;
   logic        step_frames_clk;
-  logic [1:0]  status_clear;
-  logic [1:0]  status;
+  logic [2:0]  status_clear;
+  logic [2:0]  status;
 
   ring_packet u_packet (
     .ring_clk      (ring_clk),
@@ -136,7 +137,7 @@ module ring_controller (
       end
       STATUS_ADDRESS: begin
         read_accept = mirror_ready;
-        read_value  = {62'h0, mirror[26:25]};
+        read_value  = {61'h0, mirror[27:25]};
       end
       default: begin
         read_accept = 1'b0;
@@ -247,19 +248,19 @@ module ring_controller (
   end
 
   // STATUS, an event in the clearing cycle wins
-  assign status_clear = (register_write && (word_address[7:0] == STATUS_ADDRESS[7:0])) ? word_data[1:0] : 2'b00;
+  assign status_clear = (register_write && (word_address[7:0] == STATUS_ADDRESS[7:0])) ? word_data[2:0] : 3'b000;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      status <= 2'b00;
+      status <= 3'b000;
     end else begin
-      status <= (status & ~status_clear) | {frame_dropped, load_aborted};
+      status <= (status & ~status_clear) | {out_clipped, frame_dropped, load_aborted};
     end
   end
 
   // Core to ring status mirror
   status_crossing #(
-    .WIDTH (27)
+    .WIDTH (28)
   ) u_status_crossing (
     .clk         (clk),
     .rst_n       (rst_n),
