@@ -108,7 +108,8 @@ $(eval $(call openroad_stage,$(slice),2,floorplan,$(BUILD)/$(slice)/1_synth.v))
 $(eval $(call openroad_stage,$(slice),3,pdn,$(BUILD)/$(slice)/2_floorplan.odb))
 $(eval $(call openroad_stage,$(slice),4,global_place,$(BUILD)/$(slice)/3_pdn.odb,flow/pin_registers.tcl))
 $(eval $(call openroad_stage,$(slice),4_1,scan_stitch,$(BUILD)/$(slice)/4_global_place.odb,flow/loadless.tcl))
-$(eval $(call openroad_stage,$(slice),5,detail_place,$(BUILD)/$(slice)/4_1_scan_stitch.odb,flow/loadless.tcl flow/ties.tcl))
+$(eval $(call openroad_stage,$(slice),4_2,spares,$(BUILD)/$(slice)/4_1_scan_stitch.odb,flow/kit.tcl))
+$(eval $(call openroad_stage,$(slice),5,detail_place,$(BUILD)/$(slice)/4_2_spares.odb,flow/loadless.tcl flow/ties.tcl))
 $(eval $(call openroad_stage,$(slice),6_1,clock_tree,$(BUILD)/$(slice)/5_detail_place.odb,$(report_inputs)))
 $(eval $(call openroad_stage,$(slice),6_2,global_route,$(BUILD)/$(slice)/6_1_clock_tree.odb,flow/macro_antennas.tcl $(report_inputs)))
 $(eval $(call openroad_stage,$(slice),6_3,detail_route,$(BUILD)/$(slice)/6_2_global_route.odb,flow/macro_antennas.tcl))
@@ -119,7 +120,8 @@ $(eval $(call openroad_stage,$(top),2,floorplan,$(BUILD)/$(top)/1_synth.v,$(top_
 $(eval $(call openroad_stage,$(top),3,pdn,$(BUILD)/$(top)/2_floorplan.odb,$(top_views)))
 $(eval $(call openroad_stage,$(top),4,global_place,$(BUILD)/$(top)/3_pdn.odb,$(top_views) flow/pin_registers.tcl))
 $(eval $(call openroad_stage,$(top),4_1,scan_stitch,$(BUILD)/$(top)/4_global_place.odb,$(top_views) flow/loadless.tcl))
-$(eval $(call openroad_stage,$(top),5,detail_place,$(BUILD)/$(top)/4_1_scan_stitch.odb,$(top_views) flow/loadless.tcl flow/ties.tcl))
+$(eval $(call openroad_stage,$(top),4_2,spares,$(BUILD)/$(top)/4_1_scan_stitch.odb,$(top_views) flow/kit.tcl))
+$(eval $(call openroad_stage,$(top),5,detail_place,$(BUILD)/$(top)/4_2_spares.odb,$(top_views) flow/loadless.tcl flow/ties.tcl))
 $(eval $(call openroad_stage,$(top),6_1,clock_tree,$(BUILD)/$(top)/5_detail_place.odb,$(top_views) $(report_inputs)))
 $(eval $(call openroad_stage,$(top),6_2,global_route,$(BUILD)/$(top)/6_1_clock_tree.odb,flow/macro_antennas.tcl $(top_views) $(report_inputs)))
 $(eval $(call openroad_stage,$(top),6_3,detail_route,$(BUILD)/$(top)/6_2_global_route.odb,flow/macro_antennas.tcl $(top_views)))
@@ -307,7 +309,7 @@ signoff: $(BUILD)/$(slice)/6_final.gds
 # Flat timing, the clock report and the clock slew read each level's
 # sign-off output. SIGNOFF_STAGE names the database of the hold-buffer and
 # channel checks, so that they can also run on a placed level.
-SIGNOFF_SCRIPTS ?= flat-timing clock-report cell-counts hold-buffers slice-channels tm2-spacing clock-slew antenna-strict scan-sim
+SIGNOFF_SCRIPTS ?= flat-timing clock-report cell-counts hold-buffers spare-reach spare-power slice-channels tm2-spacing clock-slew antenna-strict scan-sim
 SIGNOFF_STAGE   ?= 6_final
 KLAYOUT         ?= klayout
 export SIGNOFF_DIR_channel_slice ?= $(BUILD)/signoff-$(slice)
@@ -354,6 +356,29 @@ hold-buffers:
 		level=$${pair%%:*}; dir=$${pair#*:}; mkdir -p $$dir; \
 		$(call session,LEVEL=$$level DATABASE=$$dir/$(SIGNOFF_STAGE).odb \
 		    $(openroad) flow/signoff/hold_buffers.tcl,$$dir/hold_buffers.log) \
+	done; \
+	exit $$failed
+
+# Spare cells
+# The slice runs first, since the top's spare power adds the slice's
+# figures once for every instance.
+.PHONY: spare-reach spare-power
+
+spare-reach:
+	@failed=0; \
+	for pair in $(slice):$(dir_$(slice)) $(top):$(dir_$(top)); do \
+		level=$${pair%%:*}; dir=$${pair#*:}; mkdir -p $$dir; \
+		$(call session,LEVEL=$$level DATABASE=$$dir/$(SIGNOFF_STAGE).odb \
+		    $(openroad) flow/signoff/spare_reach.tcl,$$dir/spare_reach.log) \
+	done; \
+	exit $$failed
+
+spare-power:
+	@failed=0; \
+	for pair in $(slice):$(dir_$(slice)) $(top):$(dir_$(top)); do \
+		level=$${pair%%:*}; dir=$${pair#*:}; mkdir -p $$dir; \
+		$(call session,LEVEL=$$level DATABASE=$$dir/$(SIGNOFF_STAGE).odb SPARE_POWER=$$dir/spare_power.txt \
+		    $(openroad) flow/signoff/spare_power.tcl,$$dir/spare_power.log) \
 	done; \
 	exit $$failed
 

@@ -80,6 +80,17 @@ and failed there. The make targets are listed in the README.
    * - ``cell-counts``
      - a missing database, and a top without the slice's database beside it
      - each fails, and no total is formed
+   * - ``spare-reach``
+     - the final slice with spare groups added, and the three flops of group
+       ``west2`` deleted
+     - the group has no flop, and 74 of 2,384 registers are over 250 um, up
+       to 519.4 um
+   * - ``spare-reach``
+     - a settings file without ``spare_reach``, and a slice without spares
+     - each fails
+   * - ``spare-power``
+     - a top whose slice folder holds no spare figures
+     - the slice instances' spares are not counted, and the check fails
    * - clock report document
      - a clock report that holds a FAIL
      - refuses to write
@@ -136,8 +147,9 @@ and failed there. The make targets are listed in the README.
      - the walk of each chain allowed to end on any ``u_slice0`` pin
      - chain 0 reported 46 flops, against 412 found by ``scan-sim``; the
        walk now ends only on the slice's ``scan_in`` pins
-   * - sign-off ``frozen`` with the ECO's ``[frozen]`` table
-     - the ECO's top with an empty ``except`` list
+   * - sign-off ``frozen`` with release 1.2's ``[frozen]`` table (commit
+       c32945e)
+     - release 1.2's top with an empty ``except`` list
      - ``placement`` fails on the three swept cells and ``clock_tree`` on the
        three new registers
 

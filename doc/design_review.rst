@@ -253,8 +253,8 @@ plusargs (``aggregator_tb``).
      - Sections 3.2 and 4.2 now give the rule of section 4.1: core reads are
        refused until the second refresh after a ring reset. The design
        already refused them (release 1.1).
-     - ``test=crossings``, ``test=resets`` and, in the release 1.2 bench,
-       ``test=saturation``: every accepted read after a ring reset alone
+     - ``test=crossings``, ``test=resets`` and ``test=saturation``, which
+       came with release 1.2: every accepted read after a ring reset alone
        shows the flag, runs e03 and e04.
    * - E2
      - Section 3.2 promised the written value to a read 12 cycles after a

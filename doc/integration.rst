@@ -19,19 +19,20 @@ for control. The macro is a complete layout that holds the four
 SRAMs and the hub logic. Its function, ports and registers are given in the
 plan and in the interface specification.
 
-This datasheet describes release 1.2, the ECO of release 1.1 that adds
-``OUT_SATURATED``, bit 2 of the top's ``STATUS`` register (interface
-specification, section 3.3). Its record is ``runs/release-1.2.rst``. The
-ECO changed only the top's own logic inside its outline: the outline, pins,
-supply pins, placement of every release 1.1 cell and the slices are those
-of release 1.1, and the views are written from the ECO's routed top
-(``build/aggregator_eco/6_final.odb``). Figures measured on a layout are
-taken from the signed-off runs e03 (top) and s24 (slice) of the release
-build, and each table of such figures names its run. The release runs e04
-and s25 compared their figures with those of e03 and s24 on the same
-layout. Tables that name runs t20, t17 and s17 give figures of release 1.1
-that the ECO does not change. The table that still names run t10 of
-release 1.0.1 gives figures that were not measured again.
+This datasheet covers release 1.2, which added ``OUT_SATURATED``, bit 2 of
+the top's ``STATUS`` register (interface specification, section 3.3).
+Release 1.2 was built and signed off from commit c32945e, and its record is
+``runs/release-1.2.rst``. Its top was made by an ECO on the routed top of
+release 1.1 (plan, sections 11.4 and 11.5), which changed only the top's
+own logic inside its outline. The outline, pins, supply pins, the placement
+of every release 1.1 cell and the slices are those of release 1.1, and the
+views were written from the ECO's routed top. Figures measured on a layout are
+taken from the signed-off runs e03 (top) and s24 (slice) of that build, and
+each table of such figures names its run. The release runs e04 and s25
+compared their figures with those of e03 and s24 on the same layout.
+Tables that name runs t20, t17 and s17 give figures of release 1.1 that the
+ECO does not change. The table that still names run t10 of release 1.0.1
+gives figures that were not measured again.
 
 2 Outline and orientation
 =========================

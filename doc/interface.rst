@@ -189,7 +189,7 @@ Address  Name               Domain Access Fields (reset value)
 0x0004   ``SEQ_STATUS``     core   R      0 step running, 1 SRAM, 4:2 step,
                                           5 holding for the other SRAM
 0x0005   ``STATUS``         core   R/W1C  0 ``LOAD_ABORTED``, 1 ``FRAME_DROPPED``,
-                                          2 ``OUT_SATURATED`` (release 1.2)
+                                          2 ``OUT_SATURATED``
 0x0100   ``PROFILE0[w]``    core   W      word w (0 to 255) of profile SRAM 0
 0x0200   ``PROFILE1[w]``    core   W      word w (0 to 255) of profile SRAM 1
 ======== ================== ====== ====== ==========================================
@@ -199,11 +199,11 @@ awaited while holding, and the SRAM that plays next while idle or stopped. The
 step field is zero unless a step runs. A write to ``SEQ_STATUS`` is treated as
 a core register write with no effect.
 
-``STATUS`` bit 2, ``OUT_SATURATED``, is new in release 1.2. It is set at the
-edge at which any port's lane result loads in the output scaler with its I or
-Q half limited to 0x7FFF or 0x8000, because the shifted and rounded sum lies
-outside the 16-bit range. A result that fits, the limits 32767 and -32768
-included, does not set it. The lane result of port p in frame n loads at edge
+``STATUS`` bit 2, ``OUT_SATURATED``, is set at the edge at which any port's
+lane result loads in the output scaler with its I or Q half limited to
+0x7FFF or 0x8000, because the shifted and rounded sum lies outside the
+16-bit range. A result that fits, the limits 32767 and -32768 included,
+does not set it. The lane result of port p in frame n loads at edge
 t7(n) + 22 + p, so a clip on port p sets the bit at that edge, ahead of the
 frame's output at edge t7(n) + 26 (section 1.2). Like bits 1:0, the bit
 is sticky, is cleared by writing 1 to it (writing 0 keeps it), stays set when
@@ -317,3 +317,21 @@ sticky bit set and cleared in one cycle         stays set
 two ring writes to core registers back to back  both accepted; the crossing completes within
                                                 one packet time
 =============================================== ==============================================
+
+5 Revision history
+==================
+
+The changes to this specification by release are given below.
+
+======== ============ ===========================================================
+Release  Sections     Change
+======== ============ ===========================================================
+1.0      all          first issue
+1.0.1                 no change
+1.1                   no change
+1.2      3.3          ``STATUS`` bit 2, ``OUT_SATURATED``, added
+1.2      3.2, 4.2     core reads refused until the second mirror refresh after a
+                      ring reset, as section 4.1 gives, the value that a read
+                      returns for a W1C bit after a write, and the first read
+                      that shows a sticky bit after the edge that sets it
+======== ============ ===========================================================

@@ -87,7 +87,8 @@ and sat16 clamps to -32768 and 32767.
 ``OUT_SHIFT`` is taken once per frame, so all four ports of a frame use the
 same shift. Port p emits ``out_data[32p+31:32p] = {y_I, y_Q}`` with ``out_valid[p]``
 high for one cycle. All four ports emit in the same cycle. ``out_data`` holds
-its value until the next output and is zero after reset.
+its value until the next output and is zero after reset. A half that sat16
+clamps sets the sticky bit ``OUT_SATURATED`` (section 11).
 
 2.3 Frames and windows
 ----------------------
@@ -708,7 +709,8 @@ latest sink at ``results[141]_reg``: the balance of section 7.2 can delay an
 early subtree but not speed a late one. Release 1.1's own build of the top
 spread 0.53 ns, with a flat insertion of 4.78 ns (run t20); the top that
 make rebuilt for release 1.2 differs from it from the clock tree stage on
-(``runs/release-1.2.rst``) and spreads 0.67 ns before the ECO (run t24).
+(``runs/release-1.2.rst``) and spreads 0.67 ns before release 1.2's ECO
+(run t24).
 Flat timing meets setup and hold on every boundary path of all four
 instances (run e03).
 
@@ -880,17 +882,22 @@ t20), 27% below release 1.0's 79.75 mW, against the target of at most
 63.8 mW. The tables above are those of run t17; the repeaters and port
 buffers of run t20 changed only the top, whose own cells draw 9.40 mW in
 t20 against 9.34 mW (``runs/power/aggregator_t20.txt``), and the slice's
-figures are unchanged. Release 1.2 draws 58.47 mW (run e03): its top as make
-rebuilt it draws 58.46 mW (run t24), and the ECO adds 0.01 mW.
+figures are unchanged. Release 1.2 draws 58.47 mW (run e03). Its start, the
+release 1.1 top as make rebuilt it, draws 58.46 mW (run t24), so the ECO of
+section 11.5 adds 0.01 mW.
 
-11 Release 1.2: output saturation flag
-======================================
+11 Output saturation flag
+=========================
 
-Release 1.2 adds ``OUT_SATURATED``, bit 2 of the top's ``STATUS`` register
-(interface specification, section 3.3), so that firmware can see when an
-``OUT_SHIFT`` setting lets a port's output clip. It is made as an ECO on the
-routed top of release 1.1. The slices, the ports, the latency and every other
-register are unchanged.
+``OUT_SATURATED``, bit 2 of the top's ``STATUS`` register (interface
+specification, section 3.3), is set when a port's output clips in the
+output scaler, so that firmware can see when an ``OUT_SHIFT`` setting is too
+small for the sum on a port. The flag lies in the top alone. The slices, the
+ports, the latency and every other register are the same as without it.
+
+The flag came in release 1.2, whose top was made by an ECO on the routed
+top of release 1.1. Sections 11.4 and 11.5 describe that method, which
+serves again for a later functional change on a routed top.
 
 11.1 Detection point
 --------------------
@@ -907,9 +914,9 @@ the clipped lane result loads.
 11.2 Registers and crossing
 ---------------------------
 
-The change adds the three registers below and changes the next state of a
-fourth. None has a clock gate of its own: each takes the clock of the
-register group that it joins.
+The flag is held in the three registers below, and the fourth holds bit 2
+of a ``STATUS`` read for the packet's data bytes. None has a clock gate of
+its own. Each takes the clock of the register group that it belongs to.
 
 ========================================== ============ =================================== =====
 Register                                   Clock        Clock source at the top             Reset
@@ -917,34 +924,68 @@ Register                                   Clock        Clock source at the top 
 ``u_ring.status[2]``                       ``clk``      ungated tree, as ``status[1:0]``    core
 ``u_ring.u_status_crossing.word[27]``      ``clk``      ``u_status_crossing.u_word_gate``   none
 ``u_ring.mirror[27]``                      ``ring_clk`` ``u_status_crossing.u_mirror_gate`` none
-``u_ring.u_packet.read_hold[2]`` (changed) ``ring_clk`` ``u_packet.u_read_hold_gate``       none
+``u_ring.u_packet.read_hold[2]``           ``ring_clk`` ``u_packet.u_read_hold_gate``       none
 ========================================== ============ =================================== =====
 
-The bit crosses into the ring domain in the existing status crossing, whose
-held word grows from 27 to 28 bits. Bit 27 of the word loads with the rest
-of it, and bit 27 of the mirror is captured with the rest on the
-synchronized request, so the crossing's scheme and its proof are unchanged.
-A read of ``STATUS`` then takes mirror bit 27 into bit 2 of the read value,
-which is the only change to the read cone of ``read_hold[2]``.
+The flag crosses into the ring domain in the status crossing of section
+5.2, whose held word is 28 bits wide with the flag in bit 27. Bit 27 loads
+with the rest of the word, and mirror bit 27 is captured with the rest on
+the synchronized request, so the flag needs no crossing of its own. A read
+of ``STATUS`` takes mirror bits 27:25 into bits 2:0 of the read value.
 
 11.3 Scan
 ---------
 
-Each new register is a scan flop (``sg13g2_sdfrbpq_1``, as the rest of the
-top) and joins a chain of its own clock domain, right after the register of
-its vector beside which it is placed. ``status[2]`` and ``word[27]`` join
-``clk`` chains and ``mirror[27]`` joins the ``ring_clk`` chain, so each
-chain stays in one domain and none ends on a synchronizer. Their scan enable
-is taken from the nearest branch of the ``scan_enable`` tree with room under
-the fanout limit of 8.
+Each of the three flag registers is a scan flop (``sg13g2_sdfrbpq_1``), as
+is every flop of the top, and the scan stitch stage puts it into a chain of
+its own clock domain with the rest (section 5.3). ``status[2]`` and
+``word[27]`` are in ``clk`` chains and ``mirror[27]`` is in the
+``ring_clk`` chain.
 
-11.4 Cells from synthesis
--------------------------
+In release 1.2 the ECO put each right after the register of its vector
+beside which it was placed (``status[1]``, ``word[26]`` and
+``mirror[26]``), and the top's segments of chains 0 and 3 held 412 and 242
+flops (run e03).
 
-The patched RTL is synthesised with the top's own script. The ECO copies
-only the fan-in cones of the four registers of section 11.2, up to registers,
-ports and constants of the start design, and looks through synthesis
-buffers as the floorplan stage does. The cones hold the cells below.
+11.4 Functional ECO on a routed top
+-----------------------------------
+
+A functional change that must keep a routed top's outline, pins, placement
+and clock tree can be made by the ECO stages of ``flow/eco/``. The changed
+RTL is synthesised with the top's own script, and only the fan-in cones of
+the registers whose next state changes, and of the new registers, are
+copied from that netlist into the routed start. Synthesis restructures the netlist
+around any change. The top with the flag synthesises to 5,313 standard
+cells against the 5,050 of release 1.1 (section 6.2), while the flag's cones
+hold 66 cells. Outside the cones the routed start stays as it is.
+
+The stages read the inputs below. The start's folder must be named after
+the level and stand beside the ECO's own folder, because the patch stage
+finds the start's netlist and chain report there.
+
+================== ============================================== ===================================
+Input              File                                           Use
+================== ============================================== ===================================
+Start database     ``build/aggregator/6_final.odb``               the routed top, every cell locked
+Start netlist      ``build/aggregator/1_synth.v``                 registers and leaves of the start
+Start chains       ``build/aggregator/reports/scan_chains.txt``   clock domain of each chain
+Patched netlist    ``1_synth.v`` in the ECO's folder              the changed top, synthesised
+Cones              ``eco_cones.tcl`` in the ECO's folder          cells to copy and their leaves
+================== ============================================== ===================================
+
+The patch stage writes both netlists as Yosys JSON, and
+``flow/eco/cones.py`` derives the cones from them. A cone runs back from the
+D pin of each changed register, and from every input but the clock of each
+new register, to the registers, latches, clock gates, macros, slices, ports
+and constants of the start design. It looks through synthesis buffers, as
+the floorplan stage removes them. New registers are found by name, as those
+of the patched netlist that the start netlist lacks. The script stops if a
+register of the start netlist is missing from the patched one, if a changed
+register is not in the start netlist, or if a new register shares its clock
+with no register of the start netlist. A change can therefore remove no
+register and clock no new register from a new clock gate, and it gives a
+changed register a new cone at its D input alone. The cones of release 1.2
+held the cells below.
 
 ======================================================== =====
 Cone                                                     Cells
@@ -958,40 +999,154 @@ Registers ``status[2]``, ``word[27]`` and ``mirror[27]``     3
 Total                                                       66
 ======================================================== =====
 
-Synthesis of the whole patched top gives 5,313 standard cells against the
-5,050 of release 1.1 (section 6.2), because the logic optimizer restructures
-the netlist around any change. Those
-differences are not carried into the layout, since outside the cones the
-routed top stays as it is.
+The stages run in the order below.
 
-11.5 ECO on the routed top
---------------------------
+1. Patch (``flow/eco/patch.tcl``, result ``eco_1_patch.odb``). Every cell
+   of the start is locked in place. A new register is placed as
+   ``eco_scan_flop`` beside the nearest register of its vector, else beside
+   the first register that shares its clock. It takes the clock leaf net of
+   such a register and the nearest scan enable net with room, and joins the
+   chain right after the register beside which it stands. The cone cells
+   are placed at the mean of the pins that they join and legalised. Each
+   leaf is hung on the start design's net of the same register, port or
+   constant, or on the output of a buffer behind it, whichever is nearest
+   with fewer than ``eco_max_fanout`` loads. A port's own net and any net
+   that reaches a slice or SRAM input are never used, and a constant takes
+   a tie cell of the start within ``eco_tie_reach`` where one has room. The
+   start cone of each changed register is then swept of the cells that drive
+   nothing. Only the nets whose pins changed lose their wires and are routed
+   again, followed by the router's antenna check and repair
+   (``flow/eco/antennas.tcl``). The stage stops if a start cell has moved or
+   a net that it routes reaches a slice or SRAM input.
+2. Timing round (``flow/eco/timing.tcl``, result ``eco_2_timing.odb``). On
+   the flow's extraction, a patch cell on a path within ``eco_setup_margin``
+   whose output slews past ``eco_slew`` goes one drive up, and a patch net
+   whose slowest load slews past ``eco_net_slew`` gets an
+   ``eco_drive_buffer`` after its driver. A start cell on a path within
+   ``eco_start_margin`` whose output slews past ``eco_start_slew`` is raised
+   by up to two drive steps where the larger cell fits in place. Every
+   endpoint within ``eco_hold_floor`` of hold at the fast corner gets a
+   delay cell from ``eco_hold_cells``. Later rounds mend hold alone, up to
+   three rounds in all. Hold at a port is reported and left.
+3. Fill and the final stage of the top (``flow/fill.tcl``,
+   ``flow/final.tcl``), and the GDS (``flow/stream.py``).
 
-The ECO runs as make stages from the release 1.1 top as make rebuilds it
-(``build/aggregator/6_final.odb``) into ``build/aggregator_eco``. Every cell
-of release 1.1 is locked in place while the patch is legalised, and only
-nets whose pins change lose their wires and are routed again.
+The patch stage lists the cells added and removed and the nets routed again
+in ``reports/eco_1_patch.txt``, and writes the chains in the format of the
+scan stitch report to ``reports/scan_chains.txt``. ``tools/eco_diff.py``
+lists the cells and wires that changed between the start's DEF and the
+final one.
 
-1. Patch (``flow/eco/patch.tcl``). The cones of section 11.4 are copied
-   from the patched netlist. Each leaf is hung on the start design's net of
-   the same register, port or constant, or on the output of a buffer behind
-   it, whichever is nearest with fewer than 8 loads; a net that reaches a
-   slice or SRAM input is never used, since only the top's own stages judge
-   such antennas. The new flops take the clock leaf net of a register that
-   shares their clock in the patched netlist, and join their chains as
-   section 11.3 gives. The start cone of ``read_hold[2]`` is then swept of
-   the cells that drive nothing.
-2. Timing round (``flow/eco/timing.tcl``). On the flow's extraction, a
-   patch net whose slowest load slews past 0.5 ns gets an ``sg13g2_buf_8``
-   after its driver, a start cell on a path within 0.8 ns whose output
-   slews past 0.4 ns is raised by up to two drive steps where the larger
-   cell fits in place, and every endpoint within 0.02 ns of hold at the
-   fast corner gets a delay cell, in up to three rounds.
-3. Fill and the final stage are the top's own (``flow/fill.tcl``,
-   ``flow/final.tcl``).
+11.5 Settings, make stages and sign-off of an ECO
+-------------------------------------------------
 
-The ECO has its own sign-off configuration, ``signoff/aggregator_eco.toml``,
-with the locked limits of the top, a ``[frozen]`` table whose start is the
-release 1.1 top and which keeps ports, pins, pin order, outline, placement
-and clock tree, and the goals of at most 150 added cells and no moved
-cell. The figures of the release are in ``runs/release-1.2.rst``.
+The stages take the top's own settings (cells not to use, routing
+iterations, antenna repair) and their own from ``flow/eco/settings.tcl``,
+which holds the values of release 1.2 given below.
+
+===================== ===================================== ==============================================
+Setting               Release 1.2                           Use
+===================== ===================================== ==============================================
+``eco_changed``       ``u_ring.u_packet.read_hold[2]_reg``  registers whose next state changes
+``eco_start_netlist`` ``1_synth.v`` of the start's folder   start netlist
+``eco_netlist``       ``1_synth.v`` of the ECO's folder     patched netlist
+``eco_max_fanout``    8                                     loads on a leaf net, the sign-off fanout limit
+``eco_follow``        ``sg13g2_buf_<n>``,                   cells followed on leaf nets and scan chains
+                      ``sg13g2_dlygate4sd<n>_1``
+``eco_scan_flop``     ``sg13g2_sdfrbpq_1``                  cell of every new register
+``eco_tie_reach``     100 um                                reach of a shared start tie cell
+``eco_cell_names``    ``^eco_``                             cells that the timing round takes as patch
+                                                            cells
+``eco_setup_margin``  0.7 ns                                setup window for patch cells
+``eco_slew``          0.25 ns                               output slew of a patch cell to raise
+``eco_net_slew``      0.5 ns                                load slew of a long patch net
+``eco_drive_buffer``  ``sg13g2_buf_8``                      buffer of a long patch net
+``eco_start_margin``  0.8 ns                                setup window for start cells
+``eco_start_slew``    0.4 ns                                output slew of a start cell to raise
+``eco_hold_floor``    0.02 ns                               hold slack below which an endpoint is mended
+``eco_hold_margin``   0.04 ns                               hold slack that a delay cell aims at
+``eco_hold_cells``    ``sg13g2_buf_1`` and                  delay cells, each with its delay and the
+                      ``sg13g2_dlygate4sd1_1`` to ``sd3_1`` setup slack that it needs
+===================== ===================================== ==============================================
+
+A new change must replace ``eco_changed`` with the registers whose next
+state it changes. ``eco_start_margin`` was set for release 1.1's worst path
+(``u_sequencer.current_reg`` to ``sram_address[7]_reg``), which the flow's
+extraction read 0.42 ns better than sign-off, and it must be set again from
+the new start's own gap. Note that ``^eco_`` also matches the cells that the
+top's own ECO stage leaves in the start (``eco_hold<N>``,
+``eco_clock<N>``), so the timing round would resize or buffer those as
+patch cells. None was touched in release 1.2. A new change should narrow
+the pattern to the patch's own names (``eco_cell``, ``eco_tie``,
+``eco_drive`` and ``eco_delay``).
+
+The start is built by make from ``rtl/``, so the changed sources must be
+kept apart from it until the change is folded in. Release 1.2 kept its RTL,
+bench and model changes as patches, which make applied to a copy of the
+sources in the build folder before it synthesised the copy into the ECO's
+folder. The stages then run as make stages in that folder of their own,
+given below. Release 1.2's folder was ``build/aggregator_eco`` (Makefile of
+commit c32945e).
+
+==================== ============================================ ==========================================
+Result               Script                                       Input
+==================== ============================================ ==========================================
+``1_synth.v``        ``flow/synth.tcl``                           the changed RTL, as ``RTL_FILES``
+``eco_1_patch.odb``  ``flow/eco/patch.tcl``                       ``build/aggregator/6_final.odb``
+``eco_2_timing.odb`` ``flow/eco/timing.tcl``                      ``eco_1_patch.odb``
+``6_4_fill.odb``     ``flow/fill.tcl``                            ``eco_2_timing.odb``
+``6_final.odb``      ``flow/final.tcl``                           ``6_4_fill.odb``
+``6_final.gds``      ``flow/stream.py``                           ``6_final.def`` with the top's layouts
+==================== ============================================ ==========================================
+
+Each stage runs with ``LEVEL=aggregator``, so that it reads the top's
+settings, constraints and slice views, with ``BUILD_DIR`` set to the ECO's
+folder and ``STAGE_INPUT`` to the result before it. Its stamp
+(``flow/stamp.sh``) covers its script, the top's OpenROAD inputs and its
+input. The patch and timing stages also cover ``flow/eco/settings.tcl``,
+``flow/eco/cones.py``, ``flow/eco/antennas.tcl``, ``flow/loadless.tcl``,
+``flow/routed.tcl``, ``flow/extract.tcl`` and the slice views, and the
+patch stage both netlists. Both scripts set their thread count from
+``ROUTE_THREADS`` for the whole session, legalisation included, and the
+timing round extracts in a session of its own at ``THREADS``. The stages
+must therefore be given ``THREADS`` at ``STAGE_THREADS``, as the other
+physical stages are, so that the two counts in the stamp are those that
+ran. Release 1.2's patch and timing stages ran at 8 threads with the
+extraction at 4, and whether they repeat exactly was not checked.
+
+Each ECO has its own design description and sign-off configuration, as
+release 1.2 had (``designs/aggregator_eco.json`` and
+``signoff/aggregator_eco.toml`` at commit c32945e). The description names
+the changed RTL, bench and model. The configuration includes the top's
+locked limits, names the patched netlist as its synthesis file, so that
+``equiv`` compares the final netlist with the changed RTL's synthesis, and
+names the ECO folder's ``6_final.odb`` and ``6_final.gds``. ``make
+signoff`` and the project checks then read the ECO's folder and its
+sign-off output in place of the top's, which release 1.2 selected with
+``RELEASE_TOP``. In release 1.2, CI also ran the ECO configuration's
+``lock``, ``design`` and ``bench`` checks on the changed sources. The
+configuration's ``[frozen]`` table is set as below.
+
+============ =================================================== =============================================
+Field        Release 1.2                                         Rule
+============ =================================================== =============================================
+``start``    ``build/aggregator/6_final.odb``                    the database that the patch stage read
+``keep``     ports, pins, pin order, outline, placement,
+             clock tree
+``except``   ``status[2]``, ``word[27]`` and ``mirror[27]``      every new register, which joins the clock
+             registers, gates ``_6714_``, ``_6716_``,            tree as a sink, and every start cell that the
+             ``_6717_``                                          sweep removed, named as the check prints them
+``reason``   the three registers and the swept part of           why each name is excepted
+             ``read_hold[2]``'s start cone
+============ =================================================== =============================================
+
+The new registers are those that the patch stage logs as placed, and the
+removed cells are listed in ``reports/eco_1_patch.txt``. Release 1.2 set
+goals of at most 150 added cells and no moved cell.
+
+Release 1.2 was built this way from commit c32945e, in a build folder that
+started empty, and signed off there (runs s24 and e03, and the release runs
+s25 and e04). The release 1.1 top that make rebuilt as the start differed
+from release 1.1's database from its clock tree stage on, so the
+``[frozen]`` start was the rebuilt database. The record, with the cells and
+nets that the ECO changed, is ``runs/release-1.2.rst``.

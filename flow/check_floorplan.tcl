@@ -76,19 +76,25 @@ check outline_pitches [expr {[on_grid $die_width_um 0.48] && [on_grid $die_heigh
     [format "%.2f x %.2f um on 0.48 x 0.42 um" $die_width_um $die_height_um]
 
 # Scan flops
-# Every flop is a scan flop from the first placement.
+# Every flop is a scan flop from the first placement. Spare flops are scan
+# flops with every input tied low and stay off the chains, so they are left
+# out of the scan checks.
 set scan_flops  {}
 set plain_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match sg13g2_sdf* $master]} {
+    if {[regexp {^spare_[a-z]+[0-9]*_[0-9]+$} [$inst getName]] && [string match sg13g2_*df* $master]} {
+        incr spare_flops
+    } elseif {[string match sg13g2_sdf* $master]} {
         lappend scan_flops $inst
     } elseif {[string match sg13g2_df* $master]} {
         lappend plain_flops [$inst getName]
     }
 }
+puts "NOTE spare flops: $spare_flops left out of the scan checks"
 check scan_flops [expr {[llength $scan_flops] > 0 && ![llength $plain_flops]}] \
-    "[llength $scan_flops] scan flops, [llength $plain_flops] plain flops"
+    "[llength $scan_flops] scan flops, [llength $plain_flops] plain flops, $spare_flops spare flops left out"
 
 # Pins and output ports that a net reaches through buffers
 proc loads {net} {

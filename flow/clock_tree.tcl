@@ -43,6 +43,15 @@ estimate_parasitics -placement
 file delete $reports/6_1_clock_tree_tree.txt
 report_clock_tree $reports/6_1_clock_tree_tree.txt "Clock tree before timing repair"
 
+# Spare flops
+# Their clock pins are tied, so the tree passes them by, and from here on
+# repair leaves them as placed.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # Timing repair
 # Setup is repaired at the slow corner and hold at both. Hold buffers are
 # counted apart, since the bank inputs take most of them.

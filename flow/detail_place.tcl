@@ -3,7 +3,7 @@
 # Electrical repair, legal placement and placed timing
 # ==========================================================================
 
-set design_input $::env(BUILD_DIR)/4_1_scan_stitch.odb
+set design_input $::env(BUILD_DIR)/4_2_spares.odb
 source flow/load.tcl
 set reports $out/reports
 
@@ -15,6 +15,29 @@ foreach tie [list $tie_low $tie_high] {
     repair_tie_fanout -separation 5 [get_lib_pins */[lindex $tie 0]/[lindex $tie 1]]
     share_ties {*}$tie $tie_fanout $tie_bin
 }
+
+# Spare gates
+# The tie repair names each new tie cell after its first load, so the tie
+# cells of spare pins are renamed, to keep spare_ for the spares alone.
+# Repair and resizing leave the spare gates as placed. Spare flops stay free
+# until the clock tree is built, since the tree builder stops on a
+# dont_touch flop.
+set spare_gates 0
+set spare_ties  0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+        continue
+    }
+    if {[[$inst getMaster] getName] in [list [lindex $tie_low 0] [lindex $tie_high 0]]} {
+        $inst rename tie_$name
+        incr spare_ties
+    } elseif {![[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+        incr spare_gates
+    }
+}
+puts "Spare gates kept: $spare_gates, tie cells renamed: $spare_ties"
 
 # Port buffers and electrical repair
 # Case analysis holds the scan controls constant, and both buffer_ports and

@@ -69,3 +69,25 @@ set tie_low      {sg13g2_tielo L_LO}
 set tie_fanout   8
 set tie_bin      40.0
 set buffer_cell  {sg13g2_buf_1 A X}
+
+# Spare cells
+# One group's mix, by master and count (plan, section 6.5)
+set spare_mix {
+    sg13g2_sdfrbpq_1  3
+    sg13g2_inv_1      3
+    sg13g2_nand2_1    2
+    sg13g2_nor2_1     2
+    sg13g2_and2_1     1
+    sg13g2_or2_1      1
+    sg13g2_nand3_1    1
+    sg13g2_nor3_1     1
+    sg13g2_mux2_1     1
+    sg13g2_xor2_1     1
+    sg13g2_xnor2_1    1
+    sg13g2_a21oi_1    1
+    sg13g2_o21ai_1    1
+    sg13g2_a22oi_1    1
+    sg13g2_buf_2      1
+    sg13g2_buf_8      1
+}
+set spare_rows   2

@@ -11,6 +11,9 @@
 # without a load has no wire and nothing to annotate, which the flat timing
 # and clock report refuse.
 #
+# Spare cells (spare_*) drive nothing until a change uses them, and are
+# left out.
+#
 # The clock tree builder's dummy loads (clkload*) are meant to drive
 # nothing: they only add input capacitance to a clock net, to balance its
 # branches. They are told apart by their outputs, which are not connected
@@ -57,7 +60,8 @@ proc loadless_cells {block} {
     set dummies {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || ![string match CORE* [$master getType]]} {
+        if {[$master isBlock] || ![string match CORE* [$master getType]]
+            || [string match spare_* [$inst getName]]} {
             continue
         }
         set outputs 0

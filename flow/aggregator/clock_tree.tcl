@@ -299,6 +299,15 @@ puts [format "Insertion match: %d delays at the tap, %d on each branch, own tree
     $own_delays $branch_delays $own_mean $slice_mean]
 detailed_placement
 
+# Spare flops
+# Their clock pins are tied, so the tree passes them by, and from here on
+# repair leaves them as placed.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # Timing repair
 estimate_parasitics -placement
 file delete $reports/6_1_clock_tree_tree.txt

@@ -73,6 +73,25 @@ set profile_stripe_offset  6.00
 # Placement
 set place_density          0.50
 
+# Spare cells
+# Groups by unit along the spine, with the hub's beside the west profile
+# SRAM that it reads and the crossbar's in its west and east halves. The
+# spine's registers spread over a band of 2,850 by 450 um, which nine groups
+# can't bring within 250 um of every register, so the reach is 350 um
+# (plan, section 6.5).
+set spare_groups {
+    west          {sample_*}                              1
+    hub           {u_hub_input.* u_profile0.*}            1
+    sequencer     {u_sequencer.* step_* seq_*}            1
+    ring          {u_ring.*}                              1
+    crossbar      {u_crossbar.*}                          2
+    accumulators  {u_accumulator*}                        1
+    scaler        {u_scaler.* results*}                   1
+    east          {out_*}                                 1
+}
+set spare_halo             15.0
+set spare_reach            350.0
+
 # Clock tree
 # The trunk carries clk about 2.8 mm from its pin to the root at the hub. The
 # builder makes only the top's own tree and the ring_clk tree, with the same

@@ -52,6 +52,24 @@ set bank_stripe_offset     6.00
 # Placement
 set place_density          0.60
 
+# Spare cells
+# Groups by unit, each at the centre of its unit's registers or of one part
+# of them. Every register lies within spare_reach of a spare flop, and no
+# group comes nearer than spare_halo to a bank (plan, section 6.5).
+set spare_groups {
+    interpolator  {u_interpolator.* interp_*}           2
+    rotator       {u_rotator.* rotated_*}               2
+    gain          {u_beam_gain.* product_*}             1
+    scheduler     {u_bank_scheduler.* fetch_*}          1
+    nco           {u_nco.* cosine* sine*}               2
+    pairs         {u_pair_registers.*}                  4
+    banks         {bank*}                               4
+    capture       {u_input_capture.*}                   1
+    ring          {u_ring_node.* ring_* contrib_*}      1
+}
+set spare_halo             15.0
+set spare_reach            250.0
+
 # Clock tree
 # The kit's fanout limit of 8 holds on the clock too, so no cluster of sinks
 # is larger and the root is buffered every 100 um.

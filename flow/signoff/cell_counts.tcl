@@ -75,20 +75,70 @@ proc liberty_kind {name} {
     return logic
 }
 
+# Spares
+# Spare cells are named spare_<group>_<index>. A tie cell counts with the
+# spares when every pin that it drives is a spare's, and with the function
+# when any other pin is among them.
+set spare_pattern {^spare_[a-z]+[0-9]*_[0-9]+$}
+set tie_masters   [list [lindex $tie_low 0] [lindex $tie_high 0]]
+proc spare_tie {inst} {
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]]} {
+            return 0
+        }
+        foreach load [$net getITerms] {
+            if {[$load getInst] eq $inst} {
+                continue
+            }
+            if {![regexp $::spare_pattern [[$load getInst] getName]]} {
+                return 0
+            }
+            incr loads
+        }
+    }
+    return [expr {$loads > 0}]
+}
+
+proc spare {inst} {
+    if {[[$inst getMaster] getName] in $::tie_masters} {
+        return [spare_tie $inst]
+    }
+    return [regexp $::spare_pattern [$inst getName]]
+}
+
+proc area {master} {
+    return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
 # Counting
-# Each database is counted into its own dictionary of kinds. Cells that fit
-# no kind are listed and fail.
+# Each database is counted into its own dictionary of kinds, the spares by
+# master apart from it. Utilization is cell, macro and slice area over the
+# core area, as at the floorplan (plan, section 6), with physical cells left
+# out. Cells that fit no kind are listed and fail.
 set unclassified {}
 proc count_block {block} {
     set tally [dict create]
     foreach kind [dict keys $::kinds] {
         dict set tally $kind 0
     }
+    set spares [dict create]
+    set function_area 0.0
+    set spare_area    0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set type   [$master getType]
         set name   [$inst getName]
         set kind   ""
+        if {[string match CORE* $type] && [spare $inst]} {
+            dict incr spares [$master getName]
+            set spare_area [expr {$spare_area + [area $master]}]
+            continue
+        }
         if {[$master isBlock]} {
             set kind [expr {[$master getName] in $::block_masters ? "block" : "macro"}]
         } elseif {$type eq "CORE_SPACER"} {
@@ -106,6 +156,7 @@ proc count_block {block} {
         }
         if {$kind in {macro block}} {
             dict incr tally $kind
+            set function_area [expr {$function_area + [area $master]}]
             continue
         }
         if {$kind in {filler decap tap antenna}} {
@@ -113,6 +164,7 @@ proc count_block {block} {
             dict incr tally $kind
             continue
         }
+        set function_area [expr {$function_area + [area $master]}]
         dict incr tally standard
         dict incr tally $kind
         if {$kind eq "buffer"} {
@@ -126,7 +178,9 @@ proc count_block {block} {
             dict incr tally $step
         }
     }
-    return $tally
+    set core [$block getCoreArea]
+    set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+    return [list $tally $spares [list $core_area $function_area $spare_area]]
 }
 
 # A missing database leaves its reason in the counts file, never an earlier
@@ -140,7 +194,10 @@ if {![file exists $database]} {
 }
 read_db $database
 set block [ord::get_db_block]
-set tallies [dict create $level [count_block $block]]
+lassign [count_block $block] tally spares areas
+set tallies      [dict create $level $tally]
+set spare_counts [dict create $level $spares]
+set utilization  [dict create $level $areas]
 
 # Slice databases
 # The top holds each slice as one block instance. Its cells are counted in
@@ -160,7 +217,10 @@ foreach master $block_masters {
     }
     set other [odb::dbDatabase_create]
     odb::read_db $other $file
-    dict set tallies $master [count_block [[$other getChip] getBlock]]
+    lassign [count_block [[$other getChip] getBlock]] tally spares areas
+    dict set tallies      $master $tally
+    dict set spare_counts $master $spares
+    dict set utilization  $master $areas
 }
 
 # Table
@@ -180,16 +240,24 @@ if {[llength $block_masters] && $complete} {
         set scaled [dict map {kind count} [dict get $tallies $master] {expr {$copies * $count}}]
         set total  [dict map {kind count} $total {expr {$count + [dict get $scaled $kind]}}]
         dict set tallies "$master instances" $scaled
+        dict set spare_counts "$master instances" [dict map {cell count} [dict get $spare_counts $master] {expr {$copies * $count}}]
         lappend columns "$master instances"
         lappend labels  "$copies instances"
     }
     dict set tallies total $total
+    set spare_total [dict create]
+    foreach column [concat $level [lmap master $block_masters {string cat $master " instances"}]] {
+        dict for {cell count} [dict get $spare_counts $column] {
+            dict incr spare_total $cell $count
+        }
+    }
+    dict set spare_counts total $spare_total
     lappend columns total
     lappend labels  Total
 }
 
 set channel [open $counts w]
-puts $channel "Cell counts of $level, final layout"
+puts $channel "Cell counts of $level, final layout, function without the spare cells"
 puts $channel "Generated by LEVEL=$level DATABASE=$database CELL_COUNTS=$counts openroad [info script]\n"
 puts $channel [format "%-36s[string repeat { %14s} [llength $labels]]" Kind {*}$labels]
 foreach {kind label} $kinds {
@@ -199,6 +267,52 @@ if {[dict exists $tallies total]} {
     set standard [dict get $tallies total standard]
     puts $channel [format "\nStandard cells of the top and every slice instance: %d, against about %d as placed in the statement of work (%+.0f%%)" \
         $standard $placed_estimate [expr {100.0 * ($standard - $placed_estimate) / $placed_estimate}]]
+}
+
+# Spare table
+# Tie cells come last, after the spare cells by master.
+set spare_cells {}
+set spare_ties  {}
+foreach column $columns {
+    foreach cell [dict keys [dict get $spare_counts $column]] {
+        if {$cell in $tie_masters} {
+            lappend spare_ties $cell
+        } else {
+            lappend spare_cells $cell
+        }
+    }
+}
+puts $channel "\nSpare cells of $level by master, with the tie cells that drive only spares\n"
+puts $channel [format "%-36s[string repeat { %14s} [llength $labels]]" Master {*}$labels]
+set rows [concat [lsort -unique $spare_cells] [lsort -unique $spare_ties]]
+foreach cell $rows {
+    set label [expr {$cell in $tie_masters ? "$cell (tie)" : $cell}]
+    puts $channel [format "%-36s[string repeat { %14d} [llength $columns]]" $label \
+        {*}[lmap column $columns {expr {[dict exists $spare_counts $column $cell] ? [dict get $spare_counts $column $cell] : 0}}]]
+}
+set sums {}
+foreach column $columns {
+    set cells 0
+    set ties  0
+    dict for {cell count} [dict get $spare_counts $column] {
+        if {$cell in $tie_masters} {
+            incr ties $count
+        } else {
+            incr cells $count
+        }
+    }
+    lappend sums [list $cells $ties]
+}
+puts $channel [format "%-36s[string repeat { %14d} [llength $columns]]" "Spare cells" {*}[lmap sum $sums {lindex $sum 0}]]
+puts $channel [format "%-36s[string repeat { %14d} [llength $columns]]" "Spare tie cells" {*}[lmap sum $sums {lindex $sum 1}]]
+
+# Utilization table
+puts $channel "\nUtilization, cell, macro and slice area over the core area, physical cells left out\n"
+puts $channel [format "%-16s %12s %14s %9s %12s %9s" Layout "Core um2" "Function um2" Function "Spares um2" Spares]
+dict for {name figures} $utilization {
+    lassign $figures core_area function_area spare_area
+    puts $channel [format "%-16s %12.0f %14.0f %8.2f%% %12.1f %8.3f%%" $name $core_area $function_area \
+        [expr {100.0 * $function_area / $core_area}] $spare_area [expr {100.0 * $spare_area / $core_area}]]
 }
 close $channel
 
