@@ -4,7 +4,7 @@
 # ==========================================================================
 
 # Thread counts are fixed, since some steps give another result at another
-# count (plan section 7.4): THREADS for synthesis, views, sign-off scripts and
+# count (plan, section 12): THREADS for synthesis, views, sign-off scripts and
 # other tools, STAGE_THREADS for the physical stages but routing, and
 # ROUTE_THREADS for the routing stages, which set it themselves.
 THREADS       := 4
@@ -112,7 +112,7 @@ $(eval $(call openroad_stage,$(slice),4_2,spares,$(BUILD)/$(slice)/4_1_scan_stit
 $(eval $(call openroad_stage,$(slice),5,detail_place,$(BUILD)/$(slice)/4_2_spares.odb,flow/loadless.tcl flow/ties.tcl))
 $(eval $(call openroad_stage,$(slice),6_1,clock_tree,$(BUILD)/$(slice)/5_detail_place.odb,$(report_inputs)))
 $(eval $(call openroad_stage,$(slice),6_2,global_route,$(BUILD)/$(slice)/6_1_clock_tree.odb,flow/macro_antennas.tcl $(report_inputs)))
-$(eval $(call openroad_stage,$(slice),6_3,detail_route,$(BUILD)/$(slice)/6_2_global_route.odb,flow/macro_antennas.tcl))
+$(eval $(call openroad_stage,$(slice),6_3,detail_route,$(BUILD)/$(slice)/6_2_global_route.odb,flow/macro_antennas.tcl flow/routed.tcl flow/extract.tcl flow/split_nets.py))
 $(eval $(call openroad_stage,$(slice),6_4,fill,$(BUILD)/$(slice)/6_3_detail_route.odb))
 $(eval $(call openroad_stage,$(slice),6,final,$(BUILD)/$(slice)/6_4_fill.odb,$(report_inputs)))
 
@@ -124,8 +124,8 @@ $(eval $(call openroad_stage,$(top),4_2,spares,$(BUILD)/$(top)/4_1_scan_stitch.o
 $(eval $(call openroad_stage,$(top),5,detail_place,$(BUILD)/$(top)/4_2_spares.odb,$(top_views) flow/loadless.tcl flow/ties.tcl))
 $(eval $(call openroad_stage,$(top),6_1,clock_tree,$(BUILD)/$(top)/5_detail_place.odb,$(top_views) $(report_inputs)))
 $(eval $(call openroad_stage,$(top),6_2,global_route,$(BUILD)/$(top)/6_1_clock_tree.odb,flow/macro_antennas.tcl $(top_views) $(report_inputs)))
-$(eval $(call openroad_stage,$(top),6_3,detail_route,$(BUILD)/$(top)/6_2_global_route.odb,flow/macro_antennas.tcl $(top_views)))
-$(eval $(call openroad_stage,$(top),6_3_1,eco,$(BUILD)/$(top)/6_3_detail_route.odb,$(top_views) flow/macro_antennas.tcl flow/extract.tcl flow/loadless.tcl flow/routed.tcl))
+$(eval $(call openroad_stage,$(top),6_3,detail_route,$(BUILD)/$(top)/6_2_global_route.odb,flow/macro_antennas.tcl flow/routed.tcl flow/extract.tcl flow/split_nets.py $(top_views)))
+$(eval $(call openroad_stage,$(top),6_3_1,eco,$(BUILD)/$(top)/6_3_detail_route.odb,$(top_views) flow/macro_antennas.tcl flow/extract.tcl flow/split_nets.py flow/loadless.tcl flow/routed.tcl))
 $(eval $(call openroad_stage,$(top),6_4,fill,$(BUILD)/$(top)/6_3_1_eco.odb,$(top_views)))
 $(eval $(call openroad_stage,$(top),6,final,$(BUILD)/$(top)/6_4_fill.odb,$(top_views) $(report_inputs)))
 

@@ -567,6 +567,81 @@ the slice, one at the top; run s15). The top holds more hold cells than
 before: its gated subtrees and the ECO's clock edits move the registers
 behind them, and the ECO mends what the routed result lacks (section 7.2).
 
+6.5 Spare cells
+---------------
+
+Each level holds groups of spare cells, so that a late change can be made
+in metal. All groups hold one mix of 22 cells, which follows what late
+changes use. The cones of release 1.2's ``OUT_SATURATED`` held 66 cells
+from synthesis (section 11.4): 21 inverters, 19 two-input NAND and NOR
+gates, 9 three- and four-input gates, 9 AOI and OAI gates, 3 flops and a
+few others, and the timing round added 13 ``sg13g2_buf_8`` on long patch
+nets. In the cell histogram of release 1.2's final layouts, flops are 12%
+of the slice's standard cells and 16% of the top's, two-input NAND and NOR
+gates a quarter of the slice's, exclusive-OR gates 13% of the slice's and
+multiplexers 2% of the top's. The mix is given below.
+
+===================== ===== ==============================================
+Cell                  Count Use
+===================== ===== ==============================================
+``sg13g2_sdfrbpq_1``  3     register, the design's own scan flop
+``sg13g2_inv_1``      3     inversion, the commonest patch cell
+``sg13g2_nand2_1``    2     two-input gate, inverting
+``sg13g2_nor2_1``     2     two-input gate, inverting
+``sg13g2_and2_1``     1     two-input gate, non-inverting
+``sg13g2_or2_1``      1     two-input gate, non-inverting
+``sg13g2_nand3_1``    1     three-input gate
+``sg13g2_nor3_1``     1     three-input gate
+``sg13g2_mux2_1``     1     select or hold
+``sg13g2_xor2_1``     1     compare and parity
+``sg13g2_xnor2_1``    1     compare and parity
+``sg13g2_a21oi_1``    1     AND-OR-invert
+``sg13g2_o21ai_1``    1     OR-AND-invert
+``sg13g2_a22oi_1``    1     AND-OR-invert, two pairs
+``sg13g2_buf_2``      1     buffer
+``sg13g2_buf_8``      1     drive of a long patch net
+===================== ===== ==============================================
+
+A slice holds 18 groups (396 cells) and the top 9 groups (198 cells), about
+2% of each level's standard cells. The groups are created after scan
+stitching (stage ``4_2_spares``, ``flow/spares.tcl``), so that no spare
+flop joins a chain, and the detailed placer makes room for them. Each
+group sits at the centre of the registers of one unit, found by their
+instance names, or of one part of them where the unit takes more than one
+group (k-means on the register centres). In the slice the groups follow
+the pipeline: two at the interpolator, two at the rotator, one at the gain
+stage, one at the bank scheduler, two at the NCO, four among the pair
+registers, four under the banks (one each), one at the input capture and
+one at the ring node. At the top they lie along the spine: one beside the
+input registers at the west end, one at the hub beside the west profile
+SRAM, one each at the sequencer, the ring controller, the accumulators and
+the output scaler, two at the crossbar, and one beside the output
+registers at the east edge. A group whose box comes within 15 um of a
+macro, a slice or the channel between two slices is moved to the nearest
+free place, so no spare enters a halo or a channel.
+
+Every spare input, the flops' ``CLK``, ``D``, ``SCD``, ``SCE`` and
+``RESET_B`` included, is tied low through the level's shared tie cells
+(section 6.3), and every output is left open. A spare flop is therefore
+held in reset, adds no load to the clock tree and toggles never. Spare
+gates are ``dont_touch`` from detailed placement on, and spare flops from
+the clock tree stage on, because the tree builder stops on a ``dont_touch``
+flop. Every spare instance is named ``spare_<group>_<index>``, and the tie
+cells that the tie repair made for spare pins are renamed ``tie_spare_...``.
+
+Every register lies within ``spare_reach`` of a spare flop, measured
+between cell centres on the final layout (``make spare-reach``). In the
+slice the reach is 250 um. The top's registers spread over a band of about
+2,850 by 450 um along the spine, and nine groups spaced evenly along its
+centre line would leave the band's corners about 275 um from the nearest
+group. The groups follow the units, not an even spacing, so the top's reach
+is 350 um.
+
+Cell counts, utilization, the hold-buffer share and power give the
+function's figures and the spares' apart (``make cell-counts``,
+``hold-buffers``, ``spare-power``). The starting utilization of 53% in the
+slice is the function's at the floorplan, on the same outline as before.
+
 7 Clock distribution
 ====================
 

@@ -22,4 +22,8 @@ detailed_route {*}$route_args
 source flow/macro_antennas.tcl
 repair_routed_antennas $block [macro_pin_figures] $route_args $reports/6_3_antennas.txt macro_diode_dr
 
+# Nets that extract open
+source flow/routed.tcl
+reroute_split_nets $block $out 6_3_detail_route $route_args
+
 write_db $out/6_3_detail_route.odb

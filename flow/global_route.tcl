@@ -65,6 +65,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_2_congestion_repair.rpt
 
 # Antennas
+# The router works out pin access for each new diode, and numbers the access
+# patterns in the order its threads finish, so this part runs on one thread.
+set_thread_count 1
 repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
 
 # Macro input diodes

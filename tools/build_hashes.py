@@ -178,7 +178,7 @@ def hash_gds(path):
 
 def hash_text(path, pattern, replacement, label):
     digest = hashlib.sha256()
-    changed = 0
+    changed = False
     with open(path, "rb") as file:
         for _ in range(TEXT_HEAD_LINES):
             line = file.readline()
@@ -186,7 +186,7 @@ def hash_text(path, pattern, replacement, label):
                 break
             if not changed and pattern.match(line):
                 line = replacement
-                changed = 1
+                changed = True
             digest.update(line)
         while block := file.read(CHUNK):
             digest.update(block)

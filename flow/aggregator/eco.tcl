@@ -351,6 +351,7 @@ for {set round 1} {$round <= 3} {incr round} {
     detailed_route {*}$route_args
     source flow/macro_antennas.tcl
     repair_routed_antennas $block [macro_pin_figures] $route_args $reports/6_3_1_eco_antennas.txt macro_diode_eco
+    reroute_split_nets $block $out 6_3_1_eco $route_args
 
     check_loadless $block 6_3_1_eco
     check_routed $block 6_3_1_eco

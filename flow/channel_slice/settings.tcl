@@ -101,8 +101,11 @@ set clock_balance_step     0.12
 set clock_balance_buffer   sg13g2_buf_2
 
 # Timing repair
+# Routing took 0.048 ns of hold from a bank data input that global route
+# had repaired to 0.051 ns at the fast corner, and sign-off then read it
+# 0.001 ns short (run s26), so hold is repaired to 0.08 ns.
 set setup_margin           0.05
-set hold_margin            0.05
+set hold_margin            0.08
 set hold_buffer_percent    10
 
 # Global route
