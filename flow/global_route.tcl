@@ -59,7 +59,29 @@ report_clock_tree $reports/6_2_global_route_tree.txt "Clock tree after the balan
 # Wires longer than each level's max_wire_length are split.
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+
+# Hold at the macros
+# Where a level sets macro_hold_uncertainty, hold repair reads that much
+# uncertainty at the macros' clock pins, and so leaves more margin on their
+# inputs alone, whose wires detailed routing lengthens most.
+set macro_clock_pins {}
+if {[info exists macro_hold_uncertainty]} {
+    foreach inst [get_cells *] {
+        if {[get_property $inst ref_name] ni $macro_masters} {
+            continue
+        }
+        foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
+            if {[get_property $pin lib_pin_name] in {A_CLK B_CLK}} {
+                lappend macro_clock_pins $pin
+            }
+        }
+    }
+    set_clock_uncertainty -hold $macro_hold_uncertainty $macro_clock_pins
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+if {[llength $macro_clock_pins]} {
+    unset_clock_uncertainty -hold $macro_clock_pins
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_2_congestion_repair.rpt

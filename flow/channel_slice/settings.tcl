@@ -101,11 +101,8 @@ set clock_balance_step     0.12
 set clock_balance_buffer   sg13g2_buf_2
 
 # Timing repair
-# Routing took 0.048 ns of hold from a bank data input that global route
-# had repaired to 0.051 ns at the fast corner, and sign-off then read it
-# 0.001 ns short (run s26), so hold is repaired to 0.08 ns.
 set setup_margin           0.05
-set hold_margin            0.08
+set hold_margin            0.05
 set hold_buffer_percent    10
 
 # Global route
@@ -117,6 +114,14 @@ set hold_buffer_percent    10
 # most 25 um to their capture registers at the bank pins.
 set layer_adjustments      {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set max_wire_length        1500
+# Routing took 0.048 ns of hold from a bank data input that global route
+# had repaired to 0.051 ns at the fast corner, and sign-off then read it
+# 0.001 ns short (run s26). Hold repair at global route reads 0.08 ns of
+# uncertainty at the banks' clock pins in place of the constraints' 0.05,
+# so the bank inputs keep 0.03 ns more. A margin of 0.08 ns on every
+# endpoint (run s27) left two delay cells on scan_in[0] and failed its
+# setup in sign-off by 0.052 ns.
+set macro_hold_uncertainty 0.08
 set antenna_cell           sg13g2_antennanp
 set antenna_iterations     5
 set antenna_margin         10
