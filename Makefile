@@ -141,7 +141,7 @@ endef
 $(foreach level,$(slice) $(top),$(eval $(call stream_stage,$(level))))
 
 # Layout pictures of the routed levels
-images: doc/images/$(slice)_routed.png doc/images/$(top)_routed.png
+images: doc/images/$(slice)_routed.png doc/images/$(top)_routed.png doc/images/$(slice)_spares.png doc/images/$(top)_spares.png
 
 # $(1) level
 define image_level
@@ -151,6 +151,22 @@ doc/images/$(1)_routed.png: $(dir_$(1))/6_final.gds flow/picture.py
 endef
 
 $(foreach level,$(slice) $(top),$(eval $(call image_level,$(level))))
+
+# Spare groups of each level over its layout
+# At the top only the top's own groups are marked, since each slice is a
+# single instance there. The pictures are wider than the plain ones so that
+# the labels stay clear of each other.
+# $(1) level
+define spare_image
+$(dir_$(1))/spare_boxes.txt: $(dir_$(1))/6_final.odb tools/spare_boxes.tcl
+	$(call run,$(1),BOXES=$$@ $(openroad) tools/spare_boxes.tcl,$(dir_$(1))/spare_boxes.log)
+
+doc/images/$(1)_spares.png: $(dir_$(1))/6_final.gds $(dir_$(1))/spare_boxes.txt tools/spare_picture.py
+	klayout -zz -rd gds_file=$$< -rd boxes=$(dir_$(1))/spare_boxes.txt \
+	    -rd layer_props=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd png_file=$$@ -rd width=1200 -r tools/spare_picture.py
+endef
+
+$(foreach level,$(slice) $(top),$(eval $(call spare_image,$(level))))
 
 # Slice abstract and timing models
 # Each corner's model is written in a session of its own, because with

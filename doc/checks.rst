@@ -94,6 +94,21 @@ and failed there. The make targets are listed in the README.
    * - clock report document
      - a clock report that holds a FAIL
      - refuses to write
+   * - nets that extract open (stages ``6_3_detail_route`` and
+       ``6_3_1_eco``, ``flow/split_nets.py``)
+     - the routed top of run t25, whose spare tie net ``net2014`` left the
+       ``D`` and ``SCD`` pins of ``spare_sequencer1_1`` out of its extracted
+       network; and a SPEF cut short
+     - finds ``net2014`` (2 of 9 pins unreached), routes it again; stops on
+       the cut SPEF
+   * - build repeatability (``tools/build_hashes.py``)
+     - two builds of commit 11a333e; a GDS cut short, random bytes, a GDS
+       with bytes after ``ENDLIB``
+     - names the global route databases as the first that differ; stops on
+       each bad GDS
+   * - spare table generator (``tools/spare_table.tcl``)
+     - a database without spare groups
+     - stops without writing
    * - bench, table size at time zero
      - ``TB_PHASOR_ENTRIES`` = 256 against the RTL's 512
      - every run stops at time zero

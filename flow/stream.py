@@ -8,6 +8,13 @@ import sys
 
 import pya
 
+
+# KLayout ends a script with status 0 when sys.exit is given a message, so
+# the message goes to stderr and the status is set apart.
+def stop(message):
+    print(message, file=sys.stderr)
+    sys.exit(1)
+
 # Inputs
 # KLayout passes design, def_file, lef_files, gds_files, layer_map, gds_file
 # and block, the top level's name, as variables. The LEF paths are made
@@ -22,7 +29,7 @@ options.lefdef_config.map_file = os.path.abspath(layer_map)
 options.lefdef_config.lef_files = [os.path.abspath(lef) for lef in lef_files.split()]
 for lef in options.lefdef_config.lef_files:
     if not os.path.exists(lef):
-        sys.exit(f"ERROR: no LEF {lef}")
+        stop(f"ERROR: no LEF {lef}")
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.produce_lef_pins = True
 options.lefdef_config.produce_pins = True
@@ -75,7 +82,7 @@ def fill(target, source, gds):
         # may come from two layouts, and only as the same cell.
         if copy is not None and not copy.is_empty():
             if cell.name not in outlines or not same_cell(copy, cell, lambda child: into.cell(mapping[child]).name):
-                sys.exit(f"ERROR: cell {cell.name} of {gds} is already in the GDS, from another layout")
+                stop(f"ERROR: cell {cell.name} of {gds} is already in the GDS, from another layout")
             mapping[index] = copy.cell_index()
             continue
 

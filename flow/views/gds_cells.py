@@ -9,6 +9,13 @@ from collections import Counter, defaultdict
 
 import pya
 
+
+# KLayout ends a script with status 0 when sys.exit is given a message, so
+# the message goes to stderr and the status is set apart.
+def stop(message):
+    print(message, file=sys.stderr)
+    sys.exit(1)
+
 # Inputs
 # KLayout passes design, gds_file, gds_files (in the order that the stream
 # merged them) and report as variables, and block as the stream had it. The
@@ -20,7 +27,7 @@ routed = -1
 sources = gds_files.split()
 for source in sources:
     if not os.path.exists(source):
-        sys.exit(f"ERROR: no GDS {source}")
+        stop(f"ERROR: no GDS {source}")
 
 
 def label(number):
@@ -95,7 +102,7 @@ final = pya.Layout()
 final.read(gds_file)
 top = final.cell(design)
 if top is None:
-    sys.exit(f"ERROR: no cell {design} in the GDS")
+    stop(f"ERROR: no cell {design} in the GDS")
 
 # Sources
 layouts = []
