@@ -5,8 +5,8 @@
 
 # Thread counts are fixed, since some steps give another result at another
 # count (plan, section 12): THREADS for synthesis, views, sign-off scripts and
-# other tools, STAGE_THREADS for the physical stages but routing, and
-# ROUTE_THREADS for the routing stages, which set it themselves.
+# other tools, STAGE_THREADS for the physical stages, and ROUTE_THREADS for
+# detailed routing, which the stages that route set themselves.
 THREADS       := 4
 export STAGE_THREADS := 1
 BUILD    ?= build
@@ -65,7 +65,7 @@ run = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(2) > $(3) 2>&1 || { tail -n 40 $(3); 
 openroad = $(OPENROAD) -exit -no_splash -threads $(THREADS)
 sta      = $(STA) -exit -no_splash -threads $(THREADS)
 
-# Routing stages alone run on more threads, which they set themselves
+# Detailed routing alone runs on more threads
 export ROUTE_THREADS := 8
 
 .PHONY: all synth place abstract route gds images signoff check-floorplan ci-flow ci clean FORCE

@@ -490,7 +490,57 @@ The constraint arcs are scalar, so they do not follow the input slew. They
 hold for the slew of an ``sg13g2_buf_4`` driving the pin, and a slower edge
 at a pin reads later in flat timing than in the model.
 
-12 Limitations and open items
+12 Spare cells
+==============
+
+Both levels hold groups of spare cells for a change in metal. Every group
+holds the same 22 cells (plan, section 6.5), which are given below. A slice
+holds 18 groups and the top 9, so the block holds 81 groups of 1,782 cells.
+
+===================== ===== ===================== =====
+Cell                  Count Cell                  Count
+===================== ===== ===================== =====
+``sg13g2_sdfrbpq_1``  3     ``sg13g2_nor3_1``     1
+``sg13g2_inv_1``      3     ``sg13g2_mux2_1``     1
+``sg13g2_nand2_1``    2     ``sg13g2_xor2_1``     1
+``sg13g2_nor2_1``     2     ``sg13g2_xnor2_1``    1
+``sg13g2_and2_1``     1     ``sg13g2_a21oi_1``    1
+``sg13g2_or2_1``      1     ``sg13g2_o21ai_1``    1
+``sg13g2_nand3_1``    1     ``sg13g2_a22oi_1``    1
+``sg13g2_buf_2``      1     ``sg13g2_buf_8``      1
+===================== ===== ===================== =====
+
+A spare is named ``spare_<group>_<index>``, where the group is named after
+its unit and the index counts from 0 in the order of the mix above, so
+``spare_rotator2_0`` to ``spare_rotator2_2`` are the flops of the second
+rotator group. At the top, a slice's spares are found under the slice
+instance, such as ``u_slice0/spare_nco1_3``. Every spare input is tied low
+through the level's shared tie cells (``sg13g2_tielo``), and every output is
+open. The spare flops are held in reset, are on no clock tree and on no scan
+chain. Spare gates and flops carry ``dont_touch``, which a change must clear
+on the cells that it uses. The tie cells of spare pins are named
+``tie_spare_...``, and a tie cell that serves both spare and functional pins
+must keep its functional loads.
+
+Every register of the slice lies within 250 um of a spare flop, and every
+register of the top within 350 um (plan, section 6.5). The groups and their
+boxes, in each level's own frame, are given in the tables below, which
+``tools/spare_table.tcl`` writes from the released databases.
+
+.. include:: spare_table.rst
+
+A spare flop joins a clock tree as follows. Its ``CLK`` pin is taken off its
+tie net and joined to the nearest leaf net of the register group that it
+joins, which is the output of a clock buffer or of the group's clock gate
+(``GCLK``). The Liberty fanout limit of 8 holds on clock nets too, so a leaf
+net that already drives 8 sinks must not take the flop, and the next leaf
+with room is used. ``RESET_B`` goes to the domain's reset, and ``SCE`` and
+``SCD`` join the scan chain of the flop's clock domain beside a flop of its
+leaf, as release 1.2's ECO did (plan, section 11). A chain must not end on a
+synchronizer's first stage. The change is then routed in metal only, and
+the flat timing, scan and sign-off checks are run again.
+
+13 Limitations and open items
 =============================
 
 The items below are open at the runs named in this datasheet.

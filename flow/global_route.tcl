@@ -7,7 +7,6 @@ set ::clock_tree_built 1
 set timing_corners {slow fast}
 set design_input $::env(BUILD_DIR)/6_1_clock_tree.odb
 source flow/load.tcl
-set_thread_count $::env(ROUTE_THREADS)
 source flow/report.tcl
 set reports $out/reports
 set_dont_use $dont_use_cells
@@ -26,6 +25,10 @@ source flow/macro_antennas.tcl
 set figures [macro_pin_figures]
 
 # Global route
+# The stage runs on one thread. On eight, the access patterns of the
+# diodes that it inserts were numbered in either order on the same input
+# (runs side by side), and one thread costs about five minutes of pin
+# access in the slice.
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/6_2_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -87,9 +90,6 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_2_congestion_repair.rpt
 
 # Antennas
-# The router works out pin access for each new diode, and numbers the access
-# patterns in the order its threads finish, so this part runs on one thread.
-set_thread_count 1
 repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
 
 # Macro input diodes

@@ -181,7 +181,10 @@ split_clock_fanout $clock_cluster_size $clock_split_buffer
 
 # Profile SRAM clocks
 # Each SRAM joins the leaf net of the own tree whose driver is nearest to its
-# clock pin and which has room under the fanout limit.
+# clock pin and which has room under the fanout limit. A net that also
+# drives a clock gate is no leaf, since it sits a gated subtree's depth
+# ahead of the flops: an SRAM hung on one arrived 0.87 ns before the other
+# (run t25).
 set leaves {}
 set queue [list [$block findNet $own_net]]
 while {[llength $queue]} {
@@ -190,6 +193,7 @@ while {[llength $queue]} {
     set driver [$net getFirstOutput]
     set loads 0
     set flops 0
+    set gates 0
     foreach load [$net getITerms] {
         if {![$load isInputSignal]} {
             continue
@@ -201,11 +205,13 @@ while {[llength $queue]} {
             if {$next ne "NULL"} {
                 lappend queue $next
             }
+        } elseif {[string match *lgcp* [$master getName]]} {
+            incr gates
         } elseif {[$master isSequential]} {
             incr flops
         }
     }
-    if {$flops && $loads < $clock_cluster_size} {
+    if {$flops && !$gates && $loads < $clock_cluster_size} {
         lappend leaves [list $net $driver]
     }
 }
