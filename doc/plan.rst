@@ -1225,3 +1225,46 @@ s25 and e04). The release 1.1 top that make rebuilt as the start differed
 from release 1.1's database from its clock tree stage on, so the
 ``[frozen]`` start was the rebuilt database. The record, with the cells and
 nets that the ECO changed, is ``runs/release-1.2.rst``.
+
+12 Run repeatability
+====================
+
+Two builds of one commit, each from an empty build folder, give the same
+stage databases and netlists at both levels, the same slice abstract, the
+same GDS apart from the dates in its header records, and the same hand-off
+views. ``tools/build_hashes.py --compare A B`` hashes each of these files in
+flow order and names the first that differs. Before hashing, it zeroes the
+dates in the GDSII ``BGNLIB`` and ``BGNSTR`` records and blanks the
+``*DATE`` line of the SPEF copies in the views. No view holds the path of a
+build folder.
+
+Some OpenROAD steps divide their work among threads in an order that can
+change from run to run. The Makefile therefore fixes the thread count of
+every step and writes it into each stage's stamp, so that a changed count
+rebuilds the stage. The counts are given below.
+
+=========================================== ======= ==================================================
+Step                                        Threads Reason
+=========================================== ======= ==================================================
+Synthesis (Yosys)                           4       netlists equal at this count
+Floorplan, grid, placement, spares, tree    1       the mirroring that ends the top's clock tree
+                                                    stage gave 3,087 or 3,086 cells at 4 threads
+Global route stage                          1       the new diodes' access patterns were numbered
+                                                    in either order at 8 threads
+Detailed route, top's ECO stage             8       results equal at this count
+Extraction inside a stage                   1       as the stage that starts it
+Fill and final stage                        1       as the placement stages
+Slice abstract, timing models, views        4       results equal at this count
+GDS stream (KLayout)                        1       single-threaded
+=========================================== ======= ==================================================
+
+The mirroring figures are those of release 1.2 (``runs/release-1.2.rst``).
+Two builds of commit 11a333e, side by side, matched at every stage of both
+levels but the global route stage, whose databases differed only in the
+pin-access pattern index of the antenna diodes (``sg13g2_antennanp``) that
+the stage inserts, 6 in the slice and 21 at the top. Detailed routing
+works out pin access again, so every later database and both GDS files
+matched. Running only the antenna repair on one thread did not help (two
+builds of commit 42ad594), and two runs of the slice's global route stage
+side by side on one database gave both results at eight threads and equal
+results at one, so the whole stage runs on one thread.

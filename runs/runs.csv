@@ -50,3 +50,6 @@ e03,2026-12-26,c32945e,aggregator_eco,signoff --record (empty build folder),0.50
 t24,2026-12-26,c32945e,aggregator,signoff of the rebuilt release 1.1 top (FAIL: drc and lvs without a GDS; record against t20),0.529,0.000,0.025,0,,185860
 s25,2026-12-26,c32945e,channel_slice,signoff --release (empty build folder),0.268,0.000,0.016,0,0,320844
 e04,2026-12-26,c32945e,aggregator_eco,signoff --release (empty build folder),0.507,0.000,0.027,0,0,186870
+s26,2026-12-26,2c9d0fd,channel_slice,signoff (FAIL: hold at a bank data input by 0.001 ns; record against release 1.2),0.258,0.000,-0.001,0,0,328744
+t25,2026-12-26,2c9d0fd,aggregator,signoff (FAIL: parasitics of a spare tie net that extracted open; levels; record; flat skew 1.188 ns),1.357,0.000,0.035,0,0,188416
+s27,2026-12-26,2c9d0fd+,channel_slice,signoff --only slack with a 0.08 ns hold margin (FAIL: setup at scan_in[0] by 0.052 ns),-0.052,,0.042,,,

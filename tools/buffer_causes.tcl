@@ -40,7 +40,7 @@
 # The electrical repair of 5_detail_place runs with the slew and capacitance
 # margins of flow/detail_place.tcl. Sign-off checks the Liberty and SDC
 # limits and the Liberty fanout limit without a margin. Two further sessions
-# repeat the stage's tie, port and repair steps on 4_1_scan_stitch.odb, one
+# repeat the stage's tie, port and repair steps on 4_2_spares.odb, one
 # with the flow's margins and one with none, and count the buffers of each.
 # They hold the database in memory and write nothing.
 #
@@ -64,7 +64,7 @@ if {![info exists ::env(THREADS)]} {
 }
 
 # Stages in flow order. The top has the ECO between detailed route and fill.
-set stages {2_floorplan 3_pdn 4_global_place 4_1_scan_stitch 5_detail_place 6_1_clock_tree 6_2_global_route 6_3_detail_route}
+set stages {2_floorplan 3_pdn 4_global_place 4_1_scan_stitch 4_2_spares 5_detail_place 6_1_clock_tree 6_2_global_route 6_3_detail_route}
 if {[file exists $root/flow/$level/eco.tcl]} {
     lappend stages 6_3_1_eco
 }
@@ -114,7 +114,7 @@ if {![regexp {\nrepair_design -slew_margin (\d+) -cap_margin (\d+)\s*\n} $script
 if {[info exists ::env(BUFFER_CAUSES_MARGIN)]} {
     # Repair session: the steps of flow/detail_place.tcl up to repair_design
     cd $root
-    set design_input $build_dir/4_1_scan_stitch.odb
+    set design_input $build_dir/4_2_spares.odb
     source flow/load.tcl
     source flow/ties.tcl
     foreach tie [list $tie_low $tie_high] {
@@ -187,7 +187,7 @@ foreach stage $stages {
         set dbu [$block getDbUnitsPerMicron]
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
-            if {![is_counted [$master getName]]} {
+            if {![is_counted [$master getName]] || [string match spare_* [$inst getName]]} {
                 continue
             }
             set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -397,7 +397,7 @@ foreach key [lsort -command {apply {{a b} {
 
 lappend lines ""
 lappend lines "Electrical repair at 5_detail_place against the sign-off limits"
-lappend lines "Repeated on 4_1_scan_stitch.odb after the stage's tie and port steps; the"
+lappend lines "Repeated on 4_2_spares.odb after the stage's tie and port steps; the"
 lappend lines "flow's margins are those of flow/detail_place.tcl."
 foreach run $margin_runs {
     lassign $run margin ports total by_prefix log
