@@ -28,7 +28,11 @@ set figures [macro_pin_figures]
 # The stage runs on one thread. On eight, the access patterns of the
 # diodes that it inserts were numbered in either order on the same input
 # (runs side by side), and one thread costs about five minutes of pin
-# access in the slice.
+# access in the slice. A level that sets global_route_seed routes its nets
+# in a seeded order.
+if {[info exists global_route_seed]} {
+    set_global_routing_random -seed $global_route_seed
+}
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/6_2_congestion.rpt -verbose
 estimate_parasitics -global_routing

@@ -161,6 +161,11 @@ set hold_buffer_percent    10
 # +0.679 ns after repair) and 700 um (815 buffers, +0.942 ns); 1,000 um left
 # +0.244 ns.
 set layer_adjustments      {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# In the default net order the global router stopped with GRT-0183 (heap
+# underflow in 3D maze routing) on _2093_, a net across the east profile
+# SRAM, in its sixth pass against overflow (run t26). With a seeded order
+# it ended without overflow.
+set global_route_seed      1
 set max_wire_length        600
 set antenna_cell           sg13g2_antennanp
 set antenna_iterations     5
