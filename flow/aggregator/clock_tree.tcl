@@ -326,8 +326,9 @@ puts [format "Timing repair: %d cells added, area %.0f to %.0f um2" \
     [expr {[llength [$block getInsts]] - $cells_before}] $area_before [cell_area]]
 
 # Legal placement
+# No mirroring here: on one database and at one thread it mirrored 3,254
+# cells in one build and 3,253 in another beside it, for 0.8% of wire.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 
