@@ -1247,7 +1247,7 @@ rebuilds the stage. The counts are given below.
 Step                                        Threads Reason
 =========================================== ======= ==================================================
 Synthesis (Yosys)                           4       netlists equal at this count
-Floorplan, grid, placement, spares, tree    1       the mirroring that ends the top's clock tree
+Floorplan, grid, placement, spares, tree    1       the mirroring that ended the top's clock tree
                                                     stage gave 3,087 or 3,086 cells at 4 threads
 Global route stage                          1       the new diodes' access patterns were numbered
                                                     in either order at 8 threads
@@ -1268,3 +1268,11 @@ matched. Running only the antenna repair on one thread did not help (two
 builds of commit 42ad594), and two runs of the slice's global route stage
 side by side on one database gave both results at eight threads and equal
 results at one, so the whole stage runs on one thread.
+
+One thread did not make the mirroring at the end of the top's clock tree
+stage repeat. In two builds of commit 0b97b4f, the stage's logs matched up
+to that step, which mirrored 3,254 cells in one build and 3,253 in the
+other, and every later top database differed. The step gained 0.8% of the
+top's wire, so it was removed from the top's clock tree stage. The same
+step at the end of both levels' detailed placement and of the slice's clock
+tree stage gave equal results in every pair of builds, and stays.

@@ -179,6 +179,40 @@ foreach net [$block getNets] {
 }
 puts "ECO: $clock_raised clock drivers to raise, [llength $clock_split] clock nets to cut, limit $eco_clock_slew ns"
 
+# Drivers near the capacitance limit
+# Sign-off reads the slow corner's capacitance 12% above this extraction: a
+# placement buffer that drove 0.270 pF here read 302.5 fF against the kit's
+# 300 fF there (run t27). Every driver over 0.26 pF here goes one drive up.
+set eco_cap_limit 0.26
+set_max_capacitance $eco_cap_limit [current_design]
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set cap_report [sta::redirect_string_end]
+set cap_raised 0
+foreach line [split $cap_report \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name cap]} {
+        continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin]} {
+        puts [format "ECO: port %s drives %.3f pF, left" $pin_name $cap]
+        continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set next [stronger $master]
+    if {$next eq ""} {
+        puts [format "ECO: %s (%s) drives %.3f pF and has no stronger cell" $name $master $cap]
+        continue
+    }
+    if {![dict exists $chosen $name]} {
+        dict set chosen $name [list $master $next [get_property $pin slew_max]]
+        incr cap_raised
+    }
+}
+puts "ECO: $cap_raised drivers over $eco_cap_limit pF to raise"
+
 # Rounds
 # Round 1 makes every edit above and gives a delay cell to each hold
 # endpoint within the margin. The clock edits move the registers behind
