@@ -213,6 +213,46 @@ foreach line [split $cap_report \n] {
 }
 puts "ECO: $cap_raised drivers over $eco_cap_limit pF to raise"
 
+# Drivers near the slew limit
+# Sign-off reads slews at the slow corner about 11% above this extraction:
+# an sg13g2_a221oi_1 on a 500 um wire slewed 2.32 ns here and 2.585 ns there
+# against the kit's 2.507 ns (run t28). Every driver slower than 2.0 ns here
+# goes one drive up, or, where the kit has no stronger cell, gets an
+# sg13g2_buf_4 beside it that takes all its loads.
+set eco_max_slew 2.0
+set_max_transition $eco_max_slew [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slew_raised 0
+set slew_split {}
+foreach line [split $slew_report \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name slew]} {
+        continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin] || [get_property $pin direction] ne "output"} {
+        continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set next [stronger $master]
+    if {$next ne ""} {
+        if {![dict exists $chosen $name]} {
+            dict set chosen $name [list $master $next $slew]
+            incr slew_raised
+        }
+        continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && $net ni $slew_split} {
+        puts [format "ECO: %s (%s) slews %.3f ns and has no stronger cell: a buffer takes its loads" $name $master $slew]
+        lappend slew_split $net
+    }
+}
+puts "ECO: $slew_raised drivers slower than $eco_max_slew ns to raise, [llength $slew_split] nets to buffer"
+
 # Rounds
 # Round 1 makes every edit above and gives a delay cell to each hold
 # endpoint within the margin. The clock edits move the registers behind
@@ -228,6 +268,7 @@ for {set round 1} {$round <= 3} {incr round} {
     } else {
         set chosen [dict create]
         set clock_split {}
+        set slew_split {}
         set hold_floor [expr {$eco_hold_margin / 2.0}]
     }
     puts "ECO: round $round, hold endpoints within $hold_floor ns"
@@ -283,7 +324,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     puts "ECO: [llength $hold_paths] hold endpoints within the margin, [dict size $delays] delay cells to insert"
 
-    if {!([dict size $chosen] || [dict size $delays] || [llength $clock_split])} {
+    if {!([dict size $chosen] || [dict size $delays] || [llength $clock_split] || [llength $slew_split])} {
         break
     }
     set edited 1
@@ -329,6 +370,23 @@ for {set round 1} {$round <= 3} {incr round} {
         }
     }
     puts "ECO: Inserted $count clock buffers"
+
+    # Signal nets whose driver has no stronger cell: eco_slew<N>
+    set count 0
+    foreach net $slew_split {
+        lassign [[$net getFirstOutput] getAvgXY] found x y
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [get_pins [$iterm getName]]
+            }
+        }
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -load_pins $loads \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_slew$count -net_name eco_slew_net$count
+        incr count
+    }
+    puts "ECO: Inserted $count slew buffers"
 
     # Delay cells are named eco_hold<N>, at their endpoint's cell
     set count 0
