@@ -19,20 +19,20 @@ for control. The macro is a complete layout that holds the four
 SRAMs and the hub logic. Its function, ports and registers are given in the
 plan and in the interface specification.
 
-This datasheet covers release 1.2, which added ``OUT_SATURATED``, bit 2 of
-the top's ``STATUS`` register (interface specification, section 3.3).
-Release 1.2 was built and signed off from commit c32945e, and its record is
-``runs/release-1.2.rst``. Its top was made by an ECO on the routed top of
-release 1.1 (plan, sections 11.4 and 11.5), which changed only the top's
-own logic inside its outline. The outline, pins, supply pins, the placement
-of every release 1.1 cell and the slices are those of release 1.1, and the
-views were written from the ECO's routed top. Figures measured on a layout are
-taken from the signed-off runs e03 (top) and s24 (slice) of that build, and
-each table of such figures names its run. The release runs e04 and s25
-compared their figures with those of e03 and s24 on the same layout.
-Tables that name runs t20, t17 and s17 give figures of release 1.1 that the
-ECO does not change. The table that still names run t10 of release 1.0.1
-gives figures that were not measured again.
+This datasheet covers release 1.3, the next base layout of the block. It is
+built from the RTL that includes ``OUT_SATURATED``, bit 2 of the top's
+``STATUS`` register (interface specification, section 3.3), which release
+1.2 added. Both levels hold spare cells (section 12), and two builds of one
+commit give the same databases, with the exception given in section 13
+(plan, section 12). Release 1.2 was commit
+c32945e, whose top was built by an ECO on the routed top of release 1.1
+(``runs/release-1.2.rst``).
+
+Release 1.3 was built and signed off on commit 8d33682, and its record is
+``runs/release-1.3.rst``. Figures measured on a layout are taken from the
+signed-off runs t29 (top) and s31 (slice) of that build, and the figures of
+the views from ``make views`` of the same build. Each table of such figures
+names its run.
 
 2 Outline and orientation
 =========================
@@ -127,12 +127,12 @@ The measured figures are given below. Power is that of the bench run
 =========================================== ========= ====== =====
 Figure                                      Value     Limit  Run
 =========================================== ========= ====== =====
-Static IR drop, top, ``VDD``                0.050%    1.5%   e03
-Static IR drop, top, ``VSS``                0.048%    1.5%   e03
-Static IR drop, slice, ``VDD``              0.037%    1.5%   s24
-Static IR drop, slice, ``VSS``              0.048%    1.5%   s24
-Power of the block                          58.5 mW          e03
-Power of one slice, included above          12.2 mW          s24
+Static IR drop, top, ``VDD``                0.060%    1.5%   t29
+Static IR drop, top, ``VSS``                0.057%    1.5%   t29
+Static IR drop, slice, ``VDD``              0.040%    1.5%   s31
+Static IR drop, slice, ``VSS``              0.049%    1.5%   s31
+Power of the block                          58.0 mW          t29
+Power of one slice, included above          12.2 mW          s31
 =========================================== ========= ====== =====
 
 5 Routing layers
@@ -145,18 +145,18 @@ Chip signals reach the pins from outside the outline, on Metal3 at the west
 and east edges and on Metal4 at the south edge.
 
 The top's own signal wire length by layer is given below (sign-off, run
-e03).
+t29).
 
 =========== ===================== =====
 Layer       Wire length (um)      Run
 =========== ===================== =====
-Metal1      0                     e03
-Metal2      169,830               e03
-Metal3      552,546               e03
-Metal4      202,606               e03
-Metal5      381,468               e03
-TopMetal1   3,308                 e03
-TopMetal2   0                     e03
+Metal1      0                     t29
+Metal2      164,532               t29
+Metal3      513,658               t29
+Metal4      192,481               t29
+Metal5      417,177               t29
+TopMetal1   3,062                 t29
+TopMetal2   0                     t29
 =========== ===================== =====
 
 6 Clocks
@@ -195,13 +195,13 @@ clock pins of the block, slices included.
 ========================================= =========== =========== =========== =====
 Figure                                    Slow        Typ         Fast        Run
 ========================================= =========== =========== =========== =====
-Mean arrival at the top's registers       4.502 ns    2.841 ns    1.939 ns    e03
-Earliest sink, flat                       4.315 ns                1.860 ns    e03
-Latest sink, flat                         4.979 ns                2.115 ns    e03
-Mean arrival over all sinks, flat         4.541 ns                1.955 ns    e03
-Skew over all sinks, flat                 0.663 ns                0.254 ns    e03
-Skew of the top's tree alone, flat        0.663 ns                0.254 ns    e03
-Worst clock-path slew in the top                      86.4 ps                 e03
+Mean arrival at the top's registers       4.362 ns    2.752 ns    1.879 ns    t29
+Earliest sink, flat                       4.159 ns                1.775 ns    t29
+Latest sink, flat                         4.749 ns                2.022 ns    t29
+Mean arrival over all sinks, flat         4.472 ns                1.923 ns    t29
+Skew over all sinks, flat                 0.590 ns                0.247 ns    t29
+Skew of the top's tree alone, flat        0.563 ns                0.244 ns    t29
+Worst clock-path slew in the top                      66.9 ps                 t29
 ========================================= =========== =========== =========== =====
 
 6.2 Ring clock ``ring_clk``
@@ -219,7 +219,7 @@ The ring clock figures are given below.
 ========================================= =========== =========== =========== =====
 Figure                                    Slow        Typ         Fast        Run
 ========================================= =========== =========== =========== =====
-Mean arrival at the top's registers       1.916 ns    1.203 ns    0.807 ns    e03
+Mean arrival at the top's registers       1.931 ns    1.204 ns    0.797 ns    t29
 ========================================= =========== =========== =========== =====
 
 7 Resets
@@ -274,10 +274,10 @@ The chain lengths are given below, counted in scan flops.
 ======= ============ ============ ============ ========== ==========
 Chain   Clock        Top segment  Each slice   Total      Run
 ======= ============ ============ ============ ========== ==========
-0       ``clk``      412          762          3,460      e03, s24
-1       ``clk``      410          762          3,458      e03, s24
-2       ``clk``      410          762          3,458      e03, s24
-3       ``ring_clk`` 242          62           490        e03, s24
+0       ``clk``      411          762          3,459      t29, s31
+1       ``clk``      411          762          3,459      t29, s31
+2       ``clk``      410          762          3,458      t29, s31
+3       ``ring_clk`` 242          62           490        t29, s31
 ======= ============ ============ ============ ========== ==========
 
 9 Port budgets
@@ -345,16 +345,16 @@ levels' netlists and parasitics together.
 ================== ================== ========= ========= =====
 Mode and corner    Timing             Setup     Hold      Run
 ================== ================== ========= ========= =====
-``func``, slow     hierarchical       +0.507 ns +0.028 ns e03
-``func``, typ      hierarchical       +3.122 ns +0.027 ns e03
-``func``, fast     hierarchical       +3.754 ns +0.029 ns e03
-``shift``, slow    hierarchical       +4.314 ns +0.028 ns e03
-``shift``, typ     hierarchical       +6.160 ns +0.027 ns e03
-``shift``, fast    hierarchical       +7.155 ns +0.029 ns e03
-``func``, slow     flat               +0.507 ns +0.028 ns e03
-``func``, fast     flat               +3.802 ns +0.029 ns e03
-``shift``, slow    flat               +4.314 ns +0.028 ns e03
-``shift``, fast    flat               +7.155 ns +0.029 ns e03
+``func``, slow     hierarchical       +0.392 ns +0.083 ns t29
+``func``, typ      hierarchical       +3.043 ns +0.056 ns t29
+``func``, fast     hierarchical       +3.665 ns +0.020 ns t29
+``shift``, slow    hierarchical       +5.045 ns +0.083 ns t29
+``shift``, typ     hierarchical       +6.602 ns +0.056 ns t29
+``shift``, fast    hierarchical       +7.431 ns +0.020 ns t29
+``func``, slow     flat               +0.392 ns +0.083 ns t29
+``func``, fast     flat               +3.712 ns +0.014 ns t29
+``shift``, slow    flat               +5.045 ns +0.083 ns t29
+``shift``, fast    flat               +7.431 ns +0.014 ns t29
 ================== ================== ========= ========= =====
 
 11 Views
@@ -551,9 +551,9 @@ The items below are open at the runs named in this datasheet.
 
    * - Item
      - Effect on the chip
-   * - The top's tree alone spreads 0.663 ns at the slow corner, and each
-       slice's tree 0.378 ns, against the plan's part budgets of 0.25 ns
-       (section 6.1, run e03). The flat skew over all sinks, 0.663 ns, meets
+   * - The top's tree alone spreads 0.563 ns at the slow corner, and each
+       slice's tree 0.380 ns, against the plan's part budgets of 0.25 ns
+       (section 6.1, run t29). The flat skew over all sinks, 0.590 ns, meets
        its limit of 0.8 ns.
      - None at the pins. The port budgets count from the mean arrival.
    * - No capture mode is signed off. A capture cycle with ``scan_mode``
@@ -584,13 +584,12 @@ The items below are open at the runs named in this datasheet.
        copy by name in a merge. Both copies are the kit's layout, under
        other subcell names.
      - None on geometry.
-   * - The release 1.2 top is the ECO on the release 1.1 top as make
-       rebuilt it, which differs from the release 1.1 database from the
-       top's clock tree stage on, because the stage's final mirroring gave
-       another result on the same inputs (``runs/release-1.2.rst``).
-     - None at the pins. The outline, pins, supply pins and the slice are
-       those of release 1.1; the timing views and figures are release
-       1.2's own.
+   * - The top's global route database (stage ``6_2``) is not equal
+       between two builds of one commit. The access pattern index of its
+       27 antenna diodes differs, while every later database, the GDS and
+       the views are equal (plan, section 12.1).
+     - None on the GDS or the views, which were equal between the two
+       builds.
    * - A read of ``STATUS`` is specified to show ``OUT_SATURATED`` 12
        ``ring_clk`` cycles after the edge that sets it (interface section
        3.2); no test checks that bound cycle by cycle.

@@ -505,6 +505,11 @@ multiplexer to hold its value. The clock trees hold more cells than before
 SRAMs and the top's ECO parts, section 7), and the top more hold cells, which the gated subtrees' arrivals need
 (section 7.3).
 
+In release 1.3 (run t29), built from the RTL with ``OUT_SATURATED``, the
+block holds 88,311 standard cells of the function as placed, the top's own
+8,959 and each slice 19,838, and besides them 1,782 spare cells and 643 tie
+cells that drive spare pins alone (section 6.5).
+
 6.3 Tie cells
 -------------
 
@@ -752,6 +757,15 @@ sign-off read these pins 11% slower than the flow's extraction; a net over
 0.25 ns, or one whose driver has no stronger cell, gets an
 ``sg13g2_buf_16`` beside its driver for each load. Neither shortens a wire,
 which is why the repeaters above were added (run t19).
+
+The same stage keeps signal drivers clear of the kit's electrical limits,
+which sign-off reads at the slow corner about 12% above the flow's
+extraction for capacitance and 11% for slew. A driver over 0.26 pF (limit
+0.3 pF) or 2.0 ns (limit 2.507 ns) by the flow's extraction goes one drive
+strength up, and one without a stronger cell gets an ``sg13g2_buf_4``
+beside it that takes its loads. Runs t27 and t28 each failed sign-off's
+``electrical`` check on one such net (302.5 fF at a placement buffer, and
+2.585 ns on a 500 um wire from an ``sg13g2_a221oi_1``).
 
 7.3 Budgets
 -----------
@@ -1276,3 +1290,21 @@ other, and every later top database differed. The step gained 0.8% of the
 top's wire, so it was removed from the top's clock tree stage. The same
 step at the end of both levels' detailed placement and of the slice's clock
 tree stage gave equal results in every pair of builds, and stays.
+
+One thread did not make the top's global route stage repeat either. In two
+builds of commit 673a9cd, every database, netlist, GDS and view of both
+levels was equal except the top's ``6_2_global_route.odb``, whose only
+difference is again the pattern index of the 27 diodes that the stage
+inserts (11 by the antenna repair and 16 at slice inputs). The slice's
+stage, with 6 diodes, was equal in every pair. The detailed route works out
+pin access again, so the next database and all later ones were equal. A
+full ``pin_access`` pass at the end of the stage made two runs of the top's
+stage equal, but it also changed the detailed route that follows, so it
+was not taken into release 1.3 (section 12.1).
+
+12.1 Open
+---------
+
+The top's global route database is not yet equal between builds. The full
+pin access pass at the end of the stage is the fix to take, once two whole
+builds with it have been compared and signed off.

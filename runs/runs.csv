@@ -53,3 +53,9 @@ e04,2026-12-26,c32945e,aggregator_eco,signoff --release (empty build folder),0.5
 s26,2026-12-26,2c9d0fd,channel_slice,signoff (FAIL: hold at a bank data input by 0.001 ns; record against release 1.2),0.258,0.000,-0.001,0,0,328744
 t25,2026-12-26,2c9d0fd,aggregator,signoff (FAIL: parasitics of a spare tie net that extracted open; levels; record; flat skew 1.188 ns),1.357,0.000,0.035,0,0,188416
 s27,2026-12-26,2c9d0fd+,channel_slice,signoff --only slack with a 0.08 ns hold margin (FAIL: setup at scan_in[0] by 0.052 ns),-0.052,,0.042,,,
+s28,2026-12-26,9f740b3,channel_slice,signoff --record (empty build folder; build stopped at the top's global route),0.256,0.000,0.011,0,0,328842
+t26,2026-12-26,9f740b3,aggregator,global route stage only (FAIL: GRT-0183 heap underflow on _2093_),,,,,,
+s29,2026-12-26,0b97b4f,channel_slice,signoff --record (empty build folder; SIGNOFF PASS; databases equal to s28's by hash),0.256,0.000,0.011,0,0,328842
+t27,2026-12-26,0b97b4f,aggregator,signoff --record (FAIL: electrical capacitance at place1382 302.5 fF; every project check passed),0.931,0.000,0.022,0,0,192905
+s30,2026-12-26,673a9cd,channel_slice,signoff --record (empty build folder; SIGNOFF PASS; databases equal to s28's by hash),0.256,0.000,0.011,0,0,328842
+t28,2026-12-26,673a9cd,aggregator,signoff --record (FAIL: electrical slew 2.586 ns at wire5501/A from _4411_),0.389,0.000,0.017,0,0,191954
