@@ -23,10 +23,9 @@ This datasheet covers release 1.3, the next base layout of the block. It is
 built from the RTL that includes ``OUT_SATURATED``, bit 2 of the top's
 ``STATUS`` register (interface specification, section 3.3), which release
 1.2 added. Both levels hold spare cells (section 12), and two builds of one
-commit give the same databases, with the exception given in section 13
-(plan, section 12). Release 1.2 was commit
-c32945e, whose top was built by an ECO on the routed top of release 1.1
-(``runs/release-1.2.rst``).
+commit give the same databases but for the one given in section 13 (plan,
+section 12). Release 1.2 was commit c32945e, whose top was built by an ECO
+on the routed top of release 1.1 (``runs/release-1.2.rst``).
 
 Release 1.3 was built and signed off on commit 8d33682, and its record is
 ``runs/release-1.3.rst``. Figures measured on a layout are taken from the
@@ -203,6 +202,11 @@ Skew over all sinks, flat                 0.590 ns                0.247 ns    t2
 Skew of the top's tree alone, flat        0.563 ns                0.244 ns    t29
 Worst clock-path slew in the top                      66.9 ps                 t29
 ========================================= =========== =========== =========== =====
+
+The views' clock insertion file (section 11) is timed without a driver on
+the clock pins, so its mean arrivals at the top's registers read 0.02 to
+0.05 ns earlier than the figures of this section (``make views`` of the
+release build).
 
 6.2 Ring clock ``ring_clk``
 ---------------------------
@@ -393,10 +397,11 @@ the diffusion area of its driver, with the metal of the block's own wire
 on the pin's net (``ANTENNAGATEAREA``, ``ANTENNADIFFAREA`` and
 ``ANTENNAPARTIALMETALAREA``). An output whose wire inside the block climbs
 above the pin's layer carries no diffusion area, since its driver joins the
-net only above it (five slice outputs). The Liberty models are written one corner and
-mode to a session, from the constraints without port drivers, and fitted to
-flat timing (section 11.2). The top's model reads the slice's model of the
-same corner and mode. The constraints by mode are the
+net only above it. In ``make views`` of the release build these are four
+outputs of the slice and ``out_data[117]`` of the top. The Liberty models are
+written one corner and mode to a session, from the constraints without port
+drivers, and fitted to flat timing (section 11.2). The top's model reads the
+slice's model of the same corner and mode. The constraints by mode are the
 block's own, written out by the timing tool. Their output and input delays
 count from internal register clock pins (section 9), which exist in the
 netlists but not in the Liberty models, so a chip timed by the models takes
@@ -414,15 +419,15 @@ block: ``aggregator_`` ahead of the top's vias and the profile SRAM's cells,
 and ``aggregator_channel_slice_`` ahead of the slice's vias and the bank
 SRAM's cells. The SRAM macros keep their names, which the netlists and the
 kit's LVS netlists use. The cells by source are given below (``make views``
-of release 1.2, the same as of release 1.1).
+of the release build).
 
 =========================================== =====
 Source                                      Cells
 =========================================== =====
 the top's routed layout (vias and the top)  16
-the kit's standard cells                    48
+the kit's standard cells                    49
 the kit's profile SRAM                      133
-the slice's layout, bank SRAM included      160
+the slice's layout, bank SRAM included      158
 =========================================== =====
 
 No name is held by two sources, and no cell is drawn from another source
@@ -459,26 +464,24 @@ both modes and writes the error of each (``<level>_model_error.txt``), and
 it fails where an arc reads better than flat timing by more than 5 ps. On
 the models of release 1.0 it failed on 2,256 slice arcs and 1,804 top arcs,
 by up to 0.254 ns. The error of the top's models by interface group is given
-below (``make views`` of the first cut of release 1.1, on runs s17 and t17;
-on the layouts of release 1.1 (s20, t20) and of release 1.2 (s24, e03) the
-4,476 top arcs and 3,936 slice arcs lie within the same bounds, -0.1 ps to
-+1.1 ps); a positive error is pessimistic.
+below (``make views`` of the release build, on runs s31 and t29). A positive
+error is pessimistic.
 
 ================== ====== ============ ============ ============ ============
 Group              Arcs   Setup worst  Setup best   Hold worst   Hold best
 ================== ====== ============ ============ ============ ============
 ``in_data``        576    +0.9 ps      +1.1 ps      +0.9 ps      +1.0 ps
-``in_tag``         72     +0.9 ps      +1.0 ps      +1.0 ps      +1.0 ps
+``in_tag``         72     +1.0 ps      +1.0 ps      +1.0 ps      +1.0 ps
 ``in_valid``       24     +1.0 ps      +1.0 ps      +1.0 ps      +1.0 ps
-``rst_n``          6      +0.9 ps      +1.0 ps      +1.0 ps      +1.0 ps
+``rst_n``          6      +1.0 ps      +1.0 ps      +1.0 ps      +1.0 ps
 ``out_data``       3072   -0.1 ps      +0.1 ps      -0.1 ps      +0.1 ps
-``out_valid``      96     -0.1 ps      +0.0 ps      -0.1 ps      +0.0 ps
-``ring_in_data``   192    +0.9 ps      +1.1 ps      +1.0 ps      +1.1 ps
-``ring_in_frame``  24     +0.9 ps      +1.0 ps      +1.0 ps      +1.0 ps
+``out_valid``      96     -0.1 ps      +0.1 ps      -0.1 ps      +0.1 ps
+``ring_in_data``   192    +0.9 ps      +1.1 ps      +1.0 ps      +1.0 ps
+``ring_in_frame``  24     +1.0 ps      +1.0 ps      +1.0 ps      +1.0 ps
 ``ring_rst_n``     6      +1.0 ps      +1.0 ps      +1.0 ps      +1.0 ps
-``ring_out_data``  192    -0.1 ps      +0.1 ps      -0.1 ps      +0.0 ps
-``ring_out_frame`` 24     -0.1 ps      +0.0 ps      -0.1 ps      +0.1 ps
-``scan_in``        96     +1.0 ps      +1.0 ps      +0.9 ps      +1.1 ps
+``ring_out_data``  192    -0.1 ps      +0.1 ps      -0.1 ps      +0.1 ps
+``ring_out_frame`` 24     -0.1 ps      +0.0 ps      -0.1 ps      +0.0 ps
+``scan_in``        96     +1.0 ps      +1.0 ps      +1.0 ps      +1.0 ps
 ``scan_out``       96     -0.1 ps      +0.1 ps      -0.1 ps      +0.1 ps
 ================== ====== ============ ============ ============ ============
 

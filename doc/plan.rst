@@ -1292,8 +1292,9 @@ step at the end of both levels' detailed placement and of the slice's clock
 tree stage gave equal results in every pair of builds, and stays.
 
 One thread did not make the top's global route stage repeat either. In two
-builds of commit 673a9cd, every database, netlist, GDS and view of both
-levels was equal except the top's ``6_2_global_route.odb``, whose only
+builds of commit 673a9cd, and again in two builds of the release commit
+8d33682 (``runs/hashes-8d33682.txt``), every database, netlist, GDS and
+view of both levels was equal except the top's ``6_2_global_route.odb``, whose only
 difference is again the pattern index of the 27 diodes that the stage
 inserts (11 by the antenna repair and 16 at slice inputs). The slice's
 stage, with 6 diodes, was equal in every pair. The detailed route works out

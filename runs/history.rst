@@ -136,3 +136,15 @@ where release 1.1 read +0.309 ns. The ECO on it signed off at +0.507 ns
 (runs e03 and e04). The fall of the top's setup margin in release 1.1 was
 traced to the clock balance's later target after the SRAM repeaters and
 to another split of one long wire.
+
+Release 1.3 builds release 1.2's function from its own RTL, with spare
+cells at both levels and fixed thread counts. The first builds with spares
+showed five faults, each mended before the release build: a bank data
+input 0.001 ns short of hold (s26), a spare tie net that extracted open
+(t25), a profile SRAM hung on a clock gate's input net and 0.87 ns early
+(t25), a global router stop on a net across a profile SRAM (t26), and one
+net each over the capacitance and slew limits in sign-off (t27, t28). Pairs
+of builds side by side showed the mirroring at the end of the top's clock
+tree stage varying on one thread, which was removed, and the global route
+stage numbering its new diodes' access patterns in either order, which
+stays open. The record is ``runs/release-1.3.rst``.

@@ -138,7 +138,32 @@ s29, t27    0b97b4f   Both levels routed. The top failed ``electrical`` on one
 Result
 ======
 
-«RESULT»
+The tool's verdicts in the record run and in the release run::
+
+    SIGNOFF PASS channel_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS aggregator: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS channel_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS aggregator: 31 passed; not applicable: frozen, rebuilt, faults
+
+In the release run both ``record`` checks passed (20 of 20 figures). The
+slice's release DRC left out the kit's extra rules, as the command does for
+a release of over 10,000 cells; the full deck passed in s31. Every project
+check passed in the record run::
+
+    flat timing    setup func slow +0.392 ns, hold func fast +0.014 ns, every boundary item met, both modes
+    clock report   insertion 4.749 ns slow and 2.022 ns fast; skew 0.590 ns slow and 0.247 ns fast
+    cell counts    88,311 standard cells of the function, 1,782 spare cells, 643 tie cells of spares
+    hold buffers   top 5.97 %, slice 2.24 % of the function's area
+    spare reach    slice 189.9 um (limit 250), top 320.4 um (limit 350)
+    channels       plain channels 40.32 um
+    TopMetal2      91 lines, none wider than 5 um
+    clock slew     top 0.194 ns at the slow corner, slice 0.144 ns, limit 0.23 ns
+    antenna strict no gate over the limit in 31 rules
+    scan flush     every chain of both levels, 3,459 flops in the top's chain 0
+
+``make views`` gave every model arc within 0.1 ps of flat timing on the
+optimistic side (4,476 top arcs, 3,936 slice arcs), and both LEF checks
+passed. @@RELEASE_SCRIPTS@@
 
 Figures
 =======
@@ -174,4 +199,24 @@ from its ECO stage, and stays under the 10% limit.
 Open and unchecked
 ==================
 
-«OPEN»
+- The top's global route database differs between two builds of one
+  commit (access pattern index of its 27 diodes), so the done criterion of
+  equal databases at every stage is not met. Every later database, the GDS
+  and the views are equal. The fix found (a full pin access pass at the end
+  of the stage) changes the detailed route, and was not taken in.
+- The repeatability was shown by one pair of builds per commit. A step that
+  varies rarely, as the mirroring did in one of its first three pairs, can
+  still be hidden.
+- The top's spare reach is 350 um, not 250 um (plan section 6.5).
+- The smallest hold margins are thin: +0.011 ns in the slice, +0.014 ns
+  flat.
+- ``tb/pending`` was written after the release commit (four bench findings
+  that need a bench change). A release run of the slice with such a row was
+  seen to accept it, but the release runs of 8d33682 ran with the list
+  empty.
+- The tree part budgets (top tree 0.563 ns, slice tree 0.380 ns against
+  0.25 ns), the block size against the estimate of 80,000 cells, scalar
+  model arcs and metal density stay open as in release 1.2. The buffer
+  cause and power tables of the plan were not measured again.
+- No functional change was made with the spares, so their use by a metal
+  ECO is untried.

@@ -59,3 +59,6 @@ s29,2026-12-26,0b97b4f,channel_slice,signoff --record (empty build folder; SIGNO
 t27,2026-12-26,0b97b4f,aggregator,signoff --record (FAIL: electrical capacitance at place1382 302.5 fF; every project check passed),0.931,0.000,0.022,0,0,192905
 s30,2026-12-26,673a9cd,channel_slice,signoff --record (empty build folder; SIGNOFF PASS; databases equal to s28's by hash),0.256,0.000,0.011,0,0,328842
 t28,2026-12-26,673a9cd,aggregator,signoff --record (FAIL: electrical slew 2.586 ns at wire5501/A from _4411_),0.389,0.000,0.017,0,0,191954
+s31,2026-12-26,8d33682,channel_slice,signoff --record (empty build folder),0.256,0.000,0.011,0,0,328842
+t29,2026-12-26,8d33682,aggregator,signoff --record (empty build folder),0.392,0.000,0.020,0,0,191969
+s32,2026-12-26,8d33682,channel_slice,signoff --release (empty build folder),0.256,0.000,0.011,0,0,328842

@@ -28,7 +28,8 @@ In a build folder that started empty, on commit 8d33682, `make signoff
 SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS` for the slice (run s31) and the
 top (run t29), and every project check passed, the spare reach check
 included. `make views` followed, and `make signoff SIGNOFF_FLAGS=--release`
-@@RELEASE@@ A second build of the same commit
+gave `SIGNOFF PASS` at both levels again, with `record` at 20 of 20 (runs
+s32 and t30). A second build of the same commit
 beside it gave the same hash for every database, netlist, GDS (header dates
 aside) and view but one, the top's global route database
 (`runs/hashes-8d33682.txt`, plan section 12).
@@ -106,7 +107,9 @@ Open items (details in `doc/integration.rst`, section 13, and plan sections
   and hold for an `sg13g2_buf_4` at the pin.
 - **Not redone.** The buffer-cause table of plan section 6.4 and the power
   tables of plan section 10 give release 1.1's figures. Metal density is
-  not checked. @@DRC_NOTE@@
+  not checked. At the release the sign-off command left out the kit's extra
+  DRC rules for the slice, a block of over 10,000 cells (run s32); the full
+  deck passed on the same slice in s31.
 
 ## Targets
 
@@ -139,7 +142,7 @@ Runs are described in `runs/`.
 | TopMetal2 wide-line spacing | 5 um beside lines over 5 um | no line over 5 um (91 lines) | `make tm2-spacing`, run t29 |
 | DRC and LVS | clean | clean at both levels | sign-off `drc`, `lvs`, runs s31 and t29 |
 | Antenna rule, strict reading, merged top | ratio at most 200 | no gate over the limit in 31 rules | `make antenna-strict`, run t29 |
-| Timing models against flat timing | never better by over 5 ps | @@MODELS@@ | `make views` of the release build |
+| Timing models against flat timing | never better by over 5 ps | worst -0.1 ps over 8,412 arcs (top 4,476, slice 3,936), none optimistic by over 5 ps | `make views` of the release build |
 | Coverage and mutants | every line and branch, mutants caught | 100% of lines and branches at both levels; mutants 29 of 30 (all) and 19 of 20 (control) at the slice, 30 of 30 and 20 of 20 at the top | sign-off `coverage`, `mutants`, runs s31 and t29 |
 
 The slice's two surviving mutants, and why no test of the locked bench
