@@ -211,8 +211,8 @@ Open and unchecked
 - The smallest hold margins are thin: +0.011 ns in the slice, +0.014 ns
   flat.
 - ``tb/pending`` was written after the release commit (four bench findings
-  that need a bench change). A release run of the slice with such a row was
-  seen to accept it, but the release runs of 8d33682 ran with the list
+  that need a bench change). A release run of the slice with such a row
+  did not fail on it, but the release runs of 8d33682 ran with the list
   empty.
 - The tree part budgets (top tree 0.563 ns, slice tree 0.380 ns against
   0.25 ns), the block size against the estimate of 80,000 cells, scalar

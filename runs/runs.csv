@@ -62,3 +62,4 @@ t28,2026-12-26,673a9cd,aggregator,signoff --record (FAIL: electrical slew 2.586 
 s31,2026-12-26,8d33682,channel_slice,signoff --record (empty build folder),0.256,0.000,0.011,0,0,328842
 t29,2026-12-26,8d33682,aggregator,signoff --record (empty build folder),0.392,0.000,0.020,0,0,191969
 s32,2026-12-26,8d33682,channel_slice,signoff --release (empty build folder),0.256,0.000,0.011,0,0,328842
+t30,2026-12-26,8d33682,aggregator,signoff --release (empty build folder),0.392,0.000,0.020,0,0,191969

@@ -9,11 +9,12 @@ output scaler, trajectory sequencer and register ring). The specification is
 `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, and the
 datasheet for chip integration is `doc/integration.rst`.
 
-<img src="doc/images/aggregator_routed.png" alt="Routed top" width="480">
+<img src="doc/images/aggregator_spares.png" alt="Routed top with its spare groups" width="600">
 
-The picture shows the routed top of release 1.2: the four slices with
-their bank rows along the north and south edges, and the spine with the hub
-logic and the two profile SRAMs.
+The picture shows the routed top of release 1.3 (run t29): the four slices
+with their bank rows along the north and south edges, the spine with the
+hub logic and the two profile SRAMs, and the top's nine spare groups
+marked. `doc/images/channel_slice_spares.png` shows the slice's 18 groups.
 
 ## Status
 
@@ -21,8 +22,8 @@ logic and the two profile SRAMs.
 function of release 1.2, `OUT_SATURATED` included (interface section 3.3,
 plan section 11), from its own RTL, on the same outline, pins, floorplan,
 clocks, limits and targets, with spare cells at both levels (plan section
-6.5) and a build that gives the same databases every time (plan section
-12). The record is `runs/release-1.3.rst`.
+6.5) and a build whose thread counts are fixed so that it repeats (plan
+section 12). The record is `runs/release-1.3.rst`.
 
 In a build folder that started empty, on commit 8d33682, `make signoff
 SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS` for the slice (run s31) and the
@@ -102,7 +103,7 @@ Open items (details in `doc/integration.rst`, section 13, and plan sections
   read is not checked cycle by cycle, a clip against a clearing write in
   the same cycle is checked only through a sweep, and the slice's two
   surviving mutants (below). The rows were added after the release
-  commit; a release run with such a row was seen to accept it.
+  commit; a release run of the slice with such a row did not fail on it.
 - **Models.** The models' setup and hold arcs are scalar in the input slew
   and hold for an `sg13g2_buf_4` at the pin.
 - **Not redone.** The buffer-cause table of plan section 6.4 and the power
