@@ -163,7 +163,9 @@ check passed in the record run::
 
 ``make views`` gave every model arc within 0.1 ps of flat timing on the
 optimistic side (4,476 top arcs, 3,936 slice arcs), and both LEF checks
-passed. @@RELEASE_SCRIPTS@@
+passed. The release run ran every project check again on the same
+layout, and every one passed with the same figures (``make signoff``
+ended with status 0).
 
 Figures
 =======
