@@ -110,4 +110,11 @@ check_antennas -report_file $reports/6_2_antennas.txt
 estimate_parasitics -global_routing
 report_timing_summary 6_2_global_route
 
+# Pin access
+# A full pass numbers the access patterns of every pin afresh. The diodes
+# that the repairs above insert otherwise keep the patterns of the
+# router's incremental passes, whose index differed between two builds of
+# the top on identical inputs, on one thread too (plan section 12).
+pin_access
+
 write_db $out/6_2_global_route.odb
