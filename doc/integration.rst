@@ -23,13 +23,13 @@ This datasheet covers release 1.3, the next base layout of the block. It is
 built from the RTL that includes ``OUT_SATURATED``, bit 2 of the top's
 ``STATUS`` register (interface specification, section 3.3), which release
 1.2 added. Both levels hold spare cells (section 12), and two builds of one
-commit give the same databases but for the one given in section 13 (plan,
-section 12). Release 1.2 was commit c32945e, whose top was built by an ECO
-on the routed top of release 1.1 (``runs/release-1.2.rst``).
+commit give the same databases at every stage (plan, section 12). Release
+1.2 was commit c32945e, whose top was built by an ECO on the routed top of
+release 1.1 (``runs/release-1.2.rst``).
 
-Release 1.3 was built and signed off on commit 8d33682, and its record is
+Release 1.3 was built and signed off on commit 5334189, and its record is
 ``runs/release-1.3.rst``. Figures measured on a layout are taken from the
-signed-off runs t29 (top) and s31 (slice) of that build, and the figures of
+signed-off runs t31 (top) and s33 (slice) of that build, and the figures of
 the views from ``make views`` of the same build. Each table of such figures
 names its run.
 
@@ -126,12 +126,12 @@ The measured figures are given below. Power is that of the bench run
 =========================================== ========= ====== =====
 Figure                                      Value     Limit  Run
 =========================================== ========= ====== =====
-Static IR drop, top, ``VDD``                0.060%    1.5%   t29
-Static IR drop, top, ``VSS``                0.057%    1.5%   t29
-Static IR drop, slice, ``VDD``              0.040%    1.5%   s31
-Static IR drop, slice, ``VSS``              0.049%    1.5%   s31
-Power of the block                          58.0 mW          t29
-Power of one slice, included above          12.2 mW          s31
+Static IR drop, top, ``VDD``                0.060%    1.5%   t31
+Static IR drop, top, ``VSS``                0.057%    1.5%   t31
+Static IR drop, slice, ``VDD``              0.040%    1.5%   s33
+Static IR drop, slice, ``VSS``              0.049%    1.5%   s33
+Power of the block                          58.0 mW          t31
+Power of one slice, included above          12.2 mW          s33
 =========================================== ========= ====== =====
 
 5 Routing layers
@@ -144,18 +144,18 @@ Chip signals reach the pins from outside the outline, on Metal3 at the west
 and east edges and on Metal4 at the south edge.
 
 The top's own signal wire length by layer is given below (sign-off, run
-t29).
+t31).
 
 =========== ===================== =====
 Layer       Wire length (um)      Run
 =========== ===================== =====
-Metal1      0                     t29
-Metal2      164,532               t29
-Metal3      513,658               t29
-Metal4      192,481               t29
-Metal5      417,177               t29
-TopMetal1   3,062                 t29
-TopMetal2   0                     t29
+Metal1      0                     t31
+Metal2      164,532               t31
+Metal3      513,658               t31
+Metal4      192,481               t31
+Metal5      417,177               t31
+TopMetal1   3,062                 t31
+TopMetal2   0                     t31
 =========== ===================== =====
 
 6 Clocks
@@ -194,13 +194,13 @@ clock pins of the block, slices included.
 ========================================= =========== =========== =========== =====
 Figure                                    Slow        Typ         Fast        Run
 ========================================= =========== =========== =========== =====
-Mean arrival at the top's registers       4.362 ns    2.752 ns    1.879 ns    t29
-Earliest sink, flat                       4.159 ns                1.775 ns    t29
-Latest sink, flat                         4.749 ns                2.022 ns    t29
-Mean arrival over all sinks, flat         4.472 ns                1.923 ns    t29
-Skew over all sinks, flat                 0.590 ns                0.247 ns    t29
-Skew of the top's tree alone, flat        0.563 ns                0.244 ns    t29
-Worst clock-path slew in the top                      66.9 ps                 t29
+Mean arrival at the top's registers       4.362 ns    2.752 ns    1.879 ns    t31
+Earliest sink, flat                       4.159 ns                1.775 ns    t31
+Latest sink, flat                         4.749 ns                2.022 ns    t31
+Mean arrival over all sinks, flat         4.472 ns                1.923 ns    t31
+Skew over all sinks, flat                 0.590 ns                0.247 ns    t31
+Skew of the top's tree alone, flat        0.563 ns                0.244 ns    t31
+Worst clock-path slew in the top                      66.9 ps                 t31
 ========================================= =========== =========== =========== =====
 
 The views' clock insertion file (section 11) is timed without a driver on
@@ -223,7 +223,7 @@ The ring clock figures are given below.
 ========================================= =========== =========== =========== =====
 Figure                                    Slow        Typ         Fast        Run
 ========================================= =========== =========== =========== =====
-Mean arrival at the top's registers       1.931 ns    1.204 ns    0.797 ns    t29
+Mean arrival at the top's registers       1.931 ns    1.204 ns    0.797 ns    t31
 ========================================= =========== =========== =========== =====
 
 7 Resets
@@ -278,10 +278,10 @@ The chain lengths are given below, counted in scan flops.
 ======= ============ ============ ============ ========== ==========
 Chain   Clock        Top segment  Each slice   Total      Run
 ======= ============ ============ ============ ========== ==========
-0       ``clk``      411          762          3,459      t29, s31
-1       ``clk``      411          762          3,459      t29, s31
-2       ``clk``      410          762          3,458      t29, s31
-3       ``ring_clk`` 242          62           490        t29, s31
+0       ``clk``      411          762          3,459      t31, s33
+1       ``clk``      411          762          3,459      t31, s33
+2       ``clk``      410          762          3,458      t31, s33
+3       ``ring_clk`` 242          62           490        t31, s33
 ======= ============ ============ ============ ========== ==========
 
 9 Port budgets
@@ -349,16 +349,16 @@ levels' netlists and parasitics together.
 ================== ================== ========= ========= =====
 Mode and corner    Timing             Setup     Hold      Run
 ================== ================== ========= ========= =====
-``func``, slow     hierarchical       +0.392 ns +0.083 ns t29
-``func``, typ      hierarchical       +3.043 ns +0.056 ns t29
-``func``, fast     hierarchical       +3.665 ns +0.020 ns t29
-``shift``, slow    hierarchical       +5.045 ns +0.083 ns t29
-``shift``, typ     hierarchical       +6.602 ns +0.056 ns t29
-``shift``, fast    hierarchical       +7.431 ns +0.020 ns t29
-``func``, slow     flat               +0.392 ns +0.083 ns t29
-``func``, fast     flat               +3.712 ns +0.014 ns t29
-``shift``, slow    flat               +5.045 ns +0.083 ns t29
-``shift``, fast    flat               +7.431 ns +0.014 ns t29
+``func``, slow     hierarchical       +0.392 ns +0.083 ns t31
+``func``, typ      hierarchical       +3.043 ns +0.056 ns t31
+``func``, fast     hierarchical       +3.665 ns +0.020 ns t31
+``shift``, slow    hierarchical       +5.045 ns +0.083 ns t31
+``shift``, typ     hierarchical       +6.602 ns +0.056 ns t31
+``shift``, fast    hierarchical       +7.431 ns +0.020 ns t31
+``func``, slow     flat               +0.392 ns +0.083 ns t31
+``func``, fast     flat               +3.712 ns +0.014 ns t31
+``shift``, slow    flat               +5.045 ns +0.083 ns t31
+``shift``, fast    flat               +7.431 ns +0.014 ns t31
 ================== ================== ========= ========= =====
 
 11 Views
@@ -464,7 +464,7 @@ both modes and writes the error of each (``<level>_model_error.txt``), and
 it fails where an arc reads better than flat timing by more than 5 ps. On
 the models of release 1.0 it failed on 2,256 slice arcs and 1,804 top arcs,
 by up to 0.254 ns. The error of the top's models by interface group is given
-below (``make views`` of the release build, on runs s31 and t29). A positive
+below (``make views`` of the release build, on runs s33 and t31). A positive
 error is pessimistic.
 
 ================== ====== ============ ============ ============ ============
@@ -556,7 +556,7 @@ The items below are open at the runs named in this datasheet.
      - Effect on the chip
    * - The top's tree alone spreads 0.563 ns at the slow corner, and each
        slice's tree 0.380 ns, against the plan's part budgets of 0.25 ns
-       (section 6.1, run t29). The flat skew over all sinks, 0.590 ns, meets
+       (section 6.1, run t31). The flat skew over all sinks, 0.590 ns, meets
        its limit of 0.8 ns.
      - None at the pins. The port budgets count from the mean arrival.
    * - No capture mode is signed off. A capture cycle with ``scan_mode``
@@ -587,12 +587,6 @@ The items below are open at the runs named in this datasheet.
        copy by name in a merge. Both copies are the kit's layout, under
        other subcell names.
      - None on geometry.
-   * - The top's global route database (stage ``6_2``) is not equal
-       between two builds of one commit. The access pattern index of its
-       27 antenna diodes differs, while every later database, the GDS and
-       the views are equal (plan, section 12.1).
-     - None on the GDS or the views, which were equal between the two
-       builds.
    * - A read of ``STATUS`` is specified to show ``OUT_SATURATED`` 12
        ``ring_clk`` cycles after the edge that sets it (interface section
        3.2); no test checks that bound cycle by cycle.

@@ -505,7 +505,7 @@ multiplexer to hold its value. The clock trees hold more cells than before
 SRAMs and the top's ECO parts, section 7), and the top more hold cells, which the gated subtrees' arrivals need
 (section 7.3).
 
-In release 1.3 (run t29), built from the RTL with ``OUT_SATURATED``, the
+In release 1.3 (run t31), built from the RTL with ``OUT_SATURATED``, the
 block holds 88,311 standard cells of the function as placed, the top's own
 8,959 and each slice 19,838, and besides them 1,782 spare cells and 643 tie
 cells that drive spare pins alone (section 6.5).
@@ -530,27 +530,39 @@ placed for release 1.0.1, the 2,792 tie cells become 514 at scan stitching.
 ``tools/buffer_causes.tcl`` traces every buffer, inverter and delay cell of
 a final layout back through the stage databases to the stage and command
 that made it. The table gives the counts of release 1.0.1, as rebuilt from
-commit 8cc26f4, and of release 1.1 (runs s17 and t20; the slice's cell counts
-of run s20 equal those of s17), for one slice and for the top's own cells. At the
-top, the clock tree's count includes the repeaters round the profile SRAMs
-and the ring clock's port buffers.
+commit 8cc26f4, of release 1.1 (runs s17 and t20; the slice's cell counts
+of run s20 equal those of s17) and of release 1.3 (the second build of
+commit 5334189, whose databases equal those of runs s33 and t31), for one
+slice and for the top's own cells. At the top, the clock tree's count
+includes the repeaters round the profile SRAMs and the ring clock's port
+buffers. Spare cells are not counted.
 
-=============================================== ======== ======== ======== ========
-Cause                                           Slice    Slice    Top      Top
-                                                1.0.1    1.1      1.0.1    1.1
-=============================================== ======== ======== ======== ========
-Synthesis inverters                             1,941    1,948    770      402
-Timing-driven global placement                  1,004    976      804      446
-Port buffers                                    163      163      190      190
-Electrical repair at placement                  471      491      266      345
-Clock tree                                      722      764      409      798
-Hold repair at the clock tree stage             423      413      365      455
-Hold repair at global route                     6        15       8        33
-Hold repair in the top's ECO                    -        -        0        177
-Wire length and slew repair after global route  833      0        1,986    1,107
-Setup repair after global route                 3        0        0        0
-Total                                           5,566    4,770    4,798    3,953
-=============================================== ======== ======== ======== ========
+=============================================== ======== ======== ======== ======== ======== ========
+Cause                                           Slice    Slice    Slice    Top      Top      Top
+                                                1.0.1    1.1      1.3      1.0.1    1.1      1.3
+=============================================== ======== ======== ======== ======== ======== ========
+Synthesis inverters                             1,941    1,948    1,948    770      402      412
+Timing-driven global placement                  1,004    976      976      804      446      473
+Port buffers                                    163      163      163      190      190      190
+Electrical repair at placement                  471      491      491      266      345      352
+Clock tree                                      722      764      760      409      798      804
+Hold repair at the clock tree stage             423      413      414      365      455      551
+Hold repair at global route                     6        15       27       8        33       120
+Hold repair in the top's ECO                    -        -        -        0        177      27
+Slew repair in the top's ECO                    -        -        -        -        -        1
+Wire length and slew repair after global route  833      0        0        1,986    1,107    1,120
+Setup repair after global route                 3        0        0        0        0        0
+Total                                           5,566    4,770    4,779    4,798    3,953    4,050
+=============================================== ======== ======== ======== ======== ======== ========
+
+In release 1.3 the top's electrical repair at placement counts the one
+buffer that the timing-driven global placement's own repair kept. The
+slice's hold repair at global route reads 0.08 ns of uncertainty at the
+banks' clock pins since release 1.3 (``macro_hold_uncertainty``, run s27
+in ``runs/release-1.3.rst``), which takes its count from 15 to 27. The top
+holds 551 and 120 hold cells from its clock tree and global route stages
+against 455 and 33 in release 1.1, and 27 from its ECO against 177; its
+total of 698 was not traced further to its causes.
 
 Sign-off holds the Liberty and SDC limits and the Liberty fanout limit, and
 no wire length. The repair after global route split every wire longer than
@@ -565,7 +577,8 @@ setup +0.679 ns, 700 um 815 and +0.942 ns, 1,000 um 430 and +0.244 ns,
 The electrical repair at placement runs with margins of 10% on slew and
 capacitance. Repeated on the same placement without them, it makes 5
 fewer buffers in the slice and 70 fewer at the top, 66 of them on the
-parameter bus. A layout without them (run s14) left a bank SRAM input over
+parameter bus (release 1.3: 5 and 73, all 72 capacitance buffers among
+them). A layout without them (run s14) left a bank SRAM input over
 its slew limit in sign-off, so they stay. Each macro input that the
 placement estimate reads over 0.40 ns now gets a buffer of its own (16 in
 the slice, one at the top; run s15). The top holds more hold cells than
@@ -916,50 +929,51 @@ input capture and ring rows in each slice and every gate of the top.
 
 The tables below give the workload power at the typical corner by the
 sign-off's power check, before (release 1.0.1, whose figures equal those of
-release 1.0) and after the changes of release 1.1 (runs s17 and t17). ``tools/power_table.tcl``
-shares out the sign-off's per-instance power: each register group takes its
-flops, and each cell of the clock network is shared among the groups below
-it in the tree in proportion to the flops of each that it clocks. The power
-check's window is the whole workload run, about two thirds of which is the
-configuration before the sustained stream. The full tables are
-``runs/power/``.
+release 1.0) and after the changes of release 1.1 (runs s17 and t17), and
+for release 1.3 (runs s33 and t31), which adds the ``OUT_SATURATED`` flag
+and the spare cells. ``tools/power_table.tcl`` shares out the sign-off's
+per-instance power: each register group takes its flops, and each cell of
+the clock network is shared among the groups below it in the tree in
+proportion to the flops of each that it clocks. The power check's window is
+the whole workload run, about two thirds of which is the configuration
+before the sustained stream. The full tables are ``runs/power/``.
 
 By the sign-off's own groups, in mW:
 
-=================== ======== ======== ======== ======== ======== ========
-Group               Slice    Slice    Top own  Top own  Block    Block
-                    1.0.1    1.1      1.0.1    1.1      1.0.1    1.1
-=================== ======== ======== ======== ======== ======== ========
-Clock network       7.27     4.39     8.36     4.39     37.43    21.94
-Sequential          6.17     5.71     6.23     3.19     30.92    26.02
-Combinational       1.98     1.80     2.03     1.75     9.94     8.95
-SRAMs               0.34     0.34     0.01     0.01     1.39     1.39
-Total               15.76    12.24    16.63    9.34     79.68    58.30
-=================== ======== ======== ======== ======== ======== ========
+=================== ======== ======== ======== ======== ======== ======== ======== ======== ========
+Group               Slice    Slice    Slice    Top own  Top own  Top own  Block    Block    Block
+                    1.0.1    1.1      1.3      1.0.1    1.1      1.3      1.0.1    1.1      1.3
+=================== ======== ======== ======== ======== ======== ======== ======== ======== ========
+Clock network       7.27     4.39     4.37     8.36     4.39     4.14     37.43    21.94    21.61
+Sequential          6.17     5.71     5.71     6.23     3.19     3.18     30.92    26.02    26.01
+Combinational       1.98     1.80     1.81     2.03     1.75     1.80     9.94     8.95     9.03
+SRAMs               0.34     0.34     0.34     0.01     0.01     0.01     1.39     1.39     1.39
+Total               15.76    12.24    12.23    16.63    9.34     9.13     79.68    58.30    58.04
+=================== ======== ======== ======== ======== ======== ======== ======== ======== ========
 
 By unit, flops with their share of the clock network, in mW:
 
-============================= ======= ======= ============================================
-Unit                          1.0.1   1.1     Change
-============================= ======= ======= ============================================
-Slice banks (4)               3.05    2.11    tree cells; write data gated by window
-Slice interpolator            1.77    1.46    tree cells
-Slice pair registers          1.69    1.30    tree cells; gated in 1.0 already
-Slice NCO                     1.40    1.08    tree cells; phases gated in 1.0 already
-Slice rotator                 1.13    0.93    tree cells
-Slice beam gain               0.74    0.61    tree cells
-Slice input capture           0.87    0.53    latest samples, frame and index gated
-Slice ring node               0.24    0.14    held words and packet registers gated
-Top scaler                    1.98    0.49    scaled, lane and output registers gated
-Top crossbar                  1.82    1.63    loads every cycle, tree cells
-Top port results              1.61    0.38    gated, slot 7 of each port
-Top SRAM read data            1.40    1.32    loads every cycle, tree cells
-Top output data               1.36    0.16    gated, once per port interval
-Top profile SRAM registers    1.41    0.24    write data and address gated
-Top parameter data            0.68    0.08    gated, on each emitted step
-Top ring controller           0.70    0.38    held words and packet registers gated
-Top port sums (4)             1.68    1.49    load in 99.4% of stream cycles, ungated
-============================= ======= ======= ============================================
+============================= ======= ======= ======= ============================================
+Unit                          1.0.1   1.1     1.3     Change
+============================= ======= ======= ======= ============================================
+Slice banks (4)               3.05    2.11    2.07    tree cells; write data gated by window
+Slice interpolator            1.77    1.46    1.46    tree cells
+Slice pair registers          1.69    1.30    1.35    tree cells; gated in 1.0 already
+Slice NCO                     1.40    1.08    1.04    tree cells; phases gated in 1.0 already
+Slice rotator                 1.13    0.93    0.93    tree cells
+Slice beam gain               0.74    0.61    0.61    tree cells
+Slice input capture           0.87    0.53    0.53    latest samples, frame and index gated
+Slice ring node               0.24    0.14    0.14    held words and packet registers gated
+Top scaler                    1.98    0.49    0.50    scaled, lane and output registers gated
+Top crossbar                  1.82    1.63    1.56    loads every cycle, tree cells
+Top port results              1.61    0.38    0.37    gated, slot 7 of each port
+Top SRAM read data            1.40    1.32    1.26    loads every cycle, tree cells
+Top output data               1.36    0.16    0.18    gated, once per port interval
+Top profile SRAM registers    1.41    0.24    0.23    write data and address gated
+Top parameter data            0.68    0.08    0.09    gated, on each emitted step
+Top ring controller           0.70    0.38    0.34    held words and packet registers gated
+Top port sums (4)             1.68    1.49    1.47    load in 99.4% of stream cycles, ungated
+============================= ======= ======= ======= ============================================
 
 Three changes account for the 21.38 mW that the block saves: the clock
 gates on the register groups of section 10.1, which take the top's own
@@ -1264,13 +1278,24 @@ Synthesis (Yosys)                           4       netlists equal at this count
 Floorplan, grid, placement, spares, tree    1       the mirroring that ended the top's clock tree
                                                     stage gave 3,087 or 3,086 cells at 4 threads
 Global route stage                          1       the new diodes' access patterns were numbered
-                                                    in either order at 8 threads
+                                                    in either order at 8 threads, and at the top
+                                                    on 1 too until a full pin access pass ended
+                                                    the stage
 Detailed route, top's ECO stage             8       results equal at this count
 Extraction inside a stage                   1       as the stage that starts it
 Fill and final stage                        1       as the placement stages
 Slice abstract, timing models, views        4       results equal at this count
 GDS stream (KLayout)                        1       single-threaded
 =========================================== ======= ==================================================
+
+In run time, one thread costs most in the global route stage's two pin
+access passes: 3.0 minutes each in the slice and 1.7 to 1.8 at the top,
+where eight threads took about 0.6 minutes for the slice's (stage logs of
+the build of 5334189 and of earlier builds on eight threads). In the build
+of 5334189 the slice's global route stage took 12.3 minutes and the top's
+8.8, the slice reached its GDS 18 minutes after the start and the top 26
+minutes after the slice, and ``make signoff`` on an empty build folder took
+about 95 minutes in all.
 
 The mirroring figures are those of release 1.2 (``runs/release-1.2.rst``).
 Two builds of commit 11a333e, side by side, matched at every stage of both
@@ -1292,20 +1317,27 @@ step at the end of both levels' detailed placement and of the slice's clock
 tree stage gave equal results in every pair of builds, and stays.
 
 One thread did not make the top's global route stage repeat either. In two
-builds of commit 673a9cd, and again in two builds of the release commit
-8d33682 (``runs/hashes-8d33682.txt``), every database, netlist, GDS and
-view of both levels was equal except the top's ``6_2_global_route.odb``, whose only
+builds of commit 673a9cd, and again in two builds of commit 8d33682
+(``runs/hashes-8d33682.txt``), every database, netlist, GDS and view of
+both levels was equal except the top's ``6_2_global_route.odb``, whose only
 difference is again the pattern index of the 27 diodes that the stage
 inserts (11 by the antenna repair and 16 at slice inputs). The slice's
 stage, with 6 diodes, was equal in every pair. The detailed route works out
-pin access again, so the next database and all later ones were equal. A
-full ``pin_access`` pass at the end of the stage made two runs of the top's
-stage equal, but it also changed the detailed route that follows, so it
-was not taken into release 1.3 (section 12.1).
+pin access again, so the next database and all later ones were equal.
+
+The stage therefore ends with a full ``pin_access`` pass, which numbers the
+access patterns of every pin afresh (commit 5334189). It costs 3.0 minutes
+in the slice and 1.8 minutes at the top, on one thread. Two builds of
+5334189, side by side from empty build folders, gave the same hash for
+every stage database and netlist of both levels, the slice abstract, both
+GDS files (header dates aside) and every view (``runs/hashes-5334189.txt``).
+The pass changes what the global route database holds, not the layout:
+both levels' final DEF files are equal to those of the builds of 8d33682,
+and sign-off read the same figures (runs s33 and t31 against s31 and t29).
 
 12.1 Open
 ---------
 
-The top's global route database is not yet equal between builds. The full
-pin access pass at the end of the stage is the fix to take, once two whole
-builds with it have been compared and signed off.
+The repeatability was shown by one pair of builds per commit. A step that
+varies rarely, as the mirroring did in one of its first three pairs, can
+still be hidden.

@@ -137,14 +137,18 @@ where release 1.1 read +0.309 ns. The ECO on it signed off at +0.507 ns
 traced to the clock balance's later target after the SRAM repeaters and
 to another split of one long wire.
 
-Release 1.3 builds release 1.2's function from its own RTL, with spare
-cells at both levels and fixed thread counts. The first builds with spares
-showed five faults, each mended before the release build: a bank data
-input 0.001 ns short of hold (s26), a spare tie net that extracted open
-(t25), a profile SRAM hung on a clock gate's input net and 0.87 ns early
-(t25), a global router stop on a net across a profile SRAM (t26), and one
-net each over the capacitance and slew limits in sign-off (t27, t28). Pairs
-of builds side by side showed the mirroring at the end of the top's clock
-tree stage varying on one thread, which was removed, and the global route
-stage numbering its new diodes' access patterns in either order, which
-stays open. The record is ``runs/release-1.3.rst``.
+Release 1.3 builds release 1.2's function from its own RTL, with spare cells
+at both levels and fixed thread counts. The first builds with spares showed
+five faults, each mended before the release build: a bank data input 0.001
+ns short of hold (s26), a spare tie net that extracted open (t25), a profile
+SRAM hung on a clock gate's input net and 0.87 ns early (t25), a global
+router stop on a net across a profile SRAM (t26), and one net each over the
+capacitance and slew limits in sign-off (t27, t28). Pairs of builds side by
+side showed the mirroring at the end of the top's clock tree stage varying
+on one thread, which was removed, and the top's global route stage numbering
+its new diodes' access patterns in either order. The first release build
+(runs s31, t29, s32 and t30, commit 8d33682) signed off but left that one
+database unequal. A full pin access pass at the end of the stage made every
+result of two builds equal without changing the layout, and the release was
+built and signed off again on commit 5334189 (runs s33, t31, s34 and t32).
+The record is ``runs/release-1.3.rst``.

@@ -1,5 +1,5 @@
 =====================================================
-Release 1.3: runs s31, t29, s32 and t30
+Release 1.3: runs s33, t31, s34 and t32
 =====================================================
 
 Run
@@ -10,7 +10,7 @@ release 1.2 from its own RTL, on the same outline, pins, floorplan, clocks,
 limits and targets, with spare cells at both levels and a build that gives
 the same databases every time.
 
-The build folder started empty, and on commit 8d33682::
+The build folder started empty, and on commit 5334189::
 
     make signoff SIGNOFF_FLAGS=--record
     make views
@@ -50,7 +50,7 @@ cells and their outputs stay open. The picture below shows the top with its nine
 .. image:: ../doc/images/aggregator_spares.png
    :width: 600
 
-The project checks of run t29 read the spares as below::
+The project checks of run t31 read the spares as below::
 
     PASS spare groups channel_slice: 18 groups, 54 placed spare flops, groups without a flop: none
     PASS spare reach channel_slice: worst 189.9 um from bank\[0\].u_delay_bank.read_data\[0\]_reg to spare_banks1_0, 0 of 2348 registers over 250.0 um
@@ -84,19 +84,25 @@ Commit      Result of the pair
             ended the stage gave 3,254 and 3,253 cells on one thread
 673a9cd     79 of 80 items equal, every view included; the top's global
             route database differs (``runs/hashes-673a9cd.txt``)
-8d33682     the release commit: the same, 6_2 of the top alone differs
+8d33682     the first release build: the same, 6_2 of the top alone differs
             (``runs/hashes-8d33682.txt``)
+5334189     the release commit: every item equal, 80 of 80
+            (``runs/hashes-5334189.txt``)
 =========== ==================================================================
 
-The database that still differs holds the same placement, routing guides
-and preferred access points in both builds. Its only difference is the
-access pattern index of the 27 antenna diodes that the stage inserts,
-whose two patterns (R0 and MX) are numbered in either order, even on one
-thread. The detailed route works out pin access again, so the next
-database and every later one, the GDS and the views are equal. A full
-``pin_access`` pass at the end of the stage made two runs of the top's
-stage equal (both d7e3050104fe365d), but it also changed the detailed route
-after it, so it was left for the next release.
+In the pairs of 673a9cd and 8d33682 the database that differed held the
+same placement, routing guides and preferred access points in both builds.
+Its only difference was the access pattern index of the 27 antenna diodes
+that the top's global route stage inserts, whose two patterns (R0 and MX)
+were numbered in either order, even on one thread. Commit 5334189 ends the
+stage with a full ``pin_access`` pass, which numbers every pin's patterns
+afresh; it costs 3.0 minutes in the slice and 1.8 at the top. The pass
+changes the global route databases of both levels but not the layout: the
+final DEF files of 5334189 equal those of 8d33682 at both levels, and so
+do the netlists, the slice abstract, both GDS files (header dates aside)
+and every view: of the 80 items, only the nine databases from global route
+on differ from the builds of 8d33682. Every sign-off figure and project
+check figure of runs s33 and t31 equals those of s31 and t29.
 
 
 Runs that led here
@@ -132,6 +138,11 @@ s29, t27    0b97b4f   Both levels routed. The top failed ``electrical`` on one
                       tree stage gave 3,254 and 3,253 cells in the two builds, at
                       one thread, and was removed (673a9cd). The ECO stage now
                       raises every driver over 0.26 pF (4b4a94c).
+s31, t29,   8d33682   The first release build. Record and release runs gave SIGNOFF
+s32, t30              PASS at both levels, and every project check passed, but the
+                      second build's top global route database differed
+                      (``runs/hashes-8d33682.txt``). A full pin access pass now
+                      ends the stage (5334189), and the release was built again.
 =========== ========= ================================================================
 
 
@@ -147,7 +158,7 @@ The tool's verdicts in the record run and in the release run::
 
 In the release run both ``record`` checks passed (20 of 20 figures). The
 slice's release DRC left out the kit's extra rules, as the command does for
-a release of over 10,000 cells; the full deck passed in s31. Every project
+a release of over 10,000 cells; the full deck passed in s33. Every project
 check passed in the record run::
 
     flat timing    setup func slow +0.392 ns, hold func fast +0.014 ns, every boundary item met, both modes
@@ -173,7 +184,7 @@ Figures
 The figures of the release build against release 1.2 are given below.
 
 =========================================== ============== ==============
-Figure                                      1.2 (s24, e03) 1.3 (s31, t29)
+Figure                                      1.2 (s24, e03) 1.3 (s33, t31)
 =========================================== ============== ==============
 Top setup, slice by its model               +0.507 ns      +0.392 ns
 Top hold                                    +0.027 ns      +0.020 ns
@@ -201,24 +212,19 @@ from its ECO stage, and stays under the 10% limit.
 Open and unchecked
 ==================
 
-- The top's global route database differs between two builds of one
-  commit (access pattern index of its 27 diodes), so the done criterion of
-  equal databases at every stage is not met. Every later database, the GDS
-  and the views are equal. The fix found (a full pin access pass at the end
-  of the stage) changes the detailed route, and was not taken in.
 - The repeatability was shown by one pair of builds per commit. A step that
   varies rarely, as the mirroring did in one of its first three pairs, can
   still be hidden.
 - The top's spare reach is 350 um, not 250 um (plan section 6.5).
 - The smallest hold margins are thin: +0.011 ns in the slice, +0.014 ns
   flat.
-- ``tb/pending`` was written after the release commit (four bench findings
-  that need a bench change). A release run of the slice with such a row
-  did not fail on it, but the release runs of 8d33682 ran with the list
-  empty.
+- ``tb/pending`` lists four bench findings that need a bench change; the
+  release runs of 5334189 ran with these rows.
 - The tree part budgets (top tree 0.563 ns, slice tree 0.380 ns against
   0.25 ns), the block size against the estimate of 80,000 cells, scalar
   model arcs and metal density stay open as in release 1.2. The buffer
-  cause and power tables of the plan were not measured again.
+  cause and power tables of the plan (sections 6.4 and 10.2) were measured
+  again on this build; the clock gates' load shares are those of release
+  1.1's RTL.
 - No functional change was made with the spares, so their use by a metal
   ECO is untried.

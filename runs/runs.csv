@@ -63,3 +63,7 @@ s31,2026-12-26,8d33682,channel_slice,signoff --record (empty build folder),0.256
 t29,2026-12-26,8d33682,aggregator,signoff --record (empty build folder),0.392,0.000,0.020,0,0,191969
 s32,2026-12-26,8d33682,channel_slice,signoff --release (empty build folder),0.256,0.000,0.011,0,0,328842
 t30,2026-12-26,8d33682,aggregator,signoff --release (empty build folder),0.392,0.000,0.020,0,0,191969
+s33,2026-12-26,5334189,channel_slice,signoff --record (empty build folder; two builds equal at every item),0.256,0.000,0.011,0,0,328842
+t31,2026-12-26,5334189,aggregator,signoff --record (empty build folder; two builds equal at every item),0.392,0.000,0.020,0,0,191969
+s34,2026-12-26,5334189,channel_slice,signoff --release (empty build folder),0.256,0.000,0.011,0,0,328842
+t32,2026-12-26,5334189,aggregator,signoff --release (empty build folder),0.392,0.000,0.020,0,0,191969

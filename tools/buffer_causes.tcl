@@ -32,7 +32,7 @@
 #   6_2_global_route        repair_design, repair_timing -setup and -hold,
 #                           with the names above; the balance on the global
 #                           routes: clkbalance_*
-#   6_3_1_eco (top)         eco.tcl: eco_hold<N>, eco_clock<N>
+#   6_3_1_eco (top)         eco.tcl: eco_hold<N>, eco_clock<N>, eco_slew<N>
 #
 # A cell that no rule covers is listed by stage and name prefix, the report
 # is written, and the script fails.
@@ -230,6 +230,7 @@ set rules [list \
     6_2_global_route {^hold\d+$}        "hold repair after global route"    "repair_timing -hold (global_route)" \
     6_3_1_eco        {^eco_hold\d+$}    "ECO hold"                          "eco.tcl insert_buffer" \
     6_3_1_eco        {^eco_clock\d+$}   "clock tree, ECO parts"             "eco.tcl insert_buffer" \
+    6_3_1_eco        {^eco_slew\d+$}    "ECO slew"                          "eco.tcl insert_buffer" \
 ]
 set clock_class   "clock tree, other cell on a clock net"
 set clock_command "clock_tree_synthesis -repair_clock_nets, repair_clock_inverters"

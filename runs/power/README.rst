@@ -1,6 +1,6 @@
-======================================
-Power tables of releases 1.0.1 and 1.1
-======================================
+==============================================
+Power tables of releases 1.0.1, 1.1 and 1.3
+==============================================
 
 Generated files, each with the command that wrote it:
 
@@ -14,6 +14,10 @@ Generated files, each with the command that wrote it:
 - ``aggregator_t20.txt``: ``tools/power_table.tcl`` on the sign-off output
   of run t20 (release 1.1, with the top's clock repeaters). The slice of
   run s20 has the figures of s17.
+- ``channel_slice_s33.txt`` and ``aggregator_t31.txt``:
+  ``tools/power_table.tcl`` on the sign-off output of runs s33 and t31
+  (release 1.3, commit 5334189). The spare flops stand as groups of their
+  own, named ``spare_*``, with no power at this precision.
 - ``load_shares_1.1.txt``: ``tools/load_shares.py`` on the RTL of release 1.1,
   the bench's workload run. Each gate's share of cycles with its enable
   high, over the whole run and over the sustained stream alone.
@@ -21,3 +25,5 @@ Generated files, each with the command that wrote it:
 Each table was written with ``SHARES=runs/power/load_shares_1.1.txt``. A
 register group of release 1.0.1 behind one of its 25 slice gates shows the
 share of the same gate in release 1.1, whose enable is unchanged.
+The tables of release 1.3 read the same shares, measured on the RTL of
+release 1.1; they were not measured again on release 1.3's RTL.

@@ -11,7 +11,7 @@ datasheet for chip integration is `doc/integration.rst`.
 
 <img src="doc/images/aggregator_spares.png" alt="Routed top with its spare groups" width="600">
 
-The picture shows the routed top of release 1.3 (run t29): the four slices
+The picture shows the routed top of release 1.3 (run t31): the four slices
 with their bank rows along the north and south edges, the spine with the
 hub logic and the two profile SRAMs, and the top's nine spare groups
 marked. `doc/images/channel_slice_spares.png` shows the slice's 18 groups.
@@ -25,15 +25,14 @@ clocks, limits and targets, with spare cells at both levels (plan section
 6.5) and a build whose thread counts are fixed so that it repeats (plan
 section 12). The record is `runs/release-1.3.rst`.
 
-In a build folder that started empty, on commit 8d33682, `make signoff
-SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS` for the slice (run s31) and the
-top (run t29), and every project check passed, the spare reach check
+In a build folder that started empty, on commit 5334189, `make signoff
+SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS` for the slice (run s33) and the
+top (run t31), and every project check passed, the spare reach check
 included. `make views` followed, and `make signoff SIGNOFF_FLAGS=--release`
 gave `SIGNOFF PASS` at both levels again, with `record` at 20 of 20 (runs
-s32 and t30). A second build of the same commit
-beside it gave the same hash for every database, netlist, GDS (header dates
-aside) and view but one, the top's global route database
-(`runs/hashes-8d33682.txt`, plan section 12).
+s34 and t32). A second build of the same commit beside it gave the same
+hash for every stage database, netlist, GDS (header dates aside) and view
+(`runs/hashes-5334189.txt`, plan section 12).
 
 - **Sources.** `rtl/`, `tb/` and `model/` hold release 1.1's sources with
   release 1.2's patches applied, as the lock holds them. The top's bench
@@ -46,9 +45,14 @@ aside) and view but one, the top's global route database
 - **Repeatability.** Every thread count is fixed in the Makefile and in the
   stamps. The physical stages run on one thread, detailed routing on
   eight. The mirroring at the end of the top's clock tree stage, which
-  varied even on one thread, was removed.
+  varied even on one thread, was removed, and the global route stage ends
+  with a full pin access pass, without which the access patterns of its
+  diodes were numbered in either order at the top. The first release
+  build, of commit 8d33682 (runs s31, t29, s32 and t30), differed from its
+  twin only there; its final layouts equal those of 5334189, and so do
+  its figures.
 
-Figures of runs s31 and t29 (release 1.2, runs s24 and e03, in brackets):
+Figures of runs s33 and t31 (release 1.2, runs s24 and e03, in brackets):
 
 | Figure | Value |
 |---|---|
@@ -75,19 +79,14 @@ change that is not part of this release.
 Open items (details in `doc/integration.rst`, section 13, and plan sections
 7 and 12):
 
-- **Repeatability.** The top's global route database is the one result
-  that still differs between two builds of one commit: the access pattern
-  index of the 27 antenna diodes that the stage inserts is numbered in
-  either order, even on one thread. The next database and every later one,
-  the GDS and the views are equal. A full pin access pass at the end of the
-  stage made two runs of the stage equal but changed the detailed route
-  after it, so it was left for the next release (plan section 12.1). The
-  done criterion of equal databases at every stage is therefore not met.
+- **Repeatability.** Each commit's repeatability was shown by one pair of
+  builds. A step that varies rarely, as the mirroring did in one of its
+  first three pairs, can still be hidden (plan section 12.1).
 - **Tree part budgets.** The top's own tree spreads 0.563 ns and each
   slice's 0.380 ns at the slow corner against the plan's part budgets of
   0.25 ns, and the trunk reaches the slice pins at 3.08 to 3.18 ns against
   2.5 ns. The flat skew over all sinks is 0.590 ns and the flat insertion
-  4.749 ns, against 0.8 ns and 5.1 ns (`make clock-report`, run t29).
+  4.749 ns, against 0.8 ns and 5.1 ns (`make clock-report`, run t31).
 - **Spare reach at the top.** The top's reach is 350 um, not 250 um, since
   nine groups cannot come within 250 um of every register of the spine's
   2,850 by 450 um band (plan section 6.5); the worst register is 320.4 um
@@ -97,20 +96,20 @@ Open items (details in `doc/integration.rst`, section 13, and plan sections
   top's own logic 4,919 cells at synthesis against about 12,000; nothing
   was added or cut (plan section 6.2).
 - **Hold margins.** The smallest hold margins are +0.011 ns in the slice's
-  sign-off, +0.020 ns in the top's and +0.014 ns flat (runs s31 and t29).
+  sign-off, +0.020 ns in the top's and +0.014 ns flat (runs s33 and t31).
 - **Bench findings.** `tb/pending` lists four findings that need a bench
   change: the 12-cycle bound from the edge that sets `OUT_SATURATED` to a
   read is not checked cycle by cycle, a clip against a clearing write in
   the same cycle is checked only through a sweep, and the slice's two
-  surviving mutants (below). The rows were added after the release
-  commit; a release run of the slice with such a row did not fail on it.
+  surviving mutants (below). The release runs ran with these rows.
 - **Models.** The models' setup and hold arcs are scalar in the input slew
   and hold for an `sg13g2_buf_4` at the pin.
-- **Not redone.** The buffer-cause table of plan section 6.4 and the power
-  tables of plan section 10 give release 1.1's figures. Metal density is
-  not checked. At the release the sign-off command left out the kit's extra
-  DRC rules for the slice, a block of over 10,000 cells (run s32); the full
-  deck passed on the same slice in s31.
+- **Not checked.** Metal density is not checked. The buffer-cause table of
+  plan section 6.4 and the power tables of plan section 10.2 now give
+  release 1.3's figures beside release 1.1's; the clock gates' load shares
+  are those measured on release 1.1's RTL. At the release the sign-off
+  command left out the kit's extra DRC rules for the slice, a block of over
+  10,000 cells (run s34); the full deck passed on the same slice in s33.
 
 ## Targets
 
@@ -119,32 +118,32 @@ Runs are described in `runs/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Output interval per port | 8 cycles | 8 | bench `test=workload`; sign-off `goals`, runs s31 and t29 |
+| Output interval per port | 8 cycles | 8 | bench `test=workload`; sign-off `goals`, runs s33 and t31 |
 | Latency beyond the programmed delay | at most 28 cycles | 26 | same runs |
 | Latency spread over the 32 pairs | 0 | 0 | same runs |
 | Port accumulator add and restart | one cycle | one cycle | bench `test=accumulator` |
-| Workload power of the block | at most 63.8 mW (release 1.0 less 20%) | 58.04 mW, spares 0.0004 mW of it (release 1.2: 58.47 mW; 1.0.1: 79.68 mW) | sign-off `power`, run t29; `make spare-power` |
-| Slice size | about 17,000 cells | 17,568 at synthesis with `PHASOR_ENTRIES` = 512 (16,489 without buffers and ties), 19,838 as placed, spares aside | `make synth`; `make cell-counts`, run t29 |
+| Workload power of the block | at most 63.8 mW (release 1.0 less 20%) | 58.04 mW, spares 0.0004 mW of it (release 1.2: 58.47 mW; 1.0.1: 79.68 mW) | sign-off `power`, run t31; `make spare-power` |
+| Slice size | about 17,000 cells | 17,568 at synthesis with `PHASOR_ENTRIES` = 512 (16,489 without buffers and ties), 19,838 as placed, spares aside | `make synth`; `make cell-counts`, run t31 |
 | Top size | about 12,000 cells | 5,313 at synthesis (4,919 without buffers and ties), 8,959 as placed, spares aside | same |
-| Block size as placed | about 80,000 cells, 18 SRAMs | 88,311 standard cells and 18 SRAMs, with 1,782 spare cells and 643 tie cells of spares besides | `make cell-counts`, run t29 |
-| Spare cells | about 2% of each level, a flop within reach of every register | slice 396 and top 198 (2.0% and 2.2%); worst register 189.9 um (limit 250) and 320.4 um (limit 350) | `make cell-counts`, `make spare-reach`, run t29 |
-| Die area | slice 1,157,200 um2, top 6,805,400 um2 | 1,157,181 and 6,805,393 um2 | sign-off `goals`, runs s31 and t29 |
+| Block size as placed | about 80,000 cells, 18 SRAMs | 88,311 standard cells and 18 SRAMs, with 1,782 spare cells and 643 tie cells of spares besides | `make cell-counts`, run t31 |
+| Spare cells | about 2% of each level, a flop within reach of every register | slice 396 and top 198 (2.0% and 2.2%); worst register 189.9 um (limit 250) and 320.4 um (limit 350) | `make cell-counts`, `make spare-reach`, run t31 |
+| Die area | slice 1,157,200 um2, top 6,805,400 um2 | 1,157,181 and 6,805,393 um2 | sign-off `goals`, runs s33 and t31 |
 | Slice starting utilization | 53% | 52.8% of the function at the floorplan; 56.24% function and 0.69% spares as placed | `make check-floorplan` in `make ci`; `make cell-counts` |
-| Plain channels between slices | at most 50 um | 40.32 um | `make slice-channels`, run t29 |
-| Slice setup and hold, extracted | 0 ns | +0.256 ns, +0.011 ns | sign-off `slack`, run s31 |
-| Top setup and hold, slice by its fitted model | 0 ns | +0.392 ns, +0.020 ns | sign-off `slack`, run t29 |
-| Flat setup and hold, both levels' SPEFs | 0 ns | +0.392 ns, +0.014 ns, every boundary item met | `make flat-timing`, run t29 |
-| Insertion delay to every flop and SRAM clock pin, flat | at most 5.1 ns | 4.749 ns slow, 2.022 ns fast (release 1.2: 4.979 ns) | `make clock-report`, run t29 |
+| Plain channels between slices | at most 50 um | 40.32 um | `make slice-channels`, run t31 |
+| Slice setup and hold, extracted | 0 ns | +0.256 ns, +0.011 ns | sign-off `slack`, run s33 |
+| Top setup and hold, slice by its fitted model | 0 ns | +0.392 ns, +0.020 ns | sign-off `slack`, run t31 |
+| Flat setup and hold, both levels' SPEFs | 0 ns | +0.392 ns, +0.014 ns, every boundary item met | `make flat-timing`, run t31 |
+| Insertion delay to every flop and SRAM clock pin, flat | at most 5.1 ns | 4.749 ns slow, 2.022 ns fast (release 1.2: 4.979 ns) | `make clock-report`, run t31 |
 | Skew over all core-clock sinks, flat | at most 0.8 ns | 0.590 ns slow, 0.247 ns fast (release 1.2: 0.663 ns) | same |
-| Clock-path slew, sign-off | 150 ps at the typical corner | slice 62.0 ps, top 66.9 ps | sign-off `clocks`, runs s31 and t29 |
-| Clock-path slew, constraints | 0.23 ns at every corner (plan 7.2) | slice 0.144 ns, top 0.194 ns | `make clock-slew`, run t29 |
-| Hold buffers | under 10% of cell area | slice 2.24%, top 5.97% of the function's area | `make hold-buffers`, run t29 |
-| Static IR drop | 3% per rail, 1.5% at each level | slice 0.049%, top 0.060% | sign-off `ir`, runs s31 and t29 |
-| TopMetal2 wide-line spacing | 5 um beside lines over 5 um | no line over 5 um (91 lines) | `make tm2-spacing`, run t29 |
-| DRC and LVS | clean | clean at both levels | sign-off `drc`, `lvs`, runs s31 and t29 |
-| Antenna rule, strict reading, merged top | ratio at most 200 | no gate over the limit in 31 rules | `make antenna-strict`, run t29 |
+| Clock-path slew, sign-off | 150 ps at the typical corner | slice 62.0 ps, top 66.9 ps | sign-off `clocks`, runs s33 and t31 |
+| Clock-path slew, constraints | 0.23 ns at every corner (plan 7.2) | slice 0.144 ns, top 0.194 ns | `make clock-slew`, run t31 |
+| Hold buffers | under 10% of cell area | slice 2.24%, top 5.97% of the function's area | `make hold-buffers`, run t31 |
+| Static IR drop | 3% per rail, 1.5% at each level | slice 0.049%, top 0.060% | sign-off `ir`, runs s33 and t31 |
+| TopMetal2 wide-line spacing | 5 um beside lines over 5 um | no line over 5 um (91 lines) | `make tm2-spacing`, run t31 |
+| DRC and LVS | clean | clean at both levels | sign-off `drc`, `lvs`, runs s33 and t31 |
+| Antenna rule, strict reading, merged top | ratio at most 200 | no gate over the limit in 31 rules | `make antenna-strict`, run t31 |
 | Timing models against flat timing | never better by over 5 ps | worst -0.1 ps over 8,412 arcs (top 4,476, slice 3,936), none optimistic by over 5 ps | `make views` of the release build |
-| Coverage and mutants | every line and branch, mutants caught | 100% of lines and branches at both levels; mutants 29 of 30 (all) and 19 of 20 (control) at the slice, 30 of 30 and 20 of 20 at the top | sign-off `coverage`, `mutants`, runs s31 and t29 |
+| Coverage and mutants | every line and branch, mutants caught | 100% of lines and branches at both levels; mutants 29 of 30 (all) and 19 of 20 (control) at the slice, 30 of 30 and 20 of 20 at the top | sign-off `coverage`, `mutants`, runs s33 and t31 |
 
 The slice's two surviving mutants, and why no test of the locked bench
 catches them, are listed below and in `tb/pending`.
