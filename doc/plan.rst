@@ -887,12 +887,15 @@ Ports                                           Clock        Way    Max, func Mi
 10.1 Clock gates and load shares
 --------------------------------
 
-The gates of section 5.4 are given below, one row for each kind of gate, with
-the share of cycles in which the gate opens on the bench's workload run
-(``tools/load_shares.py``, on the RTL of release 1.1). The first share counts
-all cycles with both resets released, configuration included; the second
-only the measured interval of the sustained stream. A slice row holds for
-each of the four slices.
+The gates of section 5.4 are given below, one row for each kind of gate,
+with the share of cycles in which the gate opens on the bench's workload run
+(``tools/load_shares.py``, on the RTL of release 1.3, where every share
+equals that measured on release 1.1's; ``runs/power/load_shares_1.3.txt``).
+The top's status word and its mirror clock 28 flops, one more than in
+release 1.1, for ``OUT_SATURATED``. The first share counts all cycles with
+both resets released, configuration included; the second only the measured
+interval of the sustained stream. A slice row holds for each of the four
+slices.
 
 ============================================== ===== ===== ================================= ========= =========
 Gate                                           Gates Flops Load condition                    Whole     Stream
@@ -914,7 +917,7 @@ Top ``u_scaler.u_out_gate``                    1     128   output stage, or rese
 Top ``u_sequencer`` parameter and count        2     69+16 emit; step or frame end, or reset 0.9-3.5%  2.7-11.0%
 Top ``u_profile<k>`` data and address          4     64+8  host write; read or write         0.2-1.7%  0.0-2.7%
 Top ``u_ring.u_packet`` address, hold, data    4     8-64  packet bytes                      0.4-47.4% 0.8-21.2%
-Top ``u_ring`` status word, mirror, write word 3     27-74 crossing requests and captures    2.9-16.7% 2.7-16.7%
+Top ``u_ring`` status word, mirror, write word 3     28-74 crossing requests and captures    2.9-16.7% 2.7-16.7%
 Top ``u_ring.u_step_frames_gate``              1     16    ``STEP_FRAMES`` write, or reset   0.01%     0.00%
 ============================================== ===== ===== ================================= ========= =========
 

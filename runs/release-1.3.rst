@@ -224,7 +224,7 @@ Open and unchecked
   0.25 ns), the block size against the estimate of 80,000 cells, scalar
   model arcs and metal density stay open as in release 1.2. The buffer
   cause and power tables of the plan (sections 6.4 and 10.2) were measured
-  again on this build; the clock gates' load shares are those of release
-  1.1's RTL.
+  again on this build, and the clock gates' load shares (section 10.1) on
+  this release's RTL.
 - No functional change was made with the spares, so their use by a metal
   ECO is untried.

@@ -1,6 +1,6 @@
-==============================================
+===========================================
 Power tables of releases 1.0.1, 1.1 and 1.3
-==============================================
+===========================================
 
 Generated files, each with the command that wrote it:
 
@@ -21,9 +21,14 @@ Generated files, each with the command that wrote it:
 - ``load_shares_1.1.txt``: ``tools/load_shares.py`` on the RTL of release 1.1,
   the bench's workload run. Each gate's share of cycles with its enable
   high, over the whole run and over the sustained stream alone.
+- ``load_shares_1.3.txt``: ``tools/load_shares.py`` on the RTL of release
+  1.3. Every share equals release 1.1's; the two gates of the top's status
+  crossing clock 28 flops in place of 27, since ``OUT_SATURATED`` adds a
+  bit to the status word.
 
-Each table was written with ``SHARES=runs/power/load_shares_1.1.txt``. A
-register group of release 1.0.1 behind one of its 25 slice gates shows the
-share of the same gate in release 1.1, whose enable is unchanged.
-The tables of release 1.3 read the same shares, measured on the RTL of
-release 1.1; they were not measured again on release 1.3's RTL.
+The tables of releases 1.0.1 and 1.1 were written with
+``SHARES=runs/power/load_shares_1.1.txt``. A register group of release
+1.0.1 behind one of its 25 slice gates shows the share of the same gate in
+release 1.1, whose enable is unchanged. Those of release 1.3 were written
+with ``SHARES=runs/power/load_shares_1.3.txt``, and came out the same as
+with release 1.1's shares.

@@ -51,6 +51,10 @@ hash for every stage database, netlist, GDS (header dates aside) and view
   build, of commit 8d33682 (runs s31, t29, s32 and t30), differed from its
   twin only there; its final layouts equal those of 5334189, and so do
   its figures.
+- **Tables measured again.** The buffers by cause (plan section 6.4) and
+  the power by group and by unit (10.2) give release 1.3's figures beside
+  release 1.1's, and the clock gates' load shares (10.1) are those of
+  release 1.3's RTL.
 
 Figures of runs s33 and t31 (release 1.2, runs s24 and e03, in brackets):
 
@@ -104,12 +108,10 @@ Open items (details in `doc/integration.rst`, section 13, and plan sections
   surviving mutants (below). The release runs ran with these rows.
 - **Models.** The models' setup and hold arcs are scalar in the input slew
   and hold for an `sg13g2_buf_4` at the pin.
-- **Not checked.** Metal density is not checked. The buffer-cause table of
-  plan section 6.4 and the power tables of plan section 10.2 now give
-  release 1.3's figures beside release 1.1's; the clock gates' load shares
-  are those measured on release 1.1's RTL. At the release the sign-off
-  command left out the kit's extra DRC rules for the slice, a block of over
-  10,000 cells (run s34); the full deck passed on the same slice in s33.
+- **Not checked.** Metal density is not checked. At the release the
+  sign-off command left out the kit's extra DRC rules for the slice, a
+  block of over 10,000 cells (run s34); the full deck passed on the same
+  slice in s33.
 
 ## Targets
 
