@@ -611,7 +611,7 @@ $(BUILD)/$(eco_top)/1_synth.v: $(BUILD)/$(eco_top)/1_synth.sha
 # final stage is the top's own script.
 eco_dir      := $(BUILD)/$(eco_top)
 eco_start    := $(BUILD)/$(top)/6_final.odb
-eco_scripts  := flow/eco/settings.tcl flow/eco/patch_table.tcl $(top_views)
+eco_scripts  := flow/eco/settings.tcl flow/eco/patch_table.tcl flow/eco/wires.tcl $(top_views)
 
 # $(1) stage, $(2) script, $(3) previous result, $(4) other inputs
 define eco_stage
@@ -626,8 +626,14 @@ $(eco_dir)/$(1).odb: $(eco_dir)/$(1).sha
 endef
 
 $(eval $(call eco_stage,eco_1_patch,flow/eco/patch.tcl,$(eco_start),$(eco_scripts) flow/eco/start_hash.py runs/hashes-5334189.txt))
-$(eval $(call eco_stage,eco_2_route,flow/eco/route.tcl,$(eco_dir)/eco_1_patch.odb,$(eco_scripts) flow/eco/splice.py))
-$(eval $(call eco_stage,6_final,flow/final.tcl,$(eco_dir)/eco_2_route.odb,$(top_views) $(report_inputs)))
+$(eval $(call eco_stage,eco_2_route,flow/eco/route.tcl,$(eco_dir)/eco_1_patch.odb,$(eco_scripts) flow/eco/route_scratch.tcl flow/eco/splice.py))
+
+# The start's fill stays, so the final stage reads the routed patch under
+# the fill stage's name.
+$(eco_dir)/6_4_fill.odb: $(eco_dir)/eco_2_route.odb
+	cp $< $@
+
+$(eval $(call eco_stage,6_final,flow/final.tcl,$(eco_dir)/6_4_fill.odb,$(top_views) $(report_inputs)))
 
 $(eco_dir)/6_final.gds: $(eco_dir)/6_final.odb flow/stream.py $(filter $(BUILD)/%,$(lefs_$(top)) $(gds_$(top)))
 	LEVEL=$(top) BUILD_DIR=$(eco_dir) klayout -zz -rd design=$(top) -rd block=$(top) -rd def_file=$(eco_dir)/6_final.def \
