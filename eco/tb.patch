@@ -364,7 +364,7 @@ diff -ru a/tb/aggregator_tb.sv b/tb/aggregator_tb.sv
 +
 +  // A clearing write against a clip on one port at the edge at which the write is taken, and
 +  // against one an edge earlier. That edge is first shown on CONTROL, whose write passes the same
-+  // crossing: the scaler still takes the old OUT_SHIFT at it and the new one an edge later.
++  // crossing. The scaler still takes the old OUT_SHIFT at it and the new one an edge later.
 +  task automatic sat_taken(input int port, input real lead);
 +    longint taken;
 +    int     want;
@@ -396,10 +396,10 @@ diff -ru a/tb/aggregator_tb.sv b/tb/aggregator_tb.sv
 +    end
 +  endtask
 +
-+  // One read of STATUS against a clip on one port, its header presented ahead ring cycles before
-+  // the bound: the first ring cycle that begins 12 ring periods or more after the clk edge that
-+  // sets the flags. A read at the bound must show them, an earlier one may, and none may show
-+  // them before that edge.
++  // One read of STATUS against a clip on one port, with its header presented the given number of
++  // ring cycles ahead of the bound. The bound is the first ring cycle that begins 12 ring periods
++  // or more after the clk edge that sets the flags. A read at the bound must show them, an
++  // earlier one may, and none may show them before that edge.
 +  int bound_reads;
 +  int bound_shown_most;
 +  int bound_hidden_least;

@@ -10,27 +10,39 @@ work=${BUILD:-build}/mutants
 rm -rf "$work"
 mkdir -p "$work"
 
-# Changed copy of a release module: its name gains _changed and one line
-# of it is replaced, which must match exactly once
-# $1 source, $2 copy, $3 line as released, $4 line as changed
+# Changed copy of a release module, named with _changed and with lines
+# replaced. Each line must match exactly once.
+# $1 source, $2 copy, then pairs of a line as released and as changed
 changed() {
+  local source=$1
+  local copy=$2
+  shift 2
   local module
-  module=$(basename "$1" .sv)
-  if [ "$(grep -cxF -- "$3" "$1")" != 1 ]; then
-    echo "$1 no longer holds: $3"
-    exit 1
-  fi
-  MODULE="$module" OLD="$3" NEW="$4" python3 -c '
+  module=$(basename "$source" .sv)
+  cp "$source" "$work/$copy"
+  sed -i "s/^module $module /module ${module}_changed /" "$work/$copy"
+  while [ $# -ge 2 ]; do
+    if [ "$(grep -cxF -- "$1" "$work/$copy")" != 1 ]; then
+      echo "$source no longer holds: $1"
+      exit 1
+    fi
+    OLD="$1" NEW="$2" python3 -c '
 import os, sys
 text = sys.stdin.read()
-text = text.replace("module %s " % os.environ["MODULE"], "module %s_changed " % os.environ["MODULE"], 1)
-sys.stdout.write(text.replace(os.environ["OLD"] + "\n", os.environ["NEW"] + "\n", 1))' < "$1" > "$work/$2"
+sys.stdout.write(text.replace(os.environ["OLD"] + "\n", os.environ["NEW"] + "\n", 1))' < "$work/$copy" > "$work/$copy.next"
+    mv "$work/$copy.next" "$work/$copy"
+    shift 2
+  done
 }
 
-# frame_tracker.sv:44, bit 2 of the count inverted, and bit 0 as a
-# change that must show
+# frame_tracker.sv:44, bit 2 inverted at the output of the count's hold
+# multiplexer as sign-off draws it, the same at the adder alone, and bit 0
+# as a change that must show
+branch='    end else if (!since_end[3]) begin'
 count='      since_end <= since_end + 4'"'"'d1;'
-changed rtl/common/frame_tracker.sv frame_tracker_mutant.sv "$count" "      since_end <= (since_end + 4'd1) ^ 4'b0100;"
+changed rtl/common/frame_tracker.sv frame_tracker_mutant.sv "$branch" "    end else begin" \
+  "$count" "      since_end <= (since_end[3] ? since_end : since_end + 4'd1) ^ 4'b0100;"
+changed rtl/common/frame_tracker.sv frame_tracker_sum.sv "$count" "      since_end <= (since_end + 4'd1) ^ 4'b0100;"
 changed rtl/common/frame_tracker.sv frame_tracker_bit_0.sv "$count" "      since_end <= (since_end + 4'd1) ^ 4'b0001;"
 
 # status_crossing.sv:46, !ack_core stuck at 1, and !req stuck at 1 as a
@@ -52,9 +64,9 @@ grep -h "DONE" ./*_*/logfile.txt | sed 's/^SBY [0-9:]* //'
 expected=$(grep -h "DONE" ./*_*/logfile.txt | grep -c ", rc=0)")
 other=$(grep -h "DONE" ./*_*/logfile.txt | grep -vc ", rc=0)")
 tasks=$((expected + other))
-if [ "$tasks" -ne 7 ]; then
-  echo "$tasks of 7 tasks reported"
-  other=$((other + 7 - tasks))
+if [ "$tasks" -ne 8 ]; then
+  echo "$tasks of 8 tasks reported"
+  other=$((other + 8 - tasks))
 fi
 echo "$expected passed, $other failed"
 [ "$other" -eq 0 ]
