@@ -189,7 +189,8 @@ Address  Name               Domain Access Fields (reset value)
 0x0004   ``SEQ_STATUS``     core   R      0 step running, 1 SRAM, 4:2 step,
                                           5 holding for the other SRAM
 0x0005   ``STATUS``         core   R/W1C  0 ``LOAD_ABORTED``, 1 ``FRAME_DROPPED``,
-                                          2 ``OUT_SATURATED``
+                                          2 ``OUT_SATURATED``, 6:3
+                                          ``PORT_SATURATED[3:0]`` (release 1.4)
 0x0100   ``PROFILE0[w]``    core   W      word w (0 to 255) of profile SRAM 0
 0x0200   ``PROFILE1[w]``    core   W      word w (0 to 255) of profile SRAM 1
 ======== ================== ====== ====== ==========================================
@@ -210,6 +211,16 @@ is sticky, is cleared by writing 1 to it (writing 0 keeps it), stays set when
 a clip meets the clearing write in the same cycle, and is cleared by a core
 reset but not by a ring reset alone. It is read through the status mirror, as
 bits 1:0 are.
+
+``STATUS`` bits 6:3, ``PORT_SATURATED[3:0]`` (release 1.4), tell which port
+clipped. Bit 3 + p is set at the edge at which the lane result of port p
+loads clipped, under exactly the condition that sets bit 2 for that port,
+so a clip on port p sets bit 2 and bit 3 + p at the same edge and no other
+port's bit. Each bit behaves as bit 2 does: it is sticky, is cleared by
+writing 1 to it (writing 0 keeps it), stays set when a clip on its port
+meets the clearing write in the same cycle, is cleared by a core reset but
+not by a ring reset alone, and is read through the status mirror within the
+bound of section 3.2. Bits 63:7 read as 0.
 
 Bits 3:2 of ``PROFILE_LOADED`` read the release requests of the sequencer as
 seen by the ring side. Writing 1 to bit 0 or 1 sets that flag, subject to
@@ -334,4 +345,6 @@ Release  Sections     Change
                       ring reset, as section 4.1 gives, the value that a read
                       returns for a W1C bit after a write, and the first read
                       that shows a sticky bit after the edge that sets it
+1.3                   no change
+1.4      3.3          ``STATUS`` bits 6:3, ``PORT_SATURATED[3:0]``, added
 ======== ============ ===========================================================

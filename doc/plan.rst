@@ -1344,3 +1344,140 @@ and sign-off read the same figures (runs s33 and t31 against s31 and t29).
 The repeatability was shown by one pair of builds per commit. A step that
 varies rarely, as the mirroring did in one of its first three pairs, can
 still be hidden.
+
+13 Per-port saturation flags
+============================
+
+``PORT_SATURATED[3:0]``, bits 6:3 of the top's ``STATUS`` register
+(interface specification, section 3.3), tell firmware which port clipped,
+so that the gain calibration can set each port's beam gains apart. Bit
+3 + p is set under exactly the condition that sets bit 2 for port p. The
+change came in release 1.4 as a metal-only ECO on the routed top of release
+1.3 (commit 5334189): every cell keeps its master and place, the function
+is wired from the top's spare cells (section 6.5), and the slices are
+untouched. ``rtl/``, ``tb/`` and ``model/`` stay as release 1.3 holds them,
+and the change is the three patches in ``eco/``, which make applies to a
+copy of the sources, as in release 1.2 (section 11.5).
+
+13.1 Detection point
+--------------------
+
+Port p's lane result loads in the cycle in which ``schedule[p+1]`` is high,
+and bit 2's event is ``|schedule[4:1]`` and the clip of the scaled I or Q
+half (section 11.1). The port's event is therefore ``schedule[p+1]`` and
+the clip. At the top, synthesis merged ``schedule[p+1]`` into the enable
+register of port p's lane gate (``u_scaler.lane_set[p].u_gate.enable_reg``),
+and computes bit 2's event as ``!(( _1797_ | _1823_ ) & nand4(!schedule))``
+in ``_7387_``, where ``_1797_ | _1823_`` is the clip whenever any
+``schedule`` bit is high. The patch takes the clip from ``_1797_`` and
+``_1823_`` and each port's inverted enable from the buffered nets that
+already carry it to ``_7386_`` (table below), so the event of port p equals
+the RTL's ``schedule[p+1] && clip`` for every input.
+
+========= ============================== ===============================
+Port      Inverted enable tapped         Event gate
+========= ============================== ===============================
+0         ``net5588``                    ``spare_crossbar2_9`` (nor2)
+1         ``net5537``                    ``spare_crossbar2_13`` (nor3)
+2         ``net5983``                    ``spare_crossbar2_14`` (mux2)
+3         ``lane_set[3]`` enable itself  ``spare_crossbar2_10`` (and2)
+========= ============================== ===============================
+
+13.2 Registers, clocks and crossing
+-----------------------------------
+
+The change needs the twelve flops below, against the 27 spare flops of the
+top. Each sticky bit is clocked from the ungated ``clk`` tree, as
+``status[2:0]`` are, and the held word and mirror bits from the status
+crossing's gated trees, one flop on each of their eight leaves, which held
+seven sinks each. No new clock gate is needed.
+
+============================================ ====================== ============================================================= ==========
+Register                                     Spare flop             Clock leaf joined                                             Reset
+============================================ ====================== ============================================================= ==========
+``u_ring.status[3]`` (port 0)                ``spare_crossbar1_0``  ``clknet_leaf_60_clkown_net4566_regs``                        core
+``u_ring.status[4]`` (port 1)                ``spare_crossbar1_1``  ``clknet_leaf_60_clkown_net4566_regs``                        core
+``u_ring.status[5]`` (port 2)                ``spare_crossbar1_2``  ``clknet_leaf_12_clkown_net4566_regs``                        core
+``u_ring.status[6]`` (port 3)                ``spare_sequencer1_1`` ``clknet_leaf_69_clkown_net4566_regs``                        core
+``word[28]``                                 ``spare_ring1_1``      word gate leaf 2_3                                            none
+``word[29]``                                 ``spare_ring1_2``      word gate leaf 2_2                                            none
+``word[30]``                                 ``spare_sequencer1_0`` word gate leaf 2_1                                            none
+``word[31]``                                 ``spare_sequencer1_2`` word gate leaf 2_0                                            none
+``u_ring.mirror[28]``                        ``spare_hub1_0``       mirror gate leaf 2_0                                          none
+``u_ring.mirror[29]``                        ``spare_hub1_1``       mirror gate leaf 2_1                                          none
+``u_ring.mirror[30]``                        ``spare_hub1_2``       mirror gate leaf 2_2                                          none
+``u_ring.mirror[31]``                        ``spare_ring1_0``      mirror gate leaf 2_3                                          none
+============================================ ====================== ============================================================= ==========
+
+The status crossing is 32 bits wide, with ``PORT_SATURATED[p]`` in word and
+mirror bit 28 + p. A ``STATUS`` read takes mirror bits 31:25 into bits 6:0
+of the read value. The ring and sequencer groups hold the six spare flops
+within 150 um of the crossing's leaves. The other six come from the
+crossbar group at the west end of the crossbar, 300 to 450 um east of the
+ring controller, for the sticky bits of ports 0 to 2, and from the hub
+group, about 450 um west, for three mirror bits. Every spare flop's
+``RESET_B`` leaves the tie-low net for a nearby tie-high net, as the
+design's own flops have it.
+
+13.3 Gate-level patch
+---------------------
+
+The sticky bit of port p is rebuilt from the start's own status-write
+decode. ``_3212_`` is low in the cycle in which a ``STATUS`` write takes
+effect, ``sram_write_data[3+p]`` is that write's data bit, and ``net5591``
+(``net1414`` in the sequencer group) is the synchronized core reset, high
+in reset. Each sticky bit computes
+``next = !reset & (event | (status & !(write & data)))`` in three to five
+spare gates, and each read bit 3 + p of ``read_hold`` takes ``mirror[28+p]``
+when ``_3492_`` (the ``STATUS`` address decode of the read) is high, and
+its start value otherwise. The start's read value of bits 6:3 is 0 at the
+``STATUS`` address, so an OR of the two terms serves where no multiplexer
+is left in the group. The machine form of the patch is
+``flow/eco/patch_table.tcl``, and the table below gives each spare used,
+its cell, the net that it drives and the farthest pin of any net that it
+joins.
+
+.. include:: eco_patch.rst
+
+Every used spare's ``dont_touch`` is cleared. Unused inputs of a used gate
+stay on their tie-low net (``C`` of ``spare_crossbar1_13`` and
+``spare_crossbar2_13``, ``A1`` of ``spare_crossbar2_14``), and a gate used
+as a narrower one joins one net on two inputs. Four spare tie-low cells
+drive no pin after the patch, and their output nets are removed. The patch
+uses 47 of the top's 198 spare cells.
+
+13.4 Scan
+---------
+
+Each new flop is stitched into a chain of its own clock domain, right
+after a flop of the leaf that it joins or of a leaf of the same tree: its
+``SCD`` takes that flop's ``Q``, and the flop that followed takes the new
+flop's ``Q``. The three hub flops follow one another between
+``mirror[22]`` and ``mirror[23]``, so the ``ring_clk`` chain crosses to the
+hub group once each way. ``SCE`` joins a nearby scan-enable net with room
+under the fanout limit of 8. ``make scan-sim`` shifts through every chain
+of the ECO's top.
+
+13.5 Routing
+------------
+
+Only the patch nets are routed. They are the 47 new nets, the 86 start
+nets whose pins changed (the taps, the 11 clock leaves, the scan links and
+enables, and the tie nets that lost or gained spare pins) and 12 start
+nets released for pin access, 145 in all. The 12 crossed a spare pin that
+the patch uses on the Metal2 track of its only access points while that pin
+was open or tied, and the router shorted or crowded the patch net against
+them when they were held. The count is fixed in the ECO's configuration as
+the ``nets_rerouted`` goal.
+
+``flow/eco/route.tcl`` starts a scratch session (``route_scratch.tcl``)
+that reads the patched top from its DEF and turns every other net into
+special wiring of its own shapes, the router's patches included, so that
+the router can neither move nor reroute it. The patch nets are routed
+there on Metal2 and Metal3 alone, and the session writes its DEF. The
+stage then replays each patch net's wiring from that DEF into the ECO's
+database (``flow/eco/splice.py``, ``flow/eco/wires.tcl``) and checks that
+every replayed wire has the scratch session's shapes. A patch net that
+existed at the start is routed again whole, so the Metal4 and Metal5 pieces
+of such nets are removed. TopMetal1 and TopMetal2 and their vias carry no
+patch net and stay unchanged.

@@ -20,8 +20,8 @@ gds   = "build/aggregator_eco/6_final.gds"
 start  = "build/aggregator/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["Metal5", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = []
-reason = "PENDING"
+except = ["spare_crossbar1_0", "spare_crossbar1_1", "spare_crossbar1_2", "spare_sequencer1_0", "spare_sequencer1_1", "spare_sequencer1_2", "spare_ring1_0", "spare_ring1_1", "spare_ring1_2", "spare_hub1_0", "spare_hub1_1", "spare_hub1_2"]
+reason = "the twelve spare flops that hold PORT_SATURATED[3:0], its held word and its mirror join the clk and ring_clk trees as sinks; every other used spare keeps its place and tree"
 
 [[goal]]
 figure = "cells_added"
@@ -38,6 +38,12 @@ max    = 0
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+# 133 nets whose pins the patch changes or creates, and 12 start nets
+# released for pin access at used spares (flow/eco/patch_table.tcl)
+[[goal]]
+figure = "nets_rerouted"
+max    = 145
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -113,6 +119,12 @@ scheme = "qualified"
 from   = ["u_ring.u_status_crossing.word[*]_reg"]
 to     = ["u_ring.mirror[*]_reg"]
 reason = "held status word, captured by the ring side only on the synchronized status request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["spare_ring1_1", "spare_ring1_2", "spare_sequencer1_0", "spare_sequencer1_2"]
+to     = ["spare_hub1_0", "spare_hub1_1", "spare_hub1_2", "spare_ring1_0"]
+reason = "held status word bits 31:28 on spare flops, captured by their mirror flops only on the synchronized status request"
 
 [[crossing]]
 scheme = "qualified"

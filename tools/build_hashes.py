@@ -244,7 +244,7 @@ def list_build(build, flow):
     return 1 if failed else 0
 
 
-def compare_builds(first, second, flow):
+def compare_builds(first, second, flow, labels):
     items = {}
     for build in (first, second):
         for item in build_items(build, flow):
@@ -253,8 +253,8 @@ def compare_builds(first, second, flow):
     items = sorted(items.values(), key=lambda item: item.key)
 
     width = max(len(item.name) for item in items)
-    print(f"A  {first}")
-    print(f"B  {second}")
+    print(f"A  {labels[0]}")
+    print(f"B  {labels[1]}")
     print_rules()
     print(f"{'Item':<{width}}  {'Hash A':<16}  {'Hash B':<16}  Result")
 
@@ -293,6 +293,8 @@ def compare_builds(first, second, flow):
 parser = argparse.ArgumentParser(description="SHA-256 of every stage result of a build, or two builds compared")
 parser.add_argument("build", nargs="?", type=Path)
 parser.add_argument("--compare", nargs=2, type=Path, metavar=("A", "B"))
+parser.add_argument("--labels", nargs=2, metavar=("A", "B"), default=("build A", "build B"),
+                    help="how each build was made, printed in place of its folder")
 parser.add_argument("--makefile", type=Path, default=ROOT / "Makefile",
                     help="Makefile that gives the levels and stages (default: the repository's)")
 arguments = parser.parse_args()
@@ -305,5 +307,5 @@ for folder in arguments.compare or [arguments.build]:
 
 flow = read_flow(arguments.makefile)
 if arguments.compare:
-    sys.exit(compare_builds(*[folder.resolve() for folder in arguments.compare], flow))
+    sys.exit(compare_builds(*[folder.resolve() for folder in arguments.compare], flow, arguments.labels))
 sys.exit(list_build(arguments.build.resolve(), flow))

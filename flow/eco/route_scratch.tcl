@@ -59,13 +59,20 @@ foreach {layer adjustment} $eco_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -verbose -congestion_report_file $reports/eco_2_congestion.rpt
+set route_args [list -output_drc $reports/eco_2_route_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1]
+detailed_route {*}$route_args
 
 # Antennas
-# Long patch nets into a single small gate break the ratio. Jumpers on the
-# global route mend them with wiring alone, since no diode may be added.
-repair_antennas -jumper_only -iterations 5 -ratio_margin 60
-detailed_route -output_drc $reports/eco_2_route_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
-check_antennas -report_file $reports/eco_2_antennas_scratch.txt
+# A long patch net that reaches its gate on a higher layer than its driver
+# breaks the ratio. Jumpers mend it with wiring alone, since no diode may
+# be added, and each round routes the mended nets again.
+for {set round 0} {$round < $eco_antenna_rounds} {incr round} {
+    if {![check_antennas -report_file $reports/eco_2_antennas_scratch.txt]} {
+        break
+    }
+    repair_antennas -jumper_only -iterations $eco_antenna_iterations -ratio_margin $eco_antenna_margin
+    detailed_route {*}$route_args
+}
 
 # Wires of the patch nets
 # The DEF carries them to the ECO's database, and their shapes are kept

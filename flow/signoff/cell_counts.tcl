@@ -81,6 +81,22 @@ proc liberty_kind {name} {
 # when any other pin is among them.
 set spare_pattern {^spare_[a-z]+[0-9]*_[0-9]+$}
 set tie_masters   [list [lindex $tie_low 0] [lindex $tie_high 0]]
+
+# A spare whose output drives a net has been used by a metal change, and
+# counts with the function from then on.
+proc spare_used {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc spare_cell {inst} {
+    return [expr {[regexp $::spare_pattern [$inst getName]] && ![spare_used $inst]}]
+}
+
 proc spare_tie {inst} {
     set loads 0
     foreach iterm [$inst getITerms] {
@@ -95,7 +111,7 @@ proc spare_tie {inst} {
             if {[$load getInst] eq $inst} {
                 continue
             }
-            if {![regexp $::spare_pattern [[$load getInst] getName]]} {
+            if {![spare_cell [$load getInst]]} {
                 return 0
             }
             incr loads
@@ -108,7 +124,7 @@ proc spare {inst} {
     if {[[$inst getMaster] getName] in $::tie_masters} {
         return [spare_tie $inst]
     }
-    return [regexp $::spare_pattern [$inst getName]]
+    return [spare_cell $inst]
 }
 
 proc area {master} {

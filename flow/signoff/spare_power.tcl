@@ -48,6 +48,22 @@ set block [ord::get_db_block]
 # spare's. One that also drives logic counts with the logic.
 set spare_pattern {^spare_[a-z]+[0-9]*_[0-9]+$}
 set tie_masters   [list [lindex $tie_low 0] [lindex $tie_high 0]]
+
+# A spare whose output drives a net has been used by a metal change, and
+# counts with the function from then on.
+proc spare_used {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc spare_cell {inst} {
+    return [expr {[regexp $::spare_pattern [$inst getName]] && ![spare_used $inst]}]
+}
+
 proc spare_tie {inst} {
     set loads 0
     foreach iterm [$inst getITerms] {
@@ -62,7 +78,7 @@ proc spare_tie {inst} {
             if {[$load getInst] eq $inst} {
                 continue
             }
-            if {![regexp $::spare_pattern [[$load getInst] getName]]} {
+            if {![spare_cell [$load getInst]]} {
                 return 0
             }
             incr loads
@@ -85,7 +101,7 @@ foreach cell [get_cells *] {
             continue
         }
         set part ties
-    } elseif {[regexp $spare_pattern [$inst getName]]} {
+    } elseif {[spare_cell $inst]} {
         set part cells
     } else {
         continue

@@ -62,6 +62,18 @@ proc centre {inst} {
 # logic, so it fails.
 set spare_pattern {^spare_([a-z]+[0-9]*)_([0-9]+)$}
 set tie_masters   [list [lindex $tie_low 0] [lindex $tie_high 0]]
+
+# A spare whose output drives a net has been used by a metal change, and
+# counts as a register or logic from then on.
+proc spare_used {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set groups      [dict create]
 set spare_flops {}
 set registers   {}
@@ -75,7 +87,8 @@ foreach inst [$block getInsts] {
     }
     set name [$inst getName]
     set kind [sequential_kind [$master getName]]
-    if {[regexp $spare_pattern $name -> group]} {
+    set used [spare_used $inst]
+    if {!$used && [regexp $spare_pattern $name -> group]} {
         if {![dict exists $groups $group]} {
             dict set groups $group {cells 0 flops 0}
         }
@@ -90,7 +103,7 @@ foreach inst [$block getInsts] {
         }
         continue
     }
-    if {[string match spare_* $name]} {
+    if {[string match spare_* $name] && !($used && [regexp $spare_pattern $name])} {
         lappend misnamed $name
     }
     if {$kind in {"" gate}} {
