@@ -144,7 +144,8 @@ endef
 $(foreach level,$(slice) $(top),$(eval $(call stream_stage,$(level))))
 
 # Layout pictures of the routed levels
-images: doc/images/$(slice)_routed.png doc/images/$(top)_routed.png doc/images/$(slice)_spares.png doc/images/$(top)_spares.png
+images: doc/images/$(slice)_routed.png doc/images/$(top)_routed.png doc/images/$(slice)_spares.png doc/images/$(top)_spares.png \
+    doc/images/aggregator_eco.png
 
 # $(1) level
 define image_level
@@ -641,6 +642,17 @@ $(eco_dir)/6_final.gds: $(eco_dir)/6_final.odb flow/stream.py $(filter $(BUILD)/
 	    > $(eco_dir)/6_final_gds.log 2>&1 || { tail -n 40 $(eco_dir)/6_final_gds.log; exit 1; }
 
 eco: $(eco_dir)/6_final.gds $(eco_dir)/1_synth.v
+
+# Picture of the spine with the used spares and the patch wires
+eco_window := 1250 650 2950 1120
+
+$(eco_dir)/eco_shapes.txt: $(eco_dir)/6_final.odb tools/eco_shapes.tcl flow/eco/patch_table.tcl
+	DATABASE=$< PATCH_NETS=$(eco_dir)/eco_patch_nets.txt SHAPES=$@ $(openroad) tools/eco_shapes.tcl \
+	    > $(eco_dir)/eco_shapes.log 2>&1 || { tail -n 40 $(eco_dir)/eco_shapes.log; exit 1; }
+
+doc/images/aggregator_eco.png: $(eco_dir)/6_final.gds $(eco_dir)/eco_shapes.txt tools/eco_picture.py
+	klayout -zz -rd gds_file=$< -rd shapes=$(eco_dir)/eco_shapes.txt -rd window="$(eco_window)" \
+	    -rd layer_props=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd png_file=$@ -rd width=1400 -r tools/eco_picture.py
 
 # Landing checks: bench, mutants, flow through placement, early sign-off
 ci:

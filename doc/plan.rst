@@ -1390,61 +1390,70 @@ The change needs the twelve flops below, against the 27 spare flops of the
 top. Each sticky bit is clocked from the ungated ``clk`` tree, as
 ``status[2:0]`` are, and the held word and mirror bits from the status
 crossing's gated trees, one flop on each of their eight leaves, which held
-seven sinks each. No new clock gate is needed.
+seven sinks each. No new clock gate is needed, and every leaf that takes a
+flop stays within the fanout limit of 8.
 
-============================================ ====================== ============================================================= ==========
-Register                                     Spare flop             Clock leaf joined                                             Reset
-============================================ ====================== ============================================================= ==========
-``u_ring.status[3]`` (port 0)                ``spare_crossbar1_0``  ``clknet_leaf_60_clkown_net4566_regs``                        core
-``u_ring.status[4]`` (port 1)                ``spare_crossbar1_1``  ``clknet_leaf_60_clkown_net4566_regs``                        core
-``u_ring.status[5]`` (port 2)                ``spare_crossbar1_2``  ``clknet_leaf_12_clkown_net4566_regs``                        core
-``u_ring.status[6]`` (port 3)                ``spare_sequencer1_1`` ``clknet_leaf_69_clkown_net4566_regs``                        core
-``word[28]``                                 ``spare_ring1_1``      word gate leaf 2_3                                            none
-``word[29]``                                 ``spare_ring1_2``      word gate leaf 2_2                                            none
-``word[30]``                                 ``spare_sequencer1_0`` word gate leaf 2_1                                            none
-``word[31]``                                 ``spare_sequencer1_2`` word gate leaf 2_0                                            none
-``u_ring.mirror[28]``                        ``spare_hub1_0``       mirror gate leaf 2_0                                          none
-``u_ring.mirror[29]``                        ``spare_hub1_1``       mirror gate leaf 2_1                                          none
-``u_ring.mirror[30]``                        ``spare_hub1_2``       mirror gate leaf 2_2                                          none
-``u_ring.mirror[31]``                        ``spare_ring1_0``      mirror gate leaf 2_3                                          none
-============================================ ====================== ============================================================= ==========
+===================== ========================= ====================================== =====
+Register              Spare flop                Clock leaf joined                      Reset
+===================== ========================= ====================================== =====
+``u_ring.status[3]``  ``spare_crossbar1_0``     ``clknet_leaf_60_clkown_net4566_regs`` core
+``u_ring.status[4]``  ``spare_accumulators1_0`` ``clknet_leaf_52_clkown_net4566_regs`` core
+``u_ring.status[5]``  ``spare_accumulators1_1`` ``clknet_leaf_58_clkown_net4566_regs`` core
+``u_ring.status[6]``  ``spare_crossbar2_0``     ``clknet_leaf_37_clkown_net4566_regs`` core
+``word[28]``          ``spare_crossbar1_1``     word gate leaf 2_3                     none
+``word[29]``          ``spare_ring1_1``         word gate leaf 2_2                     none
+``word[30]``          ``spare_sequencer1_0``    word gate leaf 2_1                     none
+``word[31]``          ``spare_sequencer1_2``    word gate leaf 2_0                     none
+``u_ring.mirror[28]`` ``spare_ring1_0``         mirror gate leaf 2_3                   none
+``u_ring.mirror[29]`` ``spare_hub1_0``          mirror gate leaf 2_0                   none
+``u_ring.mirror[30]`` ``spare_hub1_1``          mirror gate leaf 2_1                   none
+``u_ring.mirror[31]`` ``spare_ring1_2``         mirror gate leaf 2_2                   none
+===================== ========================= ====================================== =====
 
 The status crossing is 32 bits wide, with ``PORT_SATURATED[p]`` in word and
 mirror bit 28 + p. A ``STATUS`` read takes mirror bits 31:25 into bits 6:0
-of the read value. The ring and sequencer groups hold the six spare flops
-within 150 um of the crossing's leaves. The other six come from the
-crossbar group at the west end of the crossbar, 300 to 450 um east of the
-ring controller, for the sticky bits of ports 0 to 2, and from the hub
-group, about 450 um west, for three mirror bits. Every spare flop's
-``RESET_B`` leaves the tie-low net for a nearby tie-high net, as the
-design's own flops have it.
+of the read value.
+
+The flops are drawn so that every register keeps a spare flop within the
+top's reach of 350 um (section 6.5). Taking all three flops of the ring
+and sequencer groups leaves registers 395 um from the nearest flop, and
+all three of the hub or crossbar groups 417 and 396 um, so no group but the
+ring controller's gives more than two. The ring, sequencer and hub groups
+and the west crossbar group then hold the eight flops nearest the
+crossing's leaves, 150 um or less but for the hub's two mirror bits (about
+450 um west) and the crossbar's word bit (about 400 um east). The sticky
+bits sit with the event logic in the east: port 0 in the west crossbar
+group, ports 1 and 2 in the accumulator group and port 3 in the east
+crossbar group. Every spare flop's ``RESET_B`` leaves the tie-low net for a
+nearby tie-high net, as the design's own flops have it.
 
 13.3 Gate-level patch
 ---------------------
 
 The sticky bit of port p is rebuilt from the start's own status-write
 decode. ``_3212_`` is low in the cycle in which a ``STATUS`` write takes
-effect, ``sram_write_data[3+p]`` is that write's data bit, and ``net5591``
-(``net1414`` in the sequencer group) is the synchronized core reset, high
-in reset. Each sticky bit computes
-``next = !reset & (event | (status & !(write & data)))`` in three to five
-spare gates, and each read bit 3 + p of ``read_hold`` takes ``mirror[28+p]``
-when ``_3492_`` (the ``STATUS`` address decode of the read) is high, and
-its start value otherwise. The start's read value of bits 6:3 is 0 at the
-``STATUS`` address, so an OR of the two terms serves where no multiplexer
-is left in the group. The machine form of the patch is
-``flow/eco/patch_table.tcl``, and the table below gives each spare used,
-its cell, the net that it drives and the farthest pin of any net that it
-joins.
+effect, ``sram_write_data[3+p]`` is that write's data bit, and the
+synchronized core reset, high in reset, is taken from ``net5591`` at the
+ring controller and from ``net5590`` and ``net1409``, its buffered copies,
+in the east. Each sticky bit computes
+``next = !reset & (event | (status & !(write & data)))`` in four spare
+gates of its own group, and the sticky bits of ports 1 to 3 drive their
+long nets to the held word through a spare buffer. Each read bit 3 + p of
+``read_hold`` takes ``mirror[28+p]`` when ``_3492_`` (the ``STATUS``
+address decode of the read) is high, and its start value otherwise. The
+start's read value of bits 6:3 is 0 at the ``STATUS`` address, so an OR of
+the two terms serves where no multiplexer is left in the group. The machine
+form of the patch is ``flow/eco/patch_table.tcl``, and the table below
+gives each spare used, its cell, the net that it drives and the farthest
+pin of any net that it joins.
 
 .. include:: eco_patch.rst
 
 Every used spare's ``dont_touch`` is cleared. Unused inputs of a used gate
-stay on their tie-low net (``C`` of ``spare_crossbar1_13`` and
-``spare_crossbar2_13``, ``A1`` of ``spare_crossbar2_14``), and a gate used
-as a narrower one joins one net on two inputs. Four spare tie-low cells
-drive no pin after the patch, and their output nets are removed. The patch
-uses 47 of the top's 198 spare cells.
+stay on their tie-low net (``C`` of ``spare_crossbar2_13`` and ``A1`` of
+``spare_crossbar2_14``), and a gate used as a narrower one joins one net on
+two inputs. Two spare tie-low cells drive no pin after the patch, and their
+output nets are removed. The patch uses 45 of the top's 198 spare cells.
 
 13.4 Scan
 ---------
@@ -1452,32 +1461,43 @@ uses 47 of the top's 198 spare cells.
 Each new flop is stitched into a chain of its own clock domain, right
 after a flop of the leaf that it joins or of a leaf of the same tree: its
 ``SCD`` takes that flop's ``Q``, and the flop that followed takes the new
-flop's ``Q``. The three hub flops follow one another between
-``mirror[22]`` and ``mirror[23]``, so the ``ring_clk`` chain crosses to the
-hub group once each way. ``SCE`` joins a nearby scan-enable net with room
-under the fanout limit of 8. ``make scan-sim`` shifts through every chain
-of the ECO's top.
+flop's ``Q``. The two hub flops follow one another between ``mirror[23]``
+and ``mirror[7]``, so the ``ring_clk`` chain crosses to the hub group once
+each way, and the two flops of the west crossbar group follow one another
+in a ``clk`` chain. ``SCE`` joins a nearby scan-enable net with room under
+the fanout limit of 8. The patch stage traces every chain of the start's
+report again, through the buffers on its scan path, and writes the ECO's
+``reports/scan_chains.txt``, with which ``make scan-sim`` shifts through
+every chain. The ``clk`` chains 0, 1 and 2 gain 5, 2 and 1 flops and the
+``ring_clk`` chain 4.
 
 13.5 Routing
 ------------
 
-Only the patch nets are routed. They are the 47 new nets, the 86 start
+Only the patch nets are routed. They are the 45 new nets, the 94 start
 nets whose pins changed (the taps, the 11 clock leaves, the scan links and
-enables, and the tie nets that lost or gained spare pins) and 12 start
-nets released for pin access, 145 in all. The 12 crossed a spare pin that
-the patch uses on the Metal2 track of its only access points while that pin
+enables, and the tie nets that lost or gained spare pins) and 15 start nets
+released for pin access, 154 in all. The 15 crossed a spare pin that the
+patch uses, on the Metal2 track of its only access points, while that pin
 was open or tied, and the router shorted or crowded the patch net against
-them when they were held. The count is fixed in the ECO's configuration as
+them while they were held. The count is fixed in the ECO's configuration as
 the ``nets_rerouted`` goal.
 
 ``flow/eco/route.tcl`` starts a scratch session (``route_scratch.tcl``)
 that reads the patched top from its DEF and turns every other net into
 special wiring of its own shapes, the router's patches included, so that
-the router can neither move nor reroute it. The patch nets are routed
-there on Metal2 and Metal3 alone, and the session writes its DEF. The
-stage then replays each patch net's wiring from that DEF into the ECO's
-database (``flow/eco/splice.py``, ``flow/eco/wires.tcl``) and checks that
-every replayed wire has the scratch session's shapes. A patch net that
-existed at the start is routed again whole, so the Metal4 and Metal5 pieces
-of such nets are removed. TopMetal1 and TopMetal2 and their vias carry no
-patch net and stay unchanged.
+the router can neither move nor reroute it. The patch nets are routed there
+on Metal2 and Metal3 alone, and the session stops unless the router and the
+antenna check leave no violation. It writes its DEF, and the stage replays
+each patch net's wiring from that DEF into the ECO's database
+(``flow/eco/splice.py``, ``flow/eco/wires.tcl``) and checks that every
+replayed wire has the scratch session's shapes.
+
+With Metal4 open as well, the router reached some far gates on Metal3 from
+a Metal4 hop at the driver, which broke the antenna ratio of 200 on four
+nets to the hub group (up to 340), and the global router's jumpers did not
+mend them. On Metal2 and Metal3 every patch net joins its driver below its
+longest metal, and the check passes. A patch net that existed at the start
+is routed again whole, so the Metal4 and Metal5 pieces of such nets are
+removed, and Metal5 and Via4 change on the seven that had any. TopMetal1,
+TopMetal2 and their vias carry no patch net and stay unchanged.

@@ -14,13 +14,14 @@ gds   = "build/aggregator_eco/6_final.gds"
 
 # Metal-only ECO
 # The release 1.3 top as make rebuilds it is the start. Every cell keeps
-# its master and place, and the base layers, Metal5 and the layers above
-# it are unchanged.
+# its master and place, and the base layers and the top metals are
+# unchanged. Metal5 and Via4 lose the pieces of the start nets that the
+# patch routes again whole (plan section 13.5).
 [frozen]
 start  = "build/aggregator/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Metal5", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_crossbar1_0", "spare_crossbar1_1", "spare_crossbar1_2", "spare_sequencer1_0", "spare_sequencer1_1", "spare_sequencer1_2", "spare_ring1_0", "spare_ring1_1", "spare_ring1_2", "spare_hub1_0", "spare_hub1_1", "spare_hub1_2"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["spare_crossbar1_0", "spare_crossbar1_1", "spare_accumulators1_0", "spare_accumulators1_1", "spare_crossbar2_0", "spare_ring1_0", "spare_ring1_1", "spare_ring1_2", "spare_sequencer1_0", "spare_sequencer1_2", "spare_hub1_0", "spare_hub1_1"]
 reason = "the twelve spare flops that hold PORT_SATURATED[3:0], its held word and its mirror join the clk and ring_clk trees as sinks; every other used spare keeps its place and tree"
 
 [[goal]]
@@ -39,11 +40,11 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# 133 nets whose pins the patch changes or creates, and 12 start nets
+# 139 nets whose pins the patch changes or creates, and 15 start nets
 # released for pin access at used spares (flow/eco/patch_table.tcl)
 [[goal]]
 figure = "nets_rerouted"
-max    = 145
+max    = 154
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -122,8 +123,8 @@ reason = "held status word, captured by the ring side only on the synchronized s
 
 [[crossing]]
 scheme = "qualified"
-from   = ["spare_ring1_1", "spare_ring1_2", "spare_sequencer1_0", "spare_sequencer1_2"]
-to     = ["spare_hub1_0", "spare_hub1_1", "spare_hub1_2", "spare_ring1_0"]
+from   = ["spare_crossbar1_1", "spare_ring1_1", "spare_sequencer1_0", "spare_sequencer1_2"]
+to     = ["spare_ring1_0", "spare_hub1_0", "spare_hub1_1", "spare_ring1_2"]
 reason = "held status word bits 31:28 on spare flops, captured by their mirror flops only on the synchronized status request"
 
 [[crossing]]

@@ -27,6 +27,15 @@ proc find_inst {name} {
     return $inst
 }
 
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc dist {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
 proc find_iterm {inst pin} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
@@ -207,6 +216,58 @@ foreach name $eco_released {
     odb::dbWire_destroy [$net getWire]
 }
 set patch_nets [lsort $patch_nets]
+
+# Chain report
+# Each chain of the start's report is traced again from its first flop,
+# through the buffers on its scan path, to its last, so that the scan
+# flush shifts the patched chains. Wire is the distance from flop to flop.
+proc scan_next {inst} {
+    set nets [list [[$inst findITerm Q] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {[[$iterm getMTerm] getName] eq "SCD" && [string match sg13g2_sdf* $master]} {
+                return $load
+            }
+            if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} $master]} {
+                lappend nets [[$load findITerm X] getNet]
+            }
+        }
+    }
+    return ""
+}
+
+set start_report [open [file dirname $out]/$level/reports/scan_chains.txt]
+gets $start_report header
+set chain_lines {}
+while {[gets $start_report line] >= 0} {
+    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)$} $line -> chain domain length wire first last]} {
+        error "ECO: unread line of the start's chain report: $line"
+    }
+    set inst [find_inst [string map {\\ ""} $first]]
+    set count 1
+    set distance 0
+    while {[$inst getName] ne $last} {
+        set next [scan_next $inst]
+        if {$next eq "" || $count > 10000} {
+            error "ECO: chain $chain breaks after [$inst getName]"
+        }
+        set distance [expr {$distance + [dist [centre $inst] [centre $next]]}]
+        set inst $next
+        incr count
+    }
+    lappend chain_lines [format "%-6d %-9s %7d %10.1f  %-60s %s" $chain $domain $count [ord::dbu_to_microns $distance] \
+        $first $last]
+    puts "ECO chain $chain: $length flops at the start, $count after the patch"
+}
+close $start_report
+set chain_file [open $reports/scan_chains.txt w]
+puts $chain_file $header
+puts $chain_file [join $chain_lines \n]
+close $chain_file
 
 set report [open $reports/eco_1_patch.txt w]
 puts $report "Spare cells used: [dict size $used]"

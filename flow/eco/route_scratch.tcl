@@ -74,6 +74,17 @@ for {set round 0} {$round < $eco_antenna_rounds} {incr round} {
     detailed_route {*}$route_args
 }
 
+# Violations left
+set drc_file [open $reports/eco_2_route_drc.rpt]
+set violations [regexp -all {violation type:} [read $drc_file]]
+close $drc_file
+if {$violations} {
+    error "ECO route: $violations violations left, see $reports/eco_2_route_drc.rpt"
+}
+if {[check_antennas -report_file $reports/eco_2_antennas_scratch.txt]} {
+    error "ECO route: antenna violations left, see $reports/eco_2_antennas_scratch.txt"
+}
+
 # Wires of the patch nets
 # The DEF carries them to the ECO's database, and their shapes are kept
 # for the check after the splice.
