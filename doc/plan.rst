@@ -1374,14 +1374,14 @@ in ``_7387_``, where ``_1797_ | _1823_`` is the clip whenever any
 already carry it to ``_7386_`` (table below), so the event of port p equals
 the RTL's ``schedule[p+1] && clip`` for every input.
 
-========= ============================== ===============================
+========= ============================== ===================================
 Port      Inverted enable tapped         Event gate
-========= ============================== ===============================
+========= ============================== ===================================
 0         ``net5588``                    ``spare_crossbar2_9`` (nor2)
-1         ``net5537``                    ``spare_crossbar2_13`` (nor3)
-2         ``net5983``                    ``spare_crossbar2_14`` (mux2)
+1         ``net5537``                    ``spare_accumulators1_13`` (nor3)
+2         ``net5983``                    ``spare_accumulators1_14`` (mux2)
 3         ``lane_set[3]`` enable itself  ``spare_crossbar2_10`` (and2)
-========= ============================== ===============================
+========= ============================== ===================================
 
 13.2 Registers, clocks and crossing
 -----------------------------------
@@ -1396,36 +1396,35 @@ flop stays within the fanout limit of 8.
 ===================== ========================= ====================================== =====
 Register              Spare flop                Clock leaf joined                      Reset
 ===================== ========================= ====================================== =====
-``u_ring.status[3]``  ``spare_crossbar1_0``     ``clknet_leaf_60_clkown_net4566_regs`` core
+``u_ring.status[3]``  ``spare_crossbar2_1``     ``clknet_leaf_37_clkown_net4566_regs`` core
 ``u_ring.status[4]``  ``spare_accumulators1_0`` ``clknet_leaf_52_clkown_net4566_regs`` core
 ``u_ring.status[5]``  ``spare_accumulators1_1`` ``clknet_leaf_58_clkown_net4566_regs`` core
 ``u_ring.status[6]``  ``spare_crossbar2_0``     ``clknet_leaf_37_clkown_net4566_regs`` core
-``word[28]``          ``spare_crossbar1_1``     word gate leaf 2_3                     none
+``word[28]``          ``spare_crossbar1_0``     word gate leaf 2_3                     none
 ``word[29]``          ``spare_ring1_1``         word gate leaf 2_2                     none
 ``word[30]``          ``spare_sequencer1_0``    word gate leaf 2_1                     none
 ``word[31]``          ``spare_sequencer1_2``    word gate leaf 2_0                     none
 ``u_ring.mirror[28]`` ``spare_ring1_0``         mirror gate leaf 2_3                   none
 ``u_ring.mirror[29]`` ``spare_hub1_0``          mirror gate leaf 2_0                   none
 ``u_ring.mirror[30]`` ``spare_hub1_1``          mirror gate leaf 2_1                   none
-``u_ring.mirror[31]`` ``spare_ring1_2``         mirror gate leaf 2_2                   none
+``u_ring.mirror[31]`` ``spare_crossbar1_1``     mirror gate leaf 2_2                   none
 ===================== ========================= ====================================== =====
 
 The status crossing is 32 bits wide, with ``PORT_SATURATED[p]`` in word and
 mirror bit 28 + p. A ``STATUS`` read takes mirror bits 31:25 into bits 6:0
 of the read value.
 
-The flops are drawn so that every register keeps a spare flop within the
-top's reach of 350 um (section 6.5). Taking all three flops of the ring
-and sequencer groups leaves registers 395 um from the nearest flop, and
-all three of the hub or crossbar groups 417 and 396 um, so no group but the
-ring controller's gives more than two. The ring, sequencer and hub groups
-and the west crossbar group then hold the eight flops nearest the
-crossing's leaves, 150 um or less but for the hub's two mirror bits (about
-450 um west) and the crossbar's word bit (about 400 um east). The sticky
-bits sit with the event logic in the east: port 0 in the west crossbar
-group, ports 1 and 2 in the accumulator group and port 3 in the east
-crossbar group. Every spare flop's ``RESET_B`` leaves the tie-low net for a
-nearby tie-high net, as the design's own flops have it.
+The flops are drawn so that every group keeps a spare flop and every
+register one within the top's reach of 350 um (section 6.5), which the
+spare reach check requires. Taking all three flops of the hub or crossbar
+groups would leave registers 417 and 396 um from the nearest flop, so no
+group gives more than two. The ring, sequencer, hub and west crossbar
+groups hold the eight flops nearest the crossing's leaves, 150 um or less
+but for the hub's two mirror bits (about 450 um west) and the west crossbar
+group's word and mirror bits (about 400 um east). The sticky bits sit with
+the event logic in the accumulator group (ports 1 and 2) and the east
+crossbar group (ports 0 and 3). Every spare flop's ``RESET_B`` leaves the
+tie-low net for a nearby tie-high net, as the design's own flops have it.
 
 13.3 Gate-level patch
 ---------------------
@@ -1433,12 +1432,14 @@ nearby tie-high net, as the design's own flops have it.
 The sticky bit of port p is rebuilt from the start's own status-write
 decode. ``_3212_`` is low in the cycle in which a ``STATUS`` write takes
 effect, ``sram_write_data[3+p]`` is that write's data bit, and the
-synchronized core reset, high in reset, is taken from ``net5591`` at the
-ring controller and from ``net5590`` and ``net1409``, its buffered copies,
-in the east. Each sticky bit computes
-``next = !reset & (event | (status & !(write & data)))`` in four spare
-gates of its own group, and the sticky bits of ports 1 to 3 drive their
-long nets to the held word through a spare buffer. Each read bit 3 + p of
+synchronized core reset, high in reset, is taken from ``net5590`` and
+``net1409``, two of its buffered copies in the east. Each sticky bit
+computes ``next = !reset & (event | (status & !(write & data)))`` in four
+spare gates of its own group, and drives its long net to the held word
+through a spare buffer. ``_3212_`` comes from an ``sg13g2_nand3_1`` at the
+ring controller, and a first route of the patch slewed 3.7 ns (limit
+2.507 ns) at its far loads, so ``spare_ring1_21`` (``sg13g2_buf_8``) drives
+its copy east. Each read bit 3 + p of
 ``read_hold`` takes ``mirror[28+p]`` when ``_3492_`` (the ``STATUS``
 address decode of the read) is high, and its start value otherwise. The
 start's read value of bits 6:3 is 0 at the ``STATUS`` address, so an OR of
@@ -1450,10 +1451,11 @@ pin of any net that it joins.
 .. include:: eco_patch.rst
 
 Every used spare's ``dont_touch`` is cleared. Unused inputs of a used gate
-stay on their tie-low net (``C`` of ``spare_crossbar2_13`` and ``A1`` of
-``spare_crossbar2_14``), and a gate used as a narrower one joins one net on
-two inputs. Two spare tie-low cells drive no pin after the patch, and their
-output nets are removed. The patch uses 45 of the top's 198 spare cells.
+stay on their tie-low net (``C`` of the two ``sg13g2_nor3_1`` and ``A1`` of
+the two ``sg13g2_mux2_1``), and a gate used as a narrower one joins one net
+on two or three of its inputs. Two spare tie-low cells drive no pin after
+the patch, and their output nets are removed. The patch uses 46 of the
+top's 198 spare cells.
 
 13.4 Scan
 ---------
@@ -1461,23 +1463,23 @@ output nets are removed. The patch uses 45 of the top's 198 spare cells.
 Each new flop is stitched into a chain of its own clock domain, right
 after a flop of the leaf that it joins or of a leaf of the same tree: its
 ``SCD`` takes that flop's ``Q``, and the flop that followed takes the new
-flop's ``Q``. The two hub flops follow one another between ``mirror[23]``
-and ``mirror[7]``, so the ``ring_clk`` chain crosses to the hub group once
-each way, and the two flops of the west crossbar group follow one another
-in a ``clk`` chain. ``SCE`` joins a nearby scan-enable net with room under
+flop's ``Q``. The ``ring_clk`` chain runs from ``mirror[22]`` through
+``spare_crossbar1_1`` to ``mirror[23]`` and then through the two hub flops
+to ``mirror[7]``, and the two sticky flops of each eastern group follow one
+another in a ``clk`` chain. ``SCE`` joins a nearby scan-enable net with room under
 the fanout limit of 8. The patch stage traces every chain of the start's
 report again, through the buffers on its scan path, and writes the ECO's
 ``reports/scan_chains.txt``, with which ``make scan-sim`` shifts through
-every chain. The ``clk`` chains 0, 1 and 2 gain 5, 2 and 1 flops and the
+every chain. The ``clk`` chains 0, 1 and 2 gain 4, 2 and 2 flops and the
 ``ring_clk`` chain 4.
 
 13.5 Routing
 ------------
 
-Only the patch nets are routed. They are the 45 new nets, the 94 start
+Only the patch nets are routed. They are the 46 new nets, the 89 start
 nets whose pins changed (the taps, the 11 clock leaves, the scan links and
-enables, and the tie nets that lost or gained spare pins) and 15 start nets
-released for pin access, 154 in all. The 15 crossed a spare pin that the
+enables, and the tie nets that lost or gained spare pins) and 16 start nets
+released for pin access, 151 in all. The 16 crossed a spare pin that the
 patch uses, on the Metal2 track of its only access points, while that pin
 was open or tied, and the router shorted or crowded the patch net against
 them while they were held. The count is fixed in the ECO's configuration as
@@ -1499,5 +1501,5 @@ nets to the hub group (up to 340), and the global router's jumpers did not
 mend them. On Metal2 and Metal3 every patch net joins its driver below its
 longest metal, and the check passes. A patch net that existed at the start
 is routed again whole, so the Metal4 and Metal5 pieces of such nets are
-removed, and Metal5 and Via4 change on the seven that had any. TopMetal1,
+removed, and Metal5 and Via4 change on those that had any. TopMetal1,
 TopMetal2 and their vias carry no patch net and stay unchanged.
