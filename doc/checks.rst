@@ -162,6 +162,30 @@ and failed there. The make targets are listed in the README.
      - the walk of each chain allowed to end on any ``u_slice0`` pin
      - chain 0 reported 46 flops, against 412 found by ``scan-sim``; the
        walk now ends only on the slice's ``scan_in`` pins
+   * - ECO start hash (``flow/eco/start_hash.py``), release 1.4
+     - the release 1.3 top with one byte appended
+     - stops: the hash differs from the one that ``runs/hashes-5334189.txt``
+       records
+   * - ECO patch stage, fanout (release 1.4)
+     - the scan enable of ``spare_crossbar2_1`` taken from ``net4414``, which
+       carries 8 loads
+     - stops: ``net4414`` would carry 9 loads, over 8
+   * - ECO patch stage, chain report (release 1.4)
+     - the start's chain report naming ``u_crossbar.data[31]_reg``, a flop
+       inside chain 0, as its last
+     - stops: chain 0 goes on after its last flop
+   * - ECO route stage, violations left (release 1.4)
+     - the patch routed with 5 router iterations while 16 start nets still
+       blocked the spares' pins
+     - stops with 27 violations left
+   * - ECO route stage, splice (release 1.4)
+     - the scratch DEF with the first point of ``eco_clip`` moved 0.48 um
+     - stops: ``eco_clip`` differs from its scratch route after the splice
+   * - ``spare-reach`` with used spares (release 1.4)
+     - a patch that used all three flops of the ring, sequencer, hub and
+       west crossbar groups
+     - fails: four groups without a flop, and 491 of 1,486 registers over
+       350 um
    * - sign-off ``frozen`` with release 1.2's ``[frozen]`` table (commit
        c32945e)
      - release 1.2's top with an empty ``except`` list

@@ -259,6 +259,9 @@ while {[gets $start_report line] >= 0} {
         set inst $next
         incr count
     }
+    if {[scan_next $inst] ne ""} {
+        error "ECO: chain $chain goes on after its last flop [$inst getName]"
+    }
     lappend chain_lines [format "%-6d %-9s %7d %10.1f  %-60s %s" $chain $domain $count [ord::dbu_to_microns $distance] \
         $first $last]
     puts "ECO chain $chain: $length flops at the start, $count after the patch"
