@@ -317,7 +317,7 @@ signoff: $(BUILD)/$(slice)/6_final.gds
 	@status=0; \
 	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/$(slice).toml --out $(BUILD)/signoff-$(slice) \
 	    > $(BUILD)/signoff-$(slice).log 2>&1 & slice_run=$$!; \
-	$(MAKE) --no-print-directory $(dir_$(top))/6_final.gds || status=1; \
+	$(MAKE) --no-print-directory $(dir_$(top))/6_final.gds $(signoff_sources_$(RELEASE_TOP)) || status=1; \
 	wait $$slice_run || status=1; \
 	tail -n 40 $(BUILD)/signoff-$(slice).log; \
 	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/$(RELEASE_TOP).toml --out $(BUILD)/signoff-$(RELEASE_TOP) || status=1; \
@@ -642,6 +642,9 @@ $(eco_dir)/6_final.gds: $(eco_dir)/6_final.odb flow/stream.py $(filter $(BUILD)/
 	    > $(eco_dir)/6_final_gds.log 2>&1 || { tail -n 40 $(eco_dir)/6_final_gds.log; exit 1; }
 
 eco: $(eco_dir)/6_final.gds $(eco_dir)/1_synth.v
+
+# The ECO's sign-off also reads the patched sources and their synthesis.
+signoff_sources_$(eco_top) := $(eco_dir)/1_synth.v
 
 # Picture of the spine with the used spares and the patch wires
 eco_window := 1250 650 2950 1120

@@ -18,7 +18,9 @@ C6 come from a review of the changed clock plan of release 1.1 (clock gating,
 tree cells, clock-path transition limit and tie cells), held in the same way
 on the requirements and the plan alone. Rows E1 to E3 come from a review of
 the release 1.2 change (plan section 11 and interface section 3.3), held on
-the change's requirement, the plan and the interface specification alone. Bench runs are named by their
+the change's requirement, the plan and the interface specification alone.
+Row F1 comes from a review of the release records for release 1.4. Bench
+runs are named by their
 plusargs (``aggregator_tb``).
 
 .. list-table::
@@ -265,8 +267,10 @@ plusargs (``aggregator_tb``).
        that a read whose header enters ``ring_in`` 12 ``ring_clk`` cycles or
        more after the setting edge returns the bit set.
      - ``test=saturation`` reads the flag exactly after each clearing write
-       and after each clip. The 12-cycle bound from the setting edge is not
-       checked cycle by cycle by any test (README, open items).
+       and after each clip. From release 1.4 the patched bench also reads
+       from 12 ``ring_clk`` cycles ahead of the bound up to it on every
+       port, and the read at the bound must show bit 2 and bits 6:3
+       (``runs/release-1.4.rst``).
    * - E3
      - Section 11.4 compared the patched top's synthesis with 5,056 cells,
        section 6.2 gives 5,050 standard cells for release 1.1.
@@ -274,3 +278,13 @@ plusargs (``aggregator_tb``).
      - Section 11.4 now compares standard cells with standard cells, 5,313
        against 5,050.
      - ``make synth`` of both tops, runs e03 and e04.
+   * - F1
+     - The hash records ``runs/hashes-*.txt`` named this machine's cache
+       folders as the builds compared, which say nothing to a reader
+       elsewhere and can be reused.
+     - low
+     - ``tools/build_hashes.py --labels`` prints builds A and B by how each
+       was made, and the three records were written again from the same
+       folders, every row unchanged.
+     - ``runs/hashes-5334189.txt``, ``hashes-8d33682.txt`` and
+       ``hashes-673a9cd.txt``; the ECO's start check reads the first.

@@ -1002,8 +1002,11 @@ small for the sum on a port. The flag lies in the top alone. The slices, the
 ports, the latency and every other register are the same as without it.
 
 The flag came in release 1.2, whose top was made by an ECO on the routed
-top of release 1.1. Sections 11.4 and 11.5 describe that method, which
-serves again for a later functional change on a routed top.
+top of release 1.1. Sections 11.4 and 11.5 describe that method and its
+scripts as commit c32945e holds them. It adds cells, so a change that
+needs new cells takes it from that commit. Release 1.4 replaced its scripts
+in ``flow/eco/`` by the metal-only stages of section 13, which use spare
+cells alone.
 
 11.1 Detection point
 --------------------

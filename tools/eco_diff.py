@@ -59,6 +59,27 @@ def wiring(entry):
     return sorted(pins), routed, layers
 
 
+def layer_pieces(routed):
+    # Each routed piece by its metal layer, and each via by its cut layer
+    pieces = Counter()
+    for piece in routed.replace(";", "").split("NEW"):
+        words = piece.split()
+        if not words:
+            continue
+        pieces[(words[0], piece.strip())] += 1
+        for word in words[1:]:
+            via = re.match(r"^(TopVia\d|Via\d)", word)
+            if via:
+                pieces[(via.group(1), piece.strip())] += 1
+    return pieces
+
+
+def changed_layers(start_routed, final_routed):
+    start = layer_pieces(start_routed)
+    final = layer_pieces(final_routed)
+    return {layer for layer, piece in (start - final) + (final - start)}
+
+
 start_cells, start_nets = sections(arguments.start)
 final_cells, final_nets = sections(arguments.final)
 
@@ -93,6 +114,15 @@ for name, entry in final_nets.items():
         layers.update(used)
 gone = [name for name in start_nets if name not in final_nets]
 
+# Layers whose wires changed, by net
+changed = Counter()
+for name in created:
+    changed.update(changed_layers("", wiring(final_nets[name])[1]))
+for name in repinned + nudged:
+    changed.update(changed_layers(wiring(start_nets[name])[1], wiring(final_nets[name])[1]))
+for name in gone:
+    changed.update(changed_layers(wiring(start_nets[name])[1], ""))
+
 print("Cells")
 print(f"  added, fill aside       {len(added) - len(fill_added):6d}")
 print(f"  removed, fill aside     {len(removed) - len(fill_removed):6d}")
@@ -110,6 +140,9 @@ print(f"  wires alone changed     {len(nudged):6d}")
 print(f"  removed                 {len(gone):6d}")
 print("Layers of those nets, by net")
 for layer, count in sorted(layers.items()):
+    print(f"  {layer:24s}{count:6d}")
+print("Layers whose wires changed, by net")
+for layer, count in sorted(changed.items()):
     print(f"  {layer:24s}{count:6d}")
 if arguments.list:
     print("Removed cells: " + " ".join(name for name in removed if name not in fill_removed))
