@@ -21,7 +21,7 @@ gds   = "build/aggregator_eco/6_final.gds"
 start  = "build/aggregator/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_crossbar2_0", "spare_crossbar2_1", "spare_accumulators1_0", "spare_accumulators1_1", "spare_crossbar1_0", "spare_crossbar1_1", "spare_ring1_0", "spare_ring1_1", "spare_sequencer1_0", "spare_sequencer1_2", "spare_hub1_0", "spare_hub1_1"]
+except = ["spare_crossbar2_1", "spare_crossbar2_2", "spare_accumulators1_0", "spare_accumulators1_1", "spare_crossbar1_0", "spare_crossbar1_1", "spare_ring1_0", "spare_ring1_1", "spare_sequencer1_0", "spare_sequencer1_2", "spare_hub1_0", "spare_hub1_1"]
 reason = "the twelve spare flops that hold PORT_SATURATED[3:0], its held word and its mirror join the clk and ring_clk trees as sinks; every other used spare keeps its place and tree"
 
 [[goal]]
@@ -40,11 +40,11 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# 135 nets whose pins the patch changes or creates, and 16 start nets
+# 137 nets whose pins the patch changes or creates, and 16 start nets
 # released for pin access at used spares (flow/eco/patch_table.tcl)
 [[goal]]
 figure = "nets_rerouted"
-max    = 151
+max    = 153
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -6,10 +6,11 @@
 # Gates
 # Instance, then pin and net pairs. A net that the start lacks is created.
 # Inputs left out keep their tie net, and a gate used as a narrower one
-# joins one net on several of its inputs.
+# joins one net on several of its inputs. Every spare tie net keeps at
+# least one spare pin, so that no tie cell is left driving nothing.
 set eco_gates {
     spare_crossbar2_11     {A _1797_ B _1823_ X eco_clip}
-    spare_crossbar2_8      {A _1797_ B _1823_ Y eco_clip_n}
+    spare_crossbar2_16     {A eco_clip Y eco_clip_n}
     spare_crossbar2_9      {A eco_clip_n B net5588 Y u_scaler.out_port_clipped[0]}
     spare_accumulators1_13 {A eco_clip_n B net5537 Y u_scaler.out_port_clipped[1]}
     spare_accumulators1_14 {A0 eco_clip S net5983 X u_scaler.out_port_clipped[2]}
@@ -38,7 +39,7 @@ set eco_gates {
     spare_crossbar2_6      {A sram_write_data[6] B eco_status_write_east Y eco_status_keep[6]}
     spare_crossbar2_17     {A1 u_ring.status[6] A2 eco_status_keep[6] B1 u_scaler.out_port_clipped[3] Y eco_status_idle[6]}
     spare_crossbar2_19     {A1 eco_status_idle[6] A2 eco_status_idle[6] B1 net1409 B2 net1409 Y eco_status_next[6]}
-    spare_crossbar2_21     {A u_ring.status[6] X eco_status_west[6]}
+    spare_crossbar1_21     {A u_ring.status[6] X eco_status_west[6]}
 
     spare_ring1_14         {A0 _0469_ A1 u_ring.mirror[28] S _3492_ X eco_read_value[3]}
     spare_ring1_17         {A1 _3492_ A2 u_ring.mirror[29] B1 _0468_ Y eco_read_value_n[4]}
@@ -59,7 +60,7 @@ set eco_flops {
     spare_crossbar2_1      eco_status_next[3] u_ring.status[3] clknet_leaf_37_clkown_net4566_regs net2846 net4452 sram_read_data[118]_reg
     spare_accumulators1_0  eco_status_next[4] u_ring.status[4] clknet_leaf_52_clkown_net4566_regs net2950 net4433 u_accumulator1.sum_q[11]_reg
     spare_accumulators1_1  eco_status_next[5] u_ring.status[5] clknet_leaf_58_clkown_net4566_regs net2950 net4433 spare_accumulators1_0
-    spare_crossbar2_0      eco_status_next[6] u_ring.status[6] clknet_leaf_37_clkown_net4566_regs net2846 net4452 spare_crossbar2_1
+    spare_crossbar2_2      eco_status_next[6] u_ring.status[6] clknet_leaf_37_clkown_net4566_regs net2846 net4452 spare_crossbar2_1
 
     spare_crossbar1_0      eco_status_west[3] u_ring.u_status_crossing.word[28] clknet_2_3__leaf_u_ring.u_status_crossing.u_word_gate.gated_clk net3229 net4415 u_ring.u_status_crossing.word[2]_reg
     spare_ring1_1          eco_status_west[4] u_ring.u_status_crossing.word[29] clknet_2_2__leaf_u_ring.u_status_crossing.u_word_gate.gated_clk net3631 net4340 u_ring.u_status_crossing.word[4]_reg
