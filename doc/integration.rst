@@ -19,19 +19,22 @@ for control. The macro is a complete layout that holds the four
 SRAMs and the hub logic. Its function, ports and registers are given in the
 plan and in the interface specification.
 
-This datasheet covers release 1.3, the next base layout of the block. It is
-built from the RTL that includes ``OUT_SATURATED``, bit 2 of the top's
-``STATUS`` register (interface specification, section 3.3), which release
-1.2 added. Both levels hold spare cells (section 12), and two builds of one
-commit give the same databases at every stage (plan, section 12). Release
-1.2 was commit c32945e, whose top was built by an ECO on the routed top of
-release 1.1 (``runs/release-1.2.rst``).
+This datasheet covers release 1.4, a metal-only ECO on the routed top of
+release 1.3. It adds ``PORT_SATURATED[3:0]``, bits 6:3 of the top's
+``STATUS`` register, one clip flag per port beside ``OUT_SATURATED`` in bit
+2 (interface specification, section 3.3). Every cell of the top keeps its
+master and place, the function is wired from the top's spare cells
+(section 12), the slices are those of release 1.3, and the outline, pins,
+supply grid and the TopMetal1 and TopMetal2 masks are unchanged (plan,
+section 13). Two builds of one commit give the same databases at every
+stage of release 1.3 (plan, section 12).
 
-Release 1.3 was built and signed off on commit 5334189, and its record is
-``runs/release-1.3.rst``. Figures measured on a layout are taken from the
-signed-off runs t31 (top) and s33 (slice) of that build, and the figures of
-the views from ``make views`` of the same build. Each table of such figures
-names its run.
+Release 1.4 was built and signed off on commit 363d2ed, and its record
+is ``runs/release-1.4.rst``. Release 1.3 is commit 5334189
+(``runs/release-1.3.rst``), whose figures are given beside the new ones
+where they differ. Figures measured on a layout are taken from the
+signed-off runs e10 (top) and s37 (slice), and the figures of the views from
+``make views`` of the same build. Each table of such figures names its run.
 
 2 Outline and orientation
 =========================
@@ -126,12 +129,12 @@ The measured figures are given below. Power is that of the bench run
 =========================================== ========= ====== =====
 Figure                                      Value     Limit  Run
 =========================================== ========= ====== =====
-Static IR drop, top, ``VDD``                0.060%    1.5%   t31
-Static IR drop, top, ``VSS``                0.057%    1.5%   t31
-Static IR drop, slice, ``VDD``              0.040%    1.5%   s33
-Static IR drop, slice, ``VSS``              0.049%    1.5%   s33
-Power of the block                          58.0 mW          t31
-Power of one slice, included above          12.2 mW          s33
+Static IR drop, top, ``VDD``                0.060%    1.5%   e10
+Static IR drop, top, ``VSS``                0.057%    1.5%   e10
+Static IR drop, slice, ``VDD``              0.040%    1.5%   s37
+Static IR drop, slice, ``VSS``              0.049%    1.5%   s37
+Power of the block                          58.1 mW          e10
+Power of one slice, included above          12.2 mW          s37
 =========================================== ========= ====== =====
 
 5 Routing layers
@@ -144,18 +147,18 @@ Chip signals reach the pins from outside the outline, on Metal3 at the west
 and east edges and on Metal4 at the south edge.
 
 The top's own signal wire length by layer is given below (sign-off, run
-t31).
+e10).
 
 =========== ===================== =====
 Layer       Wire length (um)      Run
 =========== ===================== =====
-Metal1      0                     t31
-Metal2      164,532               t31
-Metal3      513,658               t31
-Metal4      192,481               t31
-Metal5      417,177               t31
-TopMetal1   3,062                 t31
-TopMetal2   0                     t31
+Metal1      0                     e10
+Metal2      169,160               e10
+Metal3      529,446               e10
+Metal4      191,515               e10
+Metal5      415,190               e10
+TopMetal1   3,062                 e10
+TopMetal2   0                     e10
 =========== ===================== =====
 
 6 Clocks
@@ -194,13 +197,13 @@ clock pins of the block, slices included.
 ========================================= =========== =========== =========== =====
 Figure                                    Slow        Typ         Fast        Run
 ========================================= =========== =========== =========== =====
-Mean arrival at the top's registers       4.362 ns    2.752 ns    1.879 ns    t31
-Earliest sink, flat                       4.159 ns                1.775 ns    t31
-Latest sink, flat                         4.749 ns                2.022 ns    t31
-Mean arrival over all sinks, flat         4.472 ns                1.923 ns    t31
-Skew over all sinks, flat                 0.590 ns                0.247 ns    t31
-Skew of the top's tree alone, flat        0.563 ns                0.244 ns    t31
-Worst clock-path slew in the top                      66.9 ps                 t31
+Mean arrival at the top's registers       4.383 ns    2.763 ns    1.885 ns    e10
+Earliest sink, flat                       4.179 ns                1.781 ns    e10
+Latest sink, flat                         4.749 ns                2.026 ns    e10
+Mean arrival over all sinks, flat         4.474 ns                1.924 ns    e10
+Skew over all sinks, flat                 0.571 ns                0.244 ns    e10
+Skew of the top's tree alone, flat        0.562 ns                0.244 ns    e10
+Worst clock-path slew in the top                      86.9 ps                 e10
 ========================================= =========== =========== =========== =====
 
 The views' clock insertion file (section 11) is timed without a driver on
@@ -223,7 +226,7 @@ The ring clock figures are given below.
 ========================================= =========== =========== =========== =====
 Figure                                    Slow        Typ         Fast        Run
 ========================================= =========== =========== =========== =====
-Mean arrival at the top's registers       1.931 ns    1.204 ns    0.797 ns    t31
+Mean arrival at the top's registers       1.943 ns    1.210 ns    0.800 ns    e10
 ========================================= =========== =========== =========== =====
 
 7 Resets
@@ -278,10 +281,10 @@ The chain lengths are given below, counted in scan flops.
 ======= ============ ============ ============ ========== ==========
 Chain   Clock        Top segment  Each slice   Total      Run
 ======= ============ ============ ============ ========== ==========
-0       ``clk``      411          762          3,459      t31, s33
-1       ``clk``      411          762          3,459      t31, s33
-2       ``clk``      410          762          3,458      t31, s33
-3       ``ring_clk`` 242          62           490        t31, s33
+0       ``clk``      415          762          3,463      e10, s37
+1       ``clk``      413          762          3,461      e10, s37
+2       ``clk``      412          762          3,460      e10, s37
+3       ``ring_clk`` 246          62           494        e10, s37
 ======= ============ ============ ============ ========== ==========
 
 9 Port budgets
@@ -349,16 +352,16 @@ levels' netlists and parasitics together.
 ================== ================== ========= ========= =====
 Mode and corner    Timing             Setup     Hold      Run
 ================== ================== ========= ========= =====
-``func``, slow     hierarchical       +0.392 ns +0.083 ns t31
-``func``, typ      hierarchical       +3.043 ns +0.056 ns t31
-``func``, fast     hierarchical       +3.665 ns +0.020 ns t31
-``shift``, slow    hierarchical       +5.045 ns +0.083 ns t31
-``shift``, typ     hierarchical       +6.602 ns +0.056 ns t31
-``shift``, fast    hierarchical       +7.431 ns +0.020 ns t31
-``func``, slow     flat               +0.392 ns +0.083 ns t31
-``func``, fast     flat               +3.712 ns +0.014 ns t31
-``shift``, slow    flat               +5.045 ns +0.083 ns t31
-``shift``, fast    flat               +7.431 ns +0.014 ns t31
+``func``, slow     hierarchical       +0.376 ns +0.084 ns e10
+``func``, typ      hierarchical       +3.056 ns +0.057 ns e10
+``func``, fast     hierarchical       +3.671 ns +0.025 ns e10
+``shift``, slow    hierarchical       +4.304 ns +0.084 ns e10
+``shift``, typ     hierarchical       +6.115 ns +0.056 ns e10
+``shift``, fast    hierarchical       +7.090 ns +0.025 ns e10
+``func``, slow     flat               +0.376 ns +0.084 ns e10
+``func``, fast     flat               +3.711 ns +0.014 ns e10
+``shift``, slow    flat               +4.304 ns +0.084 ns e10
+``shift``, fast    flat               +7.090 ns +0.014 ns e10
 ================== ================== ========= ========= =====
 
 11 Views
@@ -464,25 +467,25 @@ both modes and writes the error of each (``<level>_model_error.txt``), and
 it fails where an arc reads better than flat timing by more than 5 ps. On
 the models of release 1.0 it failed on 2,256 slice arcs and 1,804 top arcs,
 by up to 0.254 ns. The error of the top's models by interface group is given
-below (``make views`` of the release build, on runs s33 and t31). A positive
+below (``make views`` of the release build, on runs s37 and e10). A positive
 error is pessimistic.
 
 ================== ====== ============ ============ ============ ============
 Group              Arcs   Setup worst  Setup best   Hold worst   Hold best
 ================== ====== ============ ============ ============ ============
-``in_data``        576    +0.9 ps      +1.1 ps      +0.9 ps      +1.0 ps
-``in_tag``         72     +1.0 ps      +1.0 ps      +1.0 ps      +1.0 ps
+``in_data``        576    +1.0 ps      +1.1 ps      +0.9 ps      +1.1 ps
+``in_tag``         72     +1.0 ps      +1.0 ps      +0.9 ps      +1.0 ps
 ``in_valid``       24     +1.0 ps      +1.0 ps      +1.0 ps      +1.0 ps
 ``rst_n``          6      +1.0 ps      +1.0 ps      +1.0 ps      +1.0 ps
 ``out_data``       3072   -0.1 ps      +0.1 ps      -0.1 ps      +0.1 ps
-``out_valid``      96     -0.1 ps      +0.1 ps      -0.1 ps      +0.1 ps
-``ring_in_data``   192    +0.9 ps      +1.1 ps      +1.0 ps      +1.0 ps
+``out_valid``      96     -0.1 ps      +0.0 ps      -0.1 ps      +0.0 ps
+``ring_in_data``   192    +1.0 ps      +1.1 ps      +1.0 ps      +1.0 ps
 ``ring_in_frame``  24     +1.0 ps      +1.0 ps      +1.0 ps      +1.0 ps
 ``ring_rst_n``     6      +1.0 ps      +1.0 ps      +1.0 ps      +1.0 ps
 ``ring_out_data``  192    -0.1 ps      +0.1 ps      -0.1 ps      +0.1 ps
-``ring_out_frame`` 24     -0.1 ps      +0.0 ps      -0.1 ps      +0.0 ps
-``scan_in``        96     +1.0 ps      +1.0 ps      +1.0 ps      +1.0 ps
-``scan_out``       96     -0.1 ps      +0.1 ps      -0.1 ps      +0.1 ps
+``ring_out_frame`` 24     -0.1 ps      +0.0 ps      +0.0 ps      +0.0 ps
+``scan_in``        96     +0.9 ps      +1.0 ps      +0.9 ps      +1.0 ps
+``scan_out``       96     +0.0 ps      +0.1 ps      -0.1 ps      +0.0 ps
 ================== ====== ============ ============ ============ ============
 
 The output arcs meet flat timing within 0.1 ps on both sides, with no
@@ -525,6 +528,10 @@ on the cells that it uses. The tie cells of spare pins are named
 ``tie_spare_...``, and a tie cell that serves both spare and functional pins
 must keep its functional loads.
 
+Release 1.4 used 46 of the top's spares, 12 of them flops, for
+``PORT_SATURATED[3:0]`` (plan, section 13), and the tables below give what
+is left in each group. Every group keeps at least one flop.
+
 Every register of the slice lies within 250 um of a spare flop, and every
 register of the top within 350 um (plan, section 6.5). The groups and their
 boxes, in each level's own frame, are given in the tables below, which
@@ -554,10 +561,10 @@ The items below are open at the runs named in this datasheet.
 
    * - Item
      - Effect on the chip
-   * - The top's tree alone spreads 0.563 ns at the slow corner, and each
+   * - The top's tree alone spreads 0.562 ns at the slow corner, and each
        slice's tree 0.380 ns, against the plan's part budgets of 0.25 ns
-       (section 6.1, run t31). The flat skew over all sinks, 0.590 ns, meets
-       its limit of 0.8 ns.
+       (section 6.1, run e10). The flat skew over all sinks, 0.571 ns,
+       meets its limit of 0.8 ns.
      - None at the pins. The port budgets count from the mean arrival.
    * - No capture mode is signed off. A capture cycle with ``scan_mode``
        high and ``scan_enable`` low is timed by neither mode.
@@ -587,8 +594,20 @@ The items below are open at the runs named in this datasheet.
        copy by name in a merge. Both copies are the kit's layout, under
        other subcell names.
      - None on geometry.
-   * - A read of ``STATUS`` is specified to show ``OUT_SATURATED`` 12
-       ``ring_clk`` cycles after the edge that sets it (interface section
-       3.2); no test checks that bound cycle by cycle.
-     - None found. The testbench judges each read of the flag against the
-       events of the last 200 ``clk`` cycles, not against the bound.
+   * - A read of ``STATUS`` is specified to show ``OUT_SATURATED`` and
+       ``PORT_SATURATED[3:0]`` 12 ``ring_clk`` cycles after the edge that
+       sets them (interface section 3.2). The testbench reads at the bound
+       and ahead of it, and the flags showed from 11 cycles before the
+       bound on and always from 7 before it.
+     - None found. The check at the bound catches a slower crossing only
+       once it is about 7 ``ring_clk`` cycles slower.
+   * - Release 1.4 routed again whole every start net whose pins the patch
+       changed, so Metal4, Via3, Metal5 and Via4 lost those nets' pieces
+       there (10 nets on Metal5). Only TopVia1, TopMetal1, TopVia2 and
+       TopMetal2 are unchanged from release 1.3.
+     - A mask change for release 1.4 includes Metal1 to Metal5 and Via1 to
+       Via4.
+   * - The top's spares left after release 1.4 are 152 cells and 15 flops,
+       at least one flop in every group (section 12).
+     - A later metal change has fewer flops near the ring controller and
+       the crossbar.

@@ -1402,7 +1402,7 @@ Register              Spare flop                Clock leaf joined               
 ``u_ring.status[3]``  ``spare_crossbar2_1``     ``clknet_leaf_37_clkown_net4566_regs`` core
 ``u_ring.status[4]``  ``spare_accumulators1_0`` ``clknet_leaf_52_clkown_net4566_regs`` core
 ``u_ring.status[5]``  ``spare_accumulators1_1`` ``clknet_leaf_58_clkown_net4566_regs`` core
-``u_ring.status[6]``  ``spare_crossbar2_0``     ``clknet_leaf_37_clkown_net4566_regs`` core
+``u_ring.status[6]``  ``spare_crossbar2_2``     ``clknet_leaf_37_clkown_net4566_regs`` core
 ``word[28]``          ``spare_crossbar1_0``     word gate leaf 2_3                     none
 ``word[29]``          ``spare_ring1_1``         word gate leaf 2_2                     none
 ``word[30]``          ``spare_sequencer1_0``    word gate leaf 2_1                     none
@@ -1439,7 +1439,7 @@ synchronized core reset, high in reset, is taken from ``net5590`` and
 ``net1409``, two of its buffered copies in the east. Each sticky bit
 computes ``next = !reset & (event | (status & !(write & data)))`` in four
 spare gates of its own group, and drives its long net to the held word
-through a spare buffer. ``_3212_`` comes from an ``sg13g2_nand3_1`` at the
+through a spare buffer (port 3 through the west crossbar group's). ``_3212_`` comes from an ``sg13g2_nand3_1`` at the
 ring controller, and a first route of the patch slewed 3.7 ns (limit
 2.507 ns) at its far loads, so ``spare_ring1_21`` (``sg13g2_buf_8``) drives
 its copy east. Each read bit 3 + p of
@@ -1456,9 +1456,14 @@ pin of any net that it joins.
 Every used spare's ``dont_touch`` is cleared. Unused inputs of a used gate
 stay on their tie-low net (``C`` of the two ``sg13g2_nor3_1`` and ``A1`` of
 the two ``sg13g2_mux2_1``), and a gate used as a narrower one joins one net
-on two or three of its inputs. Two spare tie-low cells drive no pin after
-the patch, and their output nets are removed. The patch uses 46 of the
-top's 198 spare cells.
+on two or three of its inputs. Every spare tie-low net keeps at least one
+spare pin, so no tie cell is left driving nothing: ``eco_clip_n`` comes
+from an ``sg13g2_xnor2_1`` with one input tied low, in place of a
+``sg13g2_nor2_1`` whose tie net it would have emptied, and the port-3
+sticky bit drives west through the west crossbar group's buffer. A tie cell
+that drives nothing falls out of the netlist, and the first release build's
+sign-off counted two such cells as removed. The patch uses 46 of the top's
+198 spare cells.
 
 13.4 Scan
 ---------
@@ -1479,10 +1484,10 @@ every chain. The ``clk`` chains 0, 1 and 2 gain 4, 2 and 2 flops and the
 13.5 Routing
 ------------
 
-Only the patch nets are routed. They are the 46 new nets, the 89 start
+Only the patch nets are routed. They are the 46 new nets, the 91 start
 nets whose pins changed (the taps, the 11 clock leaves, the scan links and
 enables, and the tie nets that lost or gained spare pins) and 16 start nets
-released for pin access, 151 in all. The 16 crossed a spare pin that the
+released for pin access, 153 in all. The 16 crossed a spare pin that the
 patch uses, on the Metal2 track of its only access points, while that pin
 was open or tied, and the router shorted or crowded the patch net against
 them while they were held. The count is fixed in the ECO's configuration as

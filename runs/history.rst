@@ -152,3 +152,16 @@ database unequal. A full pin access pass at the end of the stage made every
 result of two builds equal without changing the layout, and the release was
 built and signed off again on commit 5334189 (runs s33, t31, s34 and t32).
 The record is ``runs/release-1.3.rst``.
+
+Release 1.4 adds ``PORT_SATURATED[3:0]`` as a metal-only ECO on the routed
+top of release 1.3, wired from the top's spare cells with no cell added,
+removed, resized or moved. Held as special wiring in a scratch session, no
+start net moved unless the patch changed its pins or it blocked a used
+spare's pin. Routed with Metal4 open, four long nets to the hub group broke
+the antenna ratio, so the patch routes on Metal2 and Metal3 alone. The
+development runs then showed Metal5 changing where start nets were routed
+again whole (e05), the spare reach lost when the patch took every flop of a
+group (e05, e06), and the status-write decode slewing 3.7 ns on its long new
+branch (e06). Every group now keeps a flop and a spare buffer drives the
+decode east. The release was built and signed off on commit 363d2ed (runs
+s37, e10, s38 and e11), and the record is ``runs/release-1.4.rst``.

@@ -67,3 +67,16 @@ s33,2026-12-26,5334189,channel_slice,signoff --record (empty build folder; two b
 t31,2026-12-26,5334189,aggregator,signoff --record (empty build folder; two builds equal at every item),0.392,0.000,0.020,0,0,191969
 s34,2026-12-26,5334189,channel_slice,signoff --release (empty build folder),0.256,0.000,0.011,0,0,328842
 t32,2026-12-26,5334189,aggregator,signoff --release (empty build folder),0.392,0.000,0.020,0,0,191969
+e05,2026-12-26,64024be,aggregator_eco,signoff (development in a copy of release 1.3's build folder; FAIL: frozen on Metal5 and Via4; lvs of a restreamed slice GDS; stopped in drc),,,,0,,
+e06,2026-12-26,cca10aa,aggregator_eco,signoff (development; FAIL: electrical slew on _3212_; lvs of a restreamed slice GDS; stopped in drc),,,,0,,
+e07,2026-12-26,6d5f138,aggregator_eco,signoff (development; every check passed but lvs of a restreamed slice GDS; stopped in drc),,,,0,,191969
+s35,2026-12-26,8971ca7,channel_slice,signoff --record (empty build folder; first release build),0.256,0.000,0.011,0,0,328842
+e08,2026-12-26,8971ca7,aggregator_eco,signoff --record (FAIL: make signoff built no patched sources or ECO synthesis; stopped),,,,0,,
+s36,2026-12-26,5671bb2,channel_slice,signoff --record (empty build folder),0.256,0.000,0.011,0,0,328842
+e09,2026-12-26,5671bb2,aggregator_eco,signoff --record (empty build folder; FAIL: goals cells_removed 2 and nets_rerouted 153 of 151),0.387,0.000,0.025,0,0,191969
+s37,2026-12-26,363d2ed,channel_slice,signoff --record (build folder begun empty on 5671bb2; only the ECO's stages rebuilt),0.256,0.000,0.011,0,0,328842
+e10,2026-12-26,363d2ed,aggregator_eco,signoff --record (build folder begun empty on 5671bb2; only the ECO's stages rebuilt),0.376,0.000,0.025,0,0,191969
+s38,2026-12-26,363d2ed,channel_slice,signoff --release (same build folder),0.256,0.000,0.011,0,0,328842
+e11,2026-12-26,363d2ed,aggregator_eco,signoff --release (same build folder),0.376,0.000,0.025,0,0,191969
+s39,2026-12-26,363d2ed,channel_slice,signoff --record (second build; empty build folder),0.256,0.000,0.011,0,0,328842
+e12,2026-12-26,363d2ed,aggregator_eco,signoff --record (second build; empty build folder; ECO databases equal e10's),0.376,0.000,0.025,0,0,191969

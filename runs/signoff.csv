@@ -17,6 +17,24 @@ aggregator,setup_slack_ns,0.392012
 aggregator,synth_cells,5313
 aggregator,timed_endpoints,7439
 aggregator,wire_length_um,1.29091e+06
+aggregator_eco,bench_latency_cycles,26
+aggregator_eco,bench_latency_spread_cycles,0
+aggregator_eco,bench_output_interval_cycles,8
+aggregator_eco,bench_workload_end_ns,245828
+aggregator_eco,bench_workload_start_ns,165081
+aggregator_eco,cell_area_um2,191969
+aggregator_eco,core_area_um2,6.75987e+06
+aggregator_eco,die_area_um2,6.80539e+06
+aggregator_eco,excepted_endpoints,898
+aggregator_eco,exceptions,7
+aggregator_eco,hold_slack_ns,0.025321
+aggregator_eco,max_delays_ns,8.68
+aggregator_eco,period_ns,8.68
+aggregator_eco,power_mw,58.0895
+aggregator_eco,setup_slack_ns,0.375516
+aggregator_eco,synth_cells,5139
+aggregator_eco,timed_endpoints,7487
+aggregator_eco,wire_length_um,1.30837e+06
 channel_slice,bench_latency_cycles,26
 channel_slice,bench_latency_spread_cycles,0
 channel_slice,bench_output_interval_cycles,8
