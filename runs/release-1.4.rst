@@ -30,9 +30,11 @@ top (e10), and then every project check on the ECO's top. The views were
 written from the ECO's top, and the release run (s38, e11) compared every
 figure with that record. A second build of 363d2ed, in another folder that
 started empty, ran ``make signoff SIGNOFF_FLAGS=--record`` from the start
-(s39, e12). Both levels signed off there with the same figures, and its
-stage results of release 1.3 carry the hashes of
-``runs/hashes-5334189.txt``. Its ECO databases (``eco_1_patch.odb``,
+(s39, e12). Both levels signed off there with the same figures, and the
+39 results of release 1.3 that it builds (every stage database and netlist
+of both levels, the slice abstract and the slice GDS; ``tools/build_hashes.py``)
+carry the hashes of ``runs/hashes-5334189.txt``; the release 1.3 top's GDS
+and the views are not built there. Its ECO databases (``eco_1_patch.odb``,
 ``eco_2_route.odb``, ``6_final.odb``), final DEF and ECO synthesis equal
 those of the release build, and so does the ECO's final database of the
 same table in the development folder, a copy of release 1.3's, so the
