@@ -26,12 +26,9 @@ SHELL := /bin/bash
 slice := channel_slice
 top   := aggregator
 
-# Build folder of each level's released layout. The top's is that of the
-# release 1.4 metal-only ECO, and RELEASE_TOP=aggregator selects release
-# 1.3's.
-RELEASE_TOP ?= aggregator_eco
+# Build folder of each level's released layout
 dir_$(slice) := $(BUILD)/$(slice)
-dir_$(top)   := $(BUILD)/$(RELEASE_TOP)
+dir_$(top)   := $(BUILD)/$(top)
 
 # Sources
 rtl_common        := $(sort $(wildcard $(RTL)/common/*.sv))
@@ -144,8 +141,7 @@ endef
 $(foreach level,$(slice) $(top),$(eval $(call stream_stage,$(level))))
 
 # Layout pictures of the routed levels
-images: doc/images/$(slice)_routed.png doc/images/$(top)_routed.png doc/images/$(slice)_spares.png doc/images/$(top)_spares.png \
-    doc/images/aggregator_eco.png
+images: doc/images/$(slice)_routed.png doc/images/$(top)_routed.png doc/images/$(slice)_spares.png doc/images/$(top)_spares.png
 
 # $(1) level
 define image_level
@@ -317,10 +313,10 @@ signoff: $(BUILD)/$(slice)/6_final.gds
 	@status=0; \
 	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/$(slice).toml --out $(BUILD)/signoff-$(slice) \
 	    > $(BUILD)/signoff-$(slice).log 2>&1 & slice_run=$$!; \
-	$(MAKE) --no-print-directory $(dir_$(top))/6_final.gds $(signoff_sources_$(RELEASE_TOP)) || status=1; \
+	$(MAKE) --no-print-directory $(dir_$(top))/6_final.gds || status=1; \
 	wait $$slice_run || status=1; \
 	tail -n 40 $(BUILD)/signoff-$(slice).log; \
-	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/$(RELEASE_TOP).toml --out $(BUILD)/signoff-$(RELEASE_TOP) || status=1; \
+	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/$(top).toml --out $(BUILD)/signoff-$(top) || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$script || status=1; done; \
 	exit $$status
 
@@ -329,11 +325,11 @@ signoff: $(BUILD)/$(slice)/6_final.gds
 # Flat timing, the clock report and the clock slew read each level's
 # sign-off output. SIGNOFF_STAGE names the database of the hold-buffer and
 # channel checks, so that they can also run on a placed level.
-SIGNOFF_SCRIPTS ?= flat-timing clock-report cell-counts hold-buffers spare-reach spare-power slice-channels tm2-spacing clock-slew antenna-strict scan-sim
+SIGNOFF_SCRIPTS ?= flat-timing clock-report cell-counts hold-buffers spare-reach spare-power slice-channels tm2-spacing clock-slew antenna-strict scan-sim xprop-sim
 SIGNOFF_STAGE   ?= 6_final
 KLAYOUT         ?= klayout
 export SIGNOFF_DIR_channel_slice ?= $(BUILD)/signoff-$(slice)
-export SIGNOFF_DIR_aggregator    ?= $(BUILD)/signoff-$(RELEASE_TOP)
+export SIGNOFF_DIR_aggregator    ?= $(BUILD)/signoff-$(top)
 
 signoff_corners := slow fast
 flat_reports    := $(BUILD)/flat_timing
@@ -570,98 +566,11 @@ endef
 
 $(foreach level,$(slice) $(top),$(eval $(call view_error,$(level))))
 
-# ==========================================================================
-# Release 1.4 metal-only ECO
-# ==========================================================================
-
-# Patched sources
-# The RTL, bench and model stay those of release 1.3. The patches in eco/
-# are applied to a copy of them, and every later ECO step reads the copy.
-eco_top     := $(top)_eco
-eco_src     := $(BUILD)/eco
-eco_patches := $(sort $(wildcard eco/*.patch))
-eco_inputs  := $(sort $(wildcard rtl/*/*.sv tb/*.sv model/*.py)) $(eco_patches)
-eco_rtl      = $(patsubst rtl/%,$(eco_src)/rtl/%,$(rtl_aggregator))
-
-.PHONY: eco-sources eco
-
-$(eco_src)/sources.sha: FORCE
-	@flow/stamp.sh $@ $(eco_inputs)
-
-$(eco_src)/patched: $(eco_src)/sources.sha
-	rm -rf $(eco_src)/rtl $(eco_src)/tb $(eco_src)/model
-	cp -r rtl tb model $(eco_src)/
-	for patch in $(eco_patches); do patch -s -p1 -d $(eco_src) < $$patch || exit 1; done
-	touch $@
-
-eco-sources: $(eco_src)/patched
-
-# Synthesis of the patched RTL, the netlist that sign-off's equiv check
-# compares the ECO's layout with
-$(BUILD)/$(eco_top)/1_synth.sha: $(eco_src)/patched FORCE
-	@flow/stamp.sh $@ flow/synth.tcl flow/abc.script flow/kit.tcl flow/$(top)/settings.tcl $(eco_rtl)
-
-$(BUILD)/$(eco_top)/1_synth.v: $(BUILD)/$(eco_top)/1_synth.sha
-	LEVEL=$(top) BUILD_DIR=$(BUILD)/$(eco_top) RTL_FILES="$(eco_rtl)" $(YOSYS) -c flow/synth.tcl \
-	    > $(BUILD)/$(eco_top)/1_synth.log 2>&1 || { tail -n 40 $(BUILD)/$(eco_top)/1_synth.log; exit 1; }
-
-# ECO stages of the top
-# They start from the release 1.3 top as make rebuilds it, whose hash the
-# first stage checks against runs/hashes-5334189.txt, run on the top's
-# settings and views, and keep their results in a folder of their own. The
-# final stage is the top's own script.
-eco_dir      := $(BUILD)/$(eco_top)
-eco_start    := $(BUILD)/$(top)/6_final.odb
-eco_scripts  := flow/eco/settings.tcl flow/eco/patch_table.tcl flow/eco/wires.tcl $(top_views)
-
-# $(1) stage, $(2) script, $(3) previous result, $(4) other inputs
-define eco_stage
-$(eco_dir)/$(1).sha: $(3) $(4) FORCE
-	@flow/stamp.sh $$@ $(2) $(call openroad_inputs,$(top)) $(3) $(4)
-
-$(eco_dir)/$(1).odb: $(eco_dir)/$(1).sha
-	@mkdir -p $(eco_dir)/reports
-	LEVEL=$(top) BUILD_DIR=$(eco_dir) STAGE_INPUT=$(3) THREADS=$(STAGE_THREADS) \
-	    $(OPENROAD) -exit -no_splash -threads $(STAGE_THREADS) $(2) > $(eco_dir)/$(1).log 2>&1 \
-	    || { tail -n 40 $(eco_dir)/$(1).log; exit 1; }
-endef
-
-$(eval $(call eco_stage,eco_1_patch,flow/eco/patch.tcl,$(eco_start),$(eco_scripts) flow/eco/start_hash.py runs/hashes-5334189.txt))
-$(eval $(call eco_stage,eco_2_route,flow/eco/route.tcl,$(eco_dir)/eco_1_patch.odb,$(eco_scripts) flow/eco/route_scratch.tcl flow/eco/splice.py))
-
-# The start's fill stays, so the final stage reads the routed patch under
-# the fill stage's name.
-$(eco_dir)/6_4_fill.odb: $(eco_dir)/eco_2_route.odb
-	cp $< $@
-
-$(eval $(call eco_stage,6_final,flow/final.tcl,$(eco_dir)/6_4_fill.odb,$(top_views) $(report_inputs)))
-
-$(eco_dir)/6_final.gds: $(eco_dir)/6_final.odb flow/stream.py $(filter $(BUILD)/%,$(lefs_$(top)) $(gds_$(top)))
-	LEVEL=$(top) BUILD_DIR=$(eco_dir) klayout -zz -rd design=$(top) -rd block=$(top) -rd def_file=$(eco_dir)/6_final.def \
-	    -rd lef_files="$(lefs_$(top))" -rd gds_files="$(gds_$(top))" -rd layer_map=$(layer_map) -rd gds_file=$@ -r flow/stream.py \
-	    > $(eco_dir)/6_final_gds.log 2>&1 || { tail -n 40 $(eco_dir)/6_final_gds.log; exit 1; }
-
-eco: $(eco_dir)/6_final.gds $(eco_dir)/1_synth.v
-
-# The ECO's sign-off also reads the patched sources and their synthesis.
-signoff_sources_$(eco_top) := $(eco_dir)/1_synth.v
-
-# Picture of the spine with the used spares and the patch wires
-eco_window := 1250 650 2950 1120
-
-$(eco_dir)/eco_shapes.txt: $(eco_dir)/6_final.odb tools/eco_shapes.tcl flow/eco/patch_table.tcl
-	DATABASE=$< PATCH_NETS=$(eco_dir)/eco_patch_nets.txt SHAPES=$@ $(openroad) tools/eco_shapes.tcl \
-	    > $(eco_dir)/eco_shapes.log 2>&1 || { tail -n 40 $(eco_dir)/eco_shapes.log; exit 1; }
-
-doc/images/aggregator_eco.png: $(eco_dir)/6_final.gds $(eco_dir)/eco_shapes.txt tools/eco_picture.py
-	klayout -zz -rd gds_file=$< -rd shapes=$(eco_dir)/eco_shapes.txt -rd window="$(eco_window)" \
-	    -rd layer_props=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd png_file=$@ -rd width=1400 -r tools/eco_picture.py
-
 # Landing checks: bench, mutants, flow through placement, early sign-off
 ci:
 	tools/ci_checks.sh
 
 clean:
-	rm -rf $(BUILD)/$(slice) $(BUILD)/$(top) $(BUILD)/$(eco_top) $(eco_src)
+	rm -rf $(BUILD)/$(slice) $(BUILD)/$(top)
 
 FORCE:

@@ -218,8 +218,8 @@ def write_case(folder, name, profile, stimulus, engine, step_frames, out_shift, 
     write_hex(os.path.join(folder, "%s_expected_%d.hex" % (name, entries)), 160,
               [(edge << 128) | word for edge, word in engine.outputs])
 
-    # Settings and the state expected after the last output. The top's status word keeps bits
-    # 1:0, as in release 1.1; the bench checks OUT_SATURATED (bit 2) with its own scoreboard.
+    # Settings and the state expected after the last output. The config file keeps bits 1:0
+    # of the top's status word, and the whole word goes to a file of its own.
     config = [
         len(stimulus),
         len(engine.outputs),
@@ -235,6 +235,7 @@ def write_case(folder, name, profile, stimulus, engine, step_frames, out_shift, 
         len(probe_table),
     ] + probe_table
     write_hex(os.path.join(folder, name + "_config.hex"), 32, config)
+    write_hex(os.path.join(folder, "%s_status_%d.hex" % (name, entries)), 32, [engine.top_status()])
 
 
 def main():

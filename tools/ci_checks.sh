@@ -33,9 +33,7 @@ jobs=${CI_JOBS:-8}
 step slice-function signoff run signoff/channel_slice.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out "$out/signoff-channel_slice"
 step top-function   signoff run signoff/aggregator.toml    -j "$jobs" --only lock,design,bench,mutants,coverage --out "$out/signoff-aggregator"
 
-# Release 1.4 sources, patched from eco/, and their bench
-step eco-sources  make eco-sources
-step eco-function signoff run signoff/aggregator_eco.toml -j "$jobs" --only lock,design,bench --out "$out/signoff-aggregator_eco"
+# Proofs of the slice's surviving mutants
 step mutant-proofs tests/mutants/prove.sh
 
 # Slice through global placement

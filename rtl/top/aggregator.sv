@@ -47,6 +47,7 @@ module aggregator (
   logic [5:0]       seq_status;
   logic             load_aborted;
   logic             out_clipped;
+  logic [3:0]       port_clipped;
   logic [1:0]       loaded;
   logic [1:0]       release_request;
   logic [1:0]       sram_read;
@@ -259,7 +260,8 @@ module aggregator (
     .results     (results),
     .out_data    (out_data),
     .out_valid   (out_valid),
-    .out_clipped (out_clipped)
+    .out_clipped (out_clipped),
+    .out_port_clipped (port_clipped)
   );
 
   // Trajectory sequencer and profile SRAMs
@@ -332,6 +334,7 @@ module aggregator (
     .load_aborted    (load_aborted),
     .frame_dropped   (frame_drop),
     .out_clipped     (out_clipped),
+    .port_clipped    (port_clipped),
     .loaded          (loaded),
     .release_request (release_request),
     .sram_write      (sram_write),

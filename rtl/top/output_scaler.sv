@@ -12,7 +12,8 @@ module output_scaler (
   input  logic [151:0] results,
   output logic [127:0] out_data,
   output logic [3:0]   out_valid,
-  output logic         out_clipped
+  output logic         out_clipped,
+  output logic [3:0]   out_port_clipped
 );
 
   logic [5:0]         schedule;
@@ -99,6 +100,12 @@ module output_scaler (
   endfunction
 
   assign out_clipped = (|schedule[4:1]) && (outside(scaled_i) || outside(scaled_q));
+
+  // Clip event of each port, in the cycle in which that port's lane result
+  // loads
+  for (genvar p = 0; p < 4; p++) begin : port_clip
+    assign out_port_clipped[p] = schedule[p+1] && (outside(scaled_i) || outside(scaled_q));
+  end
 
   // Each port's lane result loads only when that port is in stage 2, so
   // each one is clocked through a gate that opens in that cycle alone.

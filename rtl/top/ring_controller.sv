@@ -24,6 +24,7 @@ module ring_controller (
   input  logic        load_aborted,
   input  logic        frame_dropped,
   input  logic        out_clipped,
+  input  logic [3:0]  port_clipped,
   output logic [1:0]  loaded,
   input  logic [1:0]  release_request,
   output logic [1:0]  sram_write,
@@ -51,7 +52,7 @@ module ring_controller (
   logic        write_accept;
   logic        core_ready;
   logic        mirror_ready;
-  logic [27:0] mirror;
+  logic [31:0] mirror;
   logic        mirror_valid;
   logic        crossing_idle;
   logic        core_register;
@@ -70,8 +71,8 @@ module ring_controller (
   logic        register_write;
   logic        step_frames_write;
   logic        step_frames_clk;
-  logic [2:0]  status_clear;
-  logic [2:0]  status;
+  logic [6:0]  status_clear;
+  logic [6:0]  status;
 
   ring_packet u_packet (
     .ring_clk      (ring_clk),
@@ -137,7 +138,7 @@ module ring_controller (
       end
       STATUS_ADDRESS: begin
         read_accept = mirror_ready;
-        read_value  = {61'h0, mirror[27:25]};
+        read_value  = {57'h0, mirror[31:25]};
       end
       default: begin
         read_accept = 1'b0;
@@ -247,20 +248,21 @@ module ring_controller (
     end
   end
 
-  // STATUS, an event in the clearing cycle wins
-  assign status_clear = (register_write && (word_address[7:0] == STATUS_ADDRESS[7:0])) ? word_data[2:0] : 3'b000;
+  // STATUS, an event in the clearing cycle wins. Bits 6:3 are the clip
+  // flags of ports 3 to 0.
+  assign status_clear = (register_write && (word_address[7:0] == STATUS_ADDRESS[7:0])) ? word_data[6:0] : 7'b0000000;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      status <= 3'b000;
+      status <= 7'b0000000;
     end else begin
-      status <= (status & ~status_clear) | {out_clipped, frame_dropped, load_aborted};
+      status <= (status & ~status_clear) | {port_clipped, out_clipped, frame_dropped, load_aborted};
     end
   end
 
   // Core to ring status mirror
   status_crossing #(
-    .WIDTH (28)
+    .WIDTH (32)
   ) u_status_crossing (
     .clk         (clk),
     .rst_n       (rst_n),
