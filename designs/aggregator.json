@@ -4,6 +4,7 @@
     "rtl/common/cdc_sync.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/frame_tracker.sv",
+    "rtl/common/reset_bridge.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/ring_packet.sv",
     "rtl/common/status_crossing.sv",

@@ -74,7 +74,7 @@ reason = "ring reset, asserted asynchronously and released after two ring_clk ed
 [[crossing]]
 scheme = "reset"
 from   = ["u_core_reset.stages[1]_reg"]
-reason = "the synchronized core reset tells the ring side that the core is in reset"
+reason = "the synchronized core reset clears the ring controller's core-ready synchronizer asynchronously and is released through its two ring_clk flops"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -64,9 +64,9 @@ from   = ["u_ring_node.u_status_crossing.ack_reg", "u_ring_node.u_status_crossin
 reason = "four-phase request and acknowledge of the ring-to-core write and the core-to-ring status mirror"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from   = ["bank[0].u_delay_bank.rst_n_reg"]
-reason = "the slice's registered core reset, merged by synthesis with an equal register, tells the ring side that the core is in reset"
+reason = "the slice's registered core reset, merged by synthesis with an equal register, clears the ring node's core-ready synchronizer asynchronously and is released through its two ring_clk flops"
 
 [[crossing]]
 scheme = "qualified"

@@ -280,6 +280,7 @@ module channel_slice #(
     .ring_clk       (ring_clk),
     .ring_rst_n     (registered_ring_rst_n),
     .scan_enable    (scan_enable),
+    .scan_mode      (scan_mode),
     .slice_id       (ring_slice_id),
     .ring_in_data   (ring_in_data),
     .ring_in_frame  (ring_in_frame),

@@ -9,6 +9,7 @@ module slice_ring_node (
   input  logic       ring_clk,
   input  logic       ring_rst_n,
   input  logic       scan_enable,
+  input  logic       scan_mode,
   input  logic [1:0] slice_id,
   input  logic [7:0] ring_in_data,
   input  logic       ring_in_frame,
@@ -60,11 +61,13 @@ module slice_ring_node (
     .write_accept  (write_accept)
   );
 
-  cdc_sync u_core_ready (
-    .clk   (ring_clk),
-    .rst_n (ring_rst_n),
-    .d     (rst_n),
-    .q     (core_ready)
+  // Core state seen from the ring, cleared with the core reset
+  reset_bridge u_core_ready (
+    .clk          (ring_clk),
+    .rst_n        (ring_rst_n),
+    .source_rst_n (rst_n),
+    .scan_mode    (scan_mode),
+    .ready        (core_ready)
   );
 
   // Reads

@@ -317,6 +317,7 @@ module aggregator (
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_reset_n),
     .scan_enable     (scan_enable),
+    .scan_mode       (scan_mode),
     .ring_in_data    (ring_in_data),
     .ring_in_frame   (ring_in_frame),
     .node_out_data   (ring_data[0]),

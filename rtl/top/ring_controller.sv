@@ -7,6 +7,7 @@ module ring_controller (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
   input  logic        scan_enable,
+  input  logic        scan_mode,
   input  logic [7:0]  ring_in_data,
   input  logic        ring_in_frame,
   output logic [7:0]  node_out_data,
@@ -93,12 +94,13 @@ module ring_controller (
     .write_accept  (write_accept)
   );
 
-  // Core state seen from the ring
-  cdc_sync u_core_ready (
-    .clk   (ring_clk),
-    .rst_n (ring_rst_n),
-    .d     (rst_n),
-    .q     (core_ready)
+  // Core state seen from the ring, cleared with the core reset
+  reset_bridge u_core_ready (
+    .clk          (ring_clk),
+    .rst_n        (ring_rst_n),
+    .source_rst_n (rst_n),
+    .scan_mode    (scan_mode),
+    .ready        (core_ready)
   );
 
   cdc_sync #(
