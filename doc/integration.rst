@@ -235,7 +235,8 @@ Mean arrival at the top's registers       1.943 ns    1.210 ns    0.800 ns    e1
 Each clock domain has its own active-low reset. Both are asserted
 asynchronously and released inside the block through a two-stage synchronizer
 of their clock, so the chip may release them at any time relative to the
-clocks. A glitch on a reset pin asserts that reset.
+clocks. Every low pulse on either reset pin must last at least 8 ``ring_clk``
+periods (400 ns), and a shorter pulse is not allowed.
 
 The resets are given below (plan, section 5.1).
 
@@ -248,8 +249,7 @@ Pin            Clock        Effect of this reset alone
                             loaded flags, and the ring side of every crossing
 ============== ============ ======================================================
 
-Both resets must be held low for at least 8 ``ring_clk`` periods (400 ns).
-This minimum counts clock edges of the synchronizers and of the register stage
+The minimum counts clock edges of the synchronizers and of the register stage
 to the slices, so both clocks run while a reset is low. At power-up both
 resets are held low together for at least this time. The specification sets
 no order between them. Either may be asserted alone, and the first transfer

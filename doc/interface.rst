@@ -133,7 +133,9 @@ it performs the access, status bit 0 (``ACCEPTED``). On a read it replaces the
 data bytes with the register's value. A refused read passes the data bytes
 unchanged. A packet to node 5 to 7 returns with status zero. A header that
 arrives before the previous packet's 12 bytes have passed a node abandons that
-packet at that node, with no access made.
+packet at that node, with no access made. The data bytes of an abandoned
+packet are free, since a read abandoned after its byte 2 may already have
+replaced some of them.
 
 A write is performed when the status byte passes the node, so the outcome is
 decided there, and a read's value is taken when byte 2 passes the node.
@@ -148,17 +150,21 @@ Access                                          Accepted when
 =============================================== =========================================
 read or write of a ring register                always (writes to read-only fields are
                                                 ignored and still accepted)
-write of a core register or profile SRAM word   the core is out of reset, as seen by the
-                                                ring side, and the node's write crossing
-                                                is idle
+write of a core register or profile SRAM word   the node's write crossing is idle and
+                                                the node's core reset is released, with
+                                                the release seen by the ring side
+                                                (section 4.1)
 write of profile SRAM b                         also: loaded flag b clear
-read of a core register                         the core is out of reset, as seen by the
-                                                ring side, and the status mirror has been
-                                                refreshed since the core left reset, and
-                                                twice since the ring reset ended (section
-                                                4.1)
+read of a core register                         the node's core reset is released, with
+                                                the release seen by the ring side, and
+                                                the status mirror has been refreshed
+                                                since then, and twice since the ring
+                                                reset ended (section 4.1)
 set of loaded flag b (``PROFILE_LOADED``)       the write crossing is idle and no release
-                                                of SRAM b is pending
+                                                of SRAM b is pending. A write that sets
+                                                both flags is refused whole, with neither
+                                                flag set, when either condition fails for
+                                                either flag.
 unknown address, read of a write-only register  never (HIT only)
 =============================================== =========================================
 
@@ -171,13 +177,19 @@ with 1 cleared, unless an event has set such a bit again since the write took
 effect. A write to a core register takes effect in the core within 6 ``clk``
 cycles of the status byte passing the node. A sticky bit set by an event is
 returned by every read whose header enters ``ring_in`` at least 12
-``ring_clk`` cycles after the edge that set it, until a write clears it.
+``ring_clk`` cycles after the edge that set it, until a write clears it. For a
+slice on its own, a sticky bit shows in every read whose header enters the
+slice's own ``ring_in_*`` at least 13 ``ring_clk`` cycles after the setting
+edge. ``SEQ_STATUS`` changes by edge t7 + 6 of the frame end that changes it.
+The change shows in every read whose header enters ``ring_in`` at least 12
+``ring_clk`` cycles after that edge, as for a sticky bit.
 
 3.3 Top registers (node 0)
 --------------------------
 
 The top's registers are listed below. Reset values apply after the reset of
-the register's domain.
+the register's domain. Bits that hold no field read as 0, and writes to them
+are ignored.
 
 ======== ================== ====== ====== ==========================================
 Address  Name               Domain Access Fields (reset value)
@@ -197,8 +209,8 @@ Address  Name               Domain Access Fields (reset value)
 
 ``SEQ_STATUS`` bit 1 gives the SRAM being played while a step runs, the SRAM
 awaited while holding, and the SRAM that plays next while idle or stopped. The
-step field is zero unless a step runs. A write to ``SEQ_STATUS`` is treated as
-a core register write with no effect.
+step field is zero unless a step runs, and bit 0 reads 0 while holding. A
+write to ``SEQ_STATUS`` is treated as a core register write with no effect.
 
 ``STATUS`` bit 2, ``OUT_SATURATED``, is set at the edge at which any port's
 lane result loads in the output scaler with its I or Q half limited to
@@ -220,17 +232,20 @@ port's bit. Each bit behaves as bit 2 does: it is sticky, is cleared by
 writing 1 to it (writing 0 keeps it), stays set when a clip on its port
 meets the clearing write in the same cycle, is cleared by a core reset but
 not by a ring reset alone, and is read through the status mirror within the
-bound of section 3.2. Bits 63:7 read as 0.
+bound of section 3.2.
 
 Bits 3:2 of ``PROFILE_LOADED`` read the release requests of the sequencer as
 seen by the ring side. Writing 1 to bit 0 or 1 sets that flag, subject to
 section 3.2. Writing 0 has no effect, so only a release or a ring reset clears
-a flag. The profile SRAMs are write-only from the ring.
+a flag. A released flag b reads clear within 4 ``ring_clk`` periods of edge
+t7 + 1 of the frame end that releases it, and bit 2 + b reads clear within 16.
+The profile SRAMs are write-only from the ring.
 
 3.4 Slice registers (node k+1)
 ------------------------------
 
-The slice's registers are listed below.
+The slice's registers are listed below. Bits that hold no field read as 0,
+and writes to them are ignored.
 
 ======== ================== ====== ====== ==========================================
 Address  Name               Domain Access Fields (reset value)
@@ -240,7 +255,8 @@ Address  Name               Domain Access Fields (reset value)
                                           2 ``MARKER_ERROR``, 3 ``RAMP_SATURATED``
 ======== ================== ====== ====== ==========================================
 
-A sticky bit that is set by an event in the same cycle as a write clears it
+``SAMPLE_MISSING`` is set for a missing sample of stream 2k or 2k+1 only. A
+sticky bit that is set by an event in the same cycle as a write clears it
 stays set.
 
 4 Resets and transfers in flight
@@ -264,12 +280,19 @@ Port and reset          First transfer accepted
                         the frame low. Core reads are refused until the status mirror has
                         been refreshed twice, at most 12 ring_clk cycles after edge 1,
                         because the first word captured can predate the reset.
-``ring_in_*``,          any packet. Core accesses are refused until the ring side sees
-``rst_n``               the core out of reset and, for reads, the mirror refreshed, at
-                        most 8 ring_clk cycles after ``rst_n`` rises. A write is decided
-                        when its status byte passes the node and a read when its byte 2
-                        does, so a packet whose deciding byte passes later is accepted.
+``ring_in_*``,          any packet. Core accesses are refused from the assertion of
+``rst_n``               the node's core reset until the ring side sees the core out of
+                        reset and, for reads, the mirror refreshed, at most 8 ring_clk
+                        cycles after ``rst_n`` rises. The core reset asserts at node 0
+                        as ``rst_n`` falls, and at a slice's node at the first ``clk``
+                        edge after that. A write is decided when its status byte passes
+                        the node and a read when its byte 2 does, so only a packet whose
+                        deciding byte passes inside that interval is refused.
 ======================= ===================================================================
+
+No transfer is presented at the slice pins in the first cycle in which
+``rst_n`` (or ``ring_rst_n``) is high there, and the top presents none in that
+cycle. From the next cycle on, transfers are taken.
 
 During a core reset ``out_valid`` and ``out_data`` are zero, and the parameter
 broadcast and ``contrib_*`` are idle. During a ring reset ``ring_out_frame``
@@ -295,6 +318,10 @@ status mirror transfer, ring reset              mirror invalid until the second 
 status mirror transfer, core reset              mirror invalid; core reads refused until the
                                                 first refresh after the core leaves reset
 release of a profile SRAM, ring reset           both flags clear; the release completes
+release of a profile SRAM, core reset           completes or is lost; ``PROFILE_LOADED``
+                                                shows which. A lost release leaves the
+                                                flag set, and the SRAM is played again
+                                                after the restart at SRAM 0
 step load, ring reset                           load aborted, no commit, ``LOAD_ABORTED``
 step load, core reset                           lost; the sequencer restarts at SRAM 0 when
                                                 enabled
@@ -347,4 +374,13 @@ Release  Sections     Change
                       that shows a sticky bit after the edge that sets it
 1.3                   no change
 1.4      3.3          ``STATUS`` bits 6:3, ``PORT_SATURATED[3:0]``, added
+1.5      3.2, 4.1     core accesses refused from the assertion of the core reset
+1.5      3.1, 3.2     free data bytes of an abandoned packet, refusal of a write
+                      that sets both loaded flags, read bounds of a slice alone
+                      and of ``SEQ_STATUS``
+1.5      3.3, 3.4     bits without a field, ``SEQ_STATUS`` bit 0 while holding,
+                      release time of a loaded flag, streams of
+                      ``SAMPLE_MISSING``
+1.5      4.1, 4.2     first cycle at the slice pins, release of a profile SRAM
+                      at a core reset
 ======== ============ ===========================================================

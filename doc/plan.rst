@@ -84,9 +84,10 @@ to 16 bits:
 ``y = sat16((sum + h) >>> k)``, where h = 0 for k = 0 and 2^(k-1) otherwise,
 and sat16 clamps to -32768 and 32767.
 
-``OUT_SHIFT`` is taken once per frame, so all four ports of a frame use the
-same shift. Port p emits ``out_data[32p+31:32p] = {y_I, y_Q}`` with ``out_valid[p]``
-high for one cycle. All four ports emit in the same cycle. ``out_data`` holds
+``OUT_SHIFT`` for frame n is taken at edge t7(n) + 20 (section 3), together
+with the port results, so all four ports of a frame use the same shift. Port p
+emits ``out_data[32p+31:32p] = {y_I, y_Q}`` with ``out_valid[p]`` high for one
+cycle. All four ports emit in the same cycle. ``out_data`` holds
 its value until the next output and is zero after reset. A half that sat16
 clamps sets the sticky bit ``OUT_SATURATED`` (section 11).
 
@@ -190,7 +191,9 @@ reset. Playback follows these rules.
   other SRAM is loaded.
 * Clearing ``SEQ_ENABLE`` stops the sequencer at the next step boundary. It
   then releases nothing, and when enabled again starts at step 0 of the same
-  SRAM.
+  SRAM. Clearing ``SEQ_ENABLE`` while holding keeps the hold, and bit 5 of
+  ``SEQ_STATUS`` stays set. Nothing starts until ``SEQ_ENABLE`` is set again
+  and the awaited SRAM is loaded.
 * If the loaded flag of the SRAM being played clears at any time during a step
   (only a ring reset does this), the load stops with no commit, the sticky bit
   ``LOAD_ABORTED`` is set, and the sequencer becomes idle with SRAM 0 next.
@@ -201,6 +204,9 @@ reset. Playback follows these rules.
   ahead of the frame end, which relies on the macro holding its read data
   until the next read. A loaded flag that the core first sees in the cycle of
   a frame end starts playback one frame end later.
+* The sequencer sees a flag that the host sets within 4 ``clk`` cycles of the
+  status byte passing node 0. It sees a flag that a ring reset clears within
+  one ``ring_clk`` period and 4 ``clk`` cycles of the reset's assertion.
 
 2.7 Register ring
 -----------------
@@ -282,9 +288,10 @@ the step is in the hub parameter register at edge t + 4 + j (j = 0 to 31) and
 the commit at edge t + 36. A commit in the hub parameter register at edge c
 takes effect at the first window whose snapshot edge w (w = t7 + 3 of that
 frame) satisfies w >= c + 3. With gapless input this is the fifth window after
-the load started. A word takes part in that commit if it was in the hub
-parameter register at edge w - 3 or earlier, which every word of the step
-meets because the commit follows the last word.
+the load started. A word takes part in that commit exactly when it was in the
+hub parameter register at edge w - 3 or earlier, which every word of the step
+meets because the commit follows the last word. A later word goes to the next
+commit.
 
 4 Memories
 ==========
@@ -343,7 +350,8 @@ sample that the hub takes is also the first that the slices take.
 each node in its first cycle out of reset. The slices have synchronous reset
 inputs. Control registers in both levels have a synchronous reset. Datapath
 pipeline registers that a valid bit qualifies, and held crossing words, have
-none. Only the top's two reset synchronizers take a reset asynchronously.
+none. Only the top's two reset synchronizers and the core-ready flags of the
+ring nodes take a reset asynchronously.
 
 Both resets must be held low for at least 8 ``ring_clk`` periods (400 ns). That
 covers the two-stage synchronizers of both domains, the register stage to the
@@ -352,9 +360,16 @@ request before the core leaves reset.
 
 A core reset alone clears every core register, the frame tracking and the
 sequencer. The delay banks and profile SRAMs keep their contents, but the fill
-check keeps old bank contents from reaching an output. The ring keeps running,
-refuses every access to a core register while the core is in reset, and keeps
-its own registers, including the loaded flags.
+check keeps old bank contents from reaching an output. The ring keeps running
+and keeps its own registers, including the loaded flags. Each ring node refuses
+core accesses (HIT only) from the moment its core reset asserts until its ring
+side sees the core out of reset again. The node's core-ready flag comes from a
+reset synchronizer in the ``ring_clk`` domain, whose two flops the core reset
+clears asynchronously and which sets the flag two or three ``ring_clk`` edges
+after the core reset ends. At the top
+that reset is the output of the core reset synchronizer, which asserts with
+``rst_n``, and in a slice it is the registered core reset, which asserts at the
+first ``clk`` edge after ``rst_n`` falls at the slice pins.
 
 A ring reset alone clears the ring nodes, the ring registers (so both loaded
 flags clear) and the ring side of every crossing. The core keeps running. A
@@ -373,17 +388,18 @@ crossings below. Held words carry no reset, and only the request,
 acknowledge and state flops do, so a reset on one side never changes a word
 that the other side is capturing.
 
-============================= ================ ===================================
-Crossing                      Scheme           Use
-============================= ================ ===================================
-ring to core write            held word, four  register and SRAM writes
+============================= ================== ===================================
+Crossing                      Scheme             Use
+============================= ================== ===================================
+ring to core write            held word, four    register and SRAM writes
                               phase req/ack
-core to ring status           held word, four  status mirror for register reads
+core to ring status           held word, four    status mirror for register reads
                               phase req/ack
-core reset state to ring      synchronizer     refusal of core accesses
-loaded flags to core          synchronizer     sequencer start and abort (top)
-release request to ring       synchronizer     clears a loaded flag (top)
-============================= ================ ===================================
+core reset to ring            reset              refusal of core accesses from the
+                              synchronizer       assertion of the core reset
+loaded flags to core          synchronizer       sequencer start and abort (top)
+release request to ring       synchronizer       clears a loaded flag (top)
+============================= ================== ===================================
 
 5.3 Modes
 ---------
