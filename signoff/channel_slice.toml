@@ -52,11 +52,6 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
 # Structure
-[[allow]]
-what   = "unread_input"
-names  = ["scan_mode"]
-reason = "the slice has no asynchronous reset or test mux to hold; the port keeps the slice's scan interface equal to the top's"
-
 # Crossings
 [[crossing]]
 scheme = "synchroniser"

@@ -93,8 +93,8 @@ foreach line [split $annotation \n] {
         if {$section ne "" || [$pin net] ne "NULL"} {
             lappend unannotated $name
         } elseif {[$pin is_top_level_port]} {
-            # An input port that drives no pin, such as the slice's
-            # scan_mode, has no wire to annotate either.
+            # An input port that drives no pin has no wire to annotate
+            # either.
             set port_net [get_nets -quiet $name]
             if {![llength $port_net] || [llength [get_pins -quiet -of_objects $port_net]]} {
                 lappend unannotated $name
