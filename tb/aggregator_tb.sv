@@ -2262,6 +2262,141 @@ module aggregator_tb;
   endtask
 
   // ==========================================================================
+  // Test: core register accesses at the fall of the core reset
+  // ==========================================================================
+
+  localparam int REFUSAL_FILL   = 3;
+  localparam int REFUSAL_LEADS  = 4;
+  localparam int REFUSAL_PHASES = 4;
+
+  int refusal_trials = 0;
+  int refusal_slices = 0;
+
+  // A core register as the scoreboard holds it, and the bits that a read compares
+  function automatic void core_register(input int node, input logic [15:0] address, output logic [63:0] value,
+                                        output logic [63:0] mask);
+    if (node != 0) begin
+      value = 64'(sb_slice_status[node - 1]);
+      mask  = 64'hF;
+    end else if (address == A_CONTROL) begin
+      value = reg_control;
+      mask  = 64'h7;
+    end else if (address == A_STEP) begin
+      value = reg_step;
+      mask  = 64'hFFFF;
+    end else if (address == A_SEQ) begin
+      value = sb_seq_status();
+      mask  = sb_seq_mask();
+    end else begin
+      value = 64'(sb_top_status);
+      mask  = TOP_STATUS_BITS;
+    end
+  endfunction
+
+  // rst_n falls phase ns after a ring edge and lead ring edges ahead of the edge at which the
+  // deciding byte passes the node (the status byte of a write, byte 2 of a read). Lead 0 puts
+  // the fall just after that edge, so the access is decided before the reset and accepted.
+  task automatic refusal_trial(input int node, input logic [15:0] address, input bit write, input int lead,
+                               input real phase);
+    int          id;
+    longint      start;
+    longint      deciding;
+    real         origin;
+    real         ahead;
+    logic [63:0] data;
+    logic [63:0] value;
+    logic [63:0] mask;
+
+    // State held before the reset
+    if (node == 0 && address == A_CONTROL)
+      set_control(1'b0, 2);
+    if (node == 0 && address == A_STEP)
+      set_step_frames(16'h00C3);
+    ring_idle(8);
+
+    // Packet behind a fixed fill
+    if (!write)
+      data = {random_word(), random_word()};
+    else if (node == 0 && address == A_CONTROL)
+      data = 64'h6;
+    else if (node == 0 && address == A_STEP)
+      data = 64'h0F3C;
+    else
+      data = ALL;
+    core_register(node, address, value, mask);
+    sync_ring();
+    start  = ring_edge;
+    origin = ring_rise;
+    ring_fill(REFUSAL_FILL);
+    send_packet(write, node, address, data, (lead == 0) ? K_ACCEPT : K_REFUSE, value, mask, id);
+    deciding = start + 1 + REFUSAL_FILL + (write ? 11 : 2) + node;
+
+    // Core reset across the deciding edge
+    #(origin + real'(deciding - start - lead) * RING_PERIOD + phase - $realtime);
+    core_reset_on();
+    ahead = origin + real'(deciding - start) * RING_PERIOD - $realtime;
+    if (ahead <= real'(lead - 1) * RING_PERIOD || ahead >= real'(lead) * RING_PERIOD)
+      fail($sformatf("rst_n fell %0.2f ns ahead of the deciding edge, outside ring period %0d", ahead, lead));
+    #(RESET_MINIMUM);
+    sync_ring();
+    core_reset_off();
+
+    // Frame dropped right after the release, so a write that lands later clears its bits
+    stream.idle(3);
+    stream.frame();
+    stream.sample(7, random_word());
+    wait_packet(id);
+    if (pkt_header_edge[id % SLOTS] != start + 1 + REFUSAL_FILL)
+      fail($sformatf("packet %0d header taken at ring edge %0d, planned for %0d", id, pkt_header_edge[id % SLOTS],
+                     start + 1 + REFUSAL_FILL));
+    if (trace)
+      $display("refusal: node %0d %0s %h, rst_n %0.2f ns ahead, status %h", node, write ? "write" : "read", address,
+               ahead, op_status);
+
+    // Register with only the reset and the drop behind it
+    drain();
+    if (!sb_top_status[1])
+      fail("no frame was dropped after the core reset");
+    ring_idle(12);
+    core_register(node, address, value, mask);
+    read_reg(node, address, value, mask, K_ACCEPT);
+    refusal_trials++;
+  endtask
+
+  task automatic test_reset_refusal();
+    logic [15:0] registers [4];
+    real         phase;
+    int          node;
+
+    registers = '{A_CONTROL, A_STEP, A_SEQ, A_STATUS};
+    bring_up();
+    stream.frames(2);
+    drain();
+
+    // Each lead and phase on every core register of the top, then on one slice node in turn.
+    // A slice registers the core reset once on clk, so its node may see the fall up to one clk
+    // period late, and an access decided that soon after the fall is left out there.
+    for (int lead = 0; lead < REFUSAL_LEADS; lead++) begin
+      for (int step = 0; step < REFUSAL_PHASES; step++) begin
+        phase = 1.3 + 15.0 * real'(step);
+        for (int r = 0; r < 4; r++) begin
+          refusal_trial(0, registers[r], 1'b1, lead, phase);
+          refusal_trial(0, registers[r], 1'b0, lead, phase);
+        end
+        if (lead != 0 && real'(lead) * RING_PERIOD - phase <= 2.0 * clk_half)
+          continue;
+        for (int write = 0; write < 2; write++) begin
+          node = 1 + refusal_slices % SLICES;
+          refusal_trial(node, A_SLICE_ST, 1'(write), lead, phase);
+          refusal_slices++;
+        end
+      end
+    end
+    $display("reset_refusal: %0d accesses across the fall of rst_n, %0d of them at slice nodes, %0d packets and %0d outputs checked",
+             refusal_trials, refusal_slices, packets_checked, out_seen);
+  endtask
+
+  // ==========================================================================
   // Test: delay bank marker check
   // ==========================================================================
 
@@ -3089,8 +3224,27 @@ module aggregator_tb;
   // Sequence
   // ==========================================================================
 
+  task automatic run_test(input string name);
+    case (name)
+      "workload":      test_workload();
+      "commit":        test_commit();
+      "irregular":     test_irregular();
+      "accumulator":   test_accumulator();
+      "handover":      test_handover();
+      "resets":        test_resets();
+      "crossings":     test_crossings();
+      "reset_refusal": test_reset_refusal();
+      "marker":        test_marker();
+      "phasor":        test_phasor();
+      "saturation":    test_saturation();
+      default:         fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
     int unsigned mixed;
+    string       tests [$];
+    int          first;
     check_table_size();
     build_phasor_table();
     for (int which = 0; which < H_COUNT; which++)
@@ -3106,24 +3260,31 @@ module aggregator_tb;
         sb_sram[sram][w] = '0;
     sb_reset();
     #(0.002);
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+
+    // The first test seeds the numbers, so it draws the same in a run of its own
     mixed = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101);
-    for (int i = 0; i < test_name.len(); i++)
-      mixed = (mixed ^ 32'(test_name[i])) * 32'h0100_0193;
+    for (int i = 0; i < tests[0].len(); i++)
+      mixed = (mixed ^ 32'(tests[0][i])) * 32'h0100_0193;
     rng.state = (mixed == 0) ? 32'h1 : mixed;
 
-    case (test_name)
-      "workload":    test_workload();
-      "commit":      test_commit();
-      "irregular":   test_irregular();
-      "accumulator": test_accumulator();
-      "handover":    test_handover();
-      "resets":      test_resets();
-      "crossings":   test_crossings();
-      "marker":      test_marker();
-      "phasor":      test_phasor();
-      "saturation":  test_saturation();
-      default:       fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Tests named together follow each other, each from both resets
+    foreach (tests[i]) begin
+      if (i != 0) begin
+        ring_idle(20);
+        drain();
+        core_reset_on();
+        ring_reset_on();
+        ring_flush();
+      end
+      run_test(tests[i]);
+    end
 
     ring_idle(20);
     if (out_seen == 0 && test_name != "crossings")
