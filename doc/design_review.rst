@@ -157,8 +157,10 @@ plusargs (``aggregator_tb``).
      - Every response carries ``HIT`` and ``ACCEPTED``. Core accesses are
        refused during core reset and while the crossing is busy.
      - ``test=crossings``: core writes during a core reset are refused with
-       no effect. ``test=handover``: a flag set with a write in flight is
-       refused.
+       no effect. ``test=reset_refusal``: core reads and writes whose
+       deciding byte passes node 0 or a slice node one to three ``ring_clk``
+       periods after ``rst_n`` falls are refused with no effect.
+       ``test=handover``: a flag set with a write in flight is refused.
    * - S4
      - A core reset that ended in mid-frame opened a window for streams with
        no sample and counted a sample that was never received.
