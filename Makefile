@@ -421,6 +421,16 @@ clock-slew:
 	done; done; done; \
 	exit $$failed
 
+# Lead of a falling rst_n over the ring_clk edge from which each ring node
+# refuses core accesses, flat at the slow corner (datasheet section 7)
+.PHONY: refusal-lead
+
+refusal-lead:
+	@mkdir -p $(flat_reports)
+	LEVEL=$(top) SIGNOFF_MODE=func CORNER=slow REFUSAL_REPORT=$(flat_reports)/refusal_lead.txt \
+	    $(sta) tools/refusal_lead.tcl > $(flat_reports)/refusal_lead.log 2>&1 || { tail -n 40 $(flat_reports)/refusal_lead.log; exit 1; }
+	@cat $(flat_reports)/refusal_lead.txt
+
 # Strict antenna check of the top
 # The kit's deck counts a driver that only a higher metal joins as a diode
 # at every layer, and so passes most nets into the slices. Its copy built
