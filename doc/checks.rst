@@ -38,6 +38,14 @@ and failed there. The make targets are listed in the README.
    * - ``xprop-sim``
      - the reset of ``out_data`` removed
      - 59 unknowns
+   * - bench ``test=reset_refusal``, both levels
+     - the RTL of commit 0675670, whose ring nodes saw the core reset
+       through a two-flop level synchronizer
+     - 80 core accesses accepted at leads of one and two ``ring_clk``
+       periods, and two at slice nodes at three
+   * - bench ``test=reset_refusal``, register read-back
+     - an RTL that accepts core writes in reset and never withdraws them
+     - ``CONTROL`` and ``STEP_FRAMES`` read back 0x6 and 0x0F3C
    * - ``clock-report``
      - a top with no clock tree
      - insertion 6.04 ns, skew 2.14 ns

@@ -269,10 +269,9 @@ plusargs (``aggregator_tb``).
        that a read whose header enters ``ring_in`` 12 ``ring_clk`` cycles or
        more after the setting edge returns the bit set.
      - ``test=saturation`` reads the flag exactly after each clearing write
-       and after each clip. From release 1.4 the patched bench also reads
-       from 12 ``ring_clk`` cycles ahead of the bound up to it on every
-       port, and the read at the bound must show bit 2 and bits 6:3
-       (``runs/release-1.4.rst``).
+       and after each clip. It also reads from 12 ``ring_clk`` cycles ahead
+       of the bound up to it on every port, and the read at the bound must
+       show bit 2 and bits 6:3 (``runs/release-1.4.rst``).
    * - E3
      - Section 11.4 compared the patched top's synthesis with 5,056 cells,
        section 6.2 gives 5,050 standard cells for release 1.1.

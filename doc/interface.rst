@@ -202,7 +202,7 @@ Address  Name               Domain Access Fields (reset value)
                                           5 holding for the other SRAM
 0x0005   ``STATUS``         core   R/W1C  0 ``LOAD_ABORTED``, 1 ``FRAME_DROPPED``,
                                           2 ``OUT_SATURATED``, 6:3
-                                          ``PORT_SATURATED[3:0]`` (release 1.4)
+                                          ``PORT_SATURATED[3:0]``
 0x0100   ``PROFILE0[w]``    core   W      word w (0 to 255) of profile SRAM 0
 0x0200   ``PROFILE1[w]``    core   W      word w (0 to 255) of profile SRAM 1
 ======== ================== ====== ====== ==========================================
@@ -224,7 +224,7 @@ a clip meets the clearing write in the same cycle, and is cleared by a core
 reset but not by a ring reset alone. It is read through the status mirror, as
 bits 1:0 are.
 
-``STATUS`` bits 6:3, ``PORT_SATURATED[3:0]`` (release 1.4), tell which port
+``STATUS`` bits 6:3, ``PORT_SATURATED[3:0]``, tell which port
 clipped. Bit 3 + p is set at the edge at which the lane result of port p
 loads clipped, under exactly the condition that sets bit 2 for that port,
 so a clip on port p sets bit 2 and bit 3 + p at the same edge and no other

@@ -1020,9 +1020,8 @@ ports, the latency and every other register are the same as without it.
 The flag came in release 1.2, whose top was made by an ECO on the routed
 top of release 1.1. Sections 11.4 and 11.5 describe that method and its
 scripts as commit c32945e holds them. It adds cells, so a change that
-needs new cells takes it from that commit. Release 1.4 replaced its scripts
-in ``flow/eco/`` by the metal-only stages of section 13, which use spare
-cells alone.
+needs new cells takes it from that commit. ``flow/eco/`` now holds release
+1.4's metal-only stages, which use spare cells alone (section 13).
 
 11.1 Detection point
 --------------------
@@ -1371,159 +1370,37 @@ still be hidden.
 (interface specification, section 3.3), tell firmware which port clipped,
 so that the gain calibration can set each port's beam gains apart. Bit
 3 + p is set under exactly the condition that sets bit 2 for port p. The
-change came in release 1.4 as a metal-only ECO on the routed top of release
-1.3 (commit 5334189): every cell keeps its master and place, the function
-is wired from the top's spare cells (section 6.5), and the slices are
-untouched. ``rtl/``, ``tb/`` and ``model/`` stay as release 1.3 holds them,
-and the change is the three patches in ``eco/``, which make applies to a
-copy of the sources, as in release 1.2 (section 11.5).
+flags lie in the top alone, and the slices, the ports and the latency are
+the same as without them.
+
+Release 1.4 built the flags as a metal-only ECO on the routed top of
+release 1.3, wired from the top's spare cells. Its patches (``eco/``), ECO
+stages (``flow/eco/``), configuration (``aggregator_eco``) and patch table
+(``doc/eco_patch.rst``) stay in the tree outside the build, and run at
+commit 7c6feb8, where this section describes them. From release 1.5 the
+flags are part of the RTL and every spare cell is unused again.
 
 13.1 Detection point
 --------------------
 
 Port p's lane result loads in the cycle in which ``schedule[p+1]`` is high,
-and bit 2's event is ``|schedule[4:1]`` and the clip of the scaled I or Q
-half (section 11.1). The port's event is therefore ``schedule[p+1]`` and
-the clip. At the top, synthesis merged ``schedule[p+1]`` into the enable
-register of port p's lane gate (``u_scaler.lane_set[p].u_gate.enable_reg``),
-and computes bit 2's event as ``!(( _1797_ | _1823_ ) & nand4(!schedule))``
-in ``_7387_``, where ``_1797_ | _1823_`` is the clip whenever any
-``schedule`` bit is high. The patch takes the clip from ``_1797_`` and
-``_1823_`` and each port's inverted enable from the buffered nets that
-already carry it to ``_7386_`` (table below), so the event of port p equals
-the RTL's ``schedule[p+1] && clip`` for every input.
+and bit 2's event is the clip of the scaled I or Q half in any such cycle
+(section 11.1). The output scaler gives each port its own event,
+``schedule[p+1]`` and the clip, so bit 3 + p is set at the edge at which
+port p's clipped lane result loads.
 
-========= ============================== ===================================
-Port      Inverted enable tapped         Event gate
-========= ============================== ===================================
-0         ``net5588``                    ``spare_crossbar2_9`` (nor2)
-1         ``net5537``                    ``spare_accumulators1_13`` (nor3)
-2         ``net5983``                    ``spare_accumulators1_14`` (mux2)
-3         ``lane_set[3]`` enable itself  ``spare_crossbar2_10`` (and2)
-========= ============================== ===================================
+13.2 Registers and crossing
+---------------------------
 
-13.2 Registers, clocks and crossing
------------------------------------
+The four sticky bits are ``u_ring.status[6:3]``, on the ungated ``clk``
+tree as ``status[2:0]`` are, with the core reset. The status crossing's
+held word and mirror are 32 bits wide, with ``PORT_SATURATED[p]`` in bit
+28 + p, so the flags cross with the rest of the word and need no crossing
+of their own. A ``STATUS`` read takes mirror bits 31:25 into bits 6:0 of
+the read value.
 
-The change needs the twelve flops below, against the 27 spare flops of the
-top. Each sticky bit is clocked from the ungated ``clk`` tree, as
-``status[2:0]`` are, and the held word and mirror bits from the status
-crossing's gated trees, one flop on each of their eight leaves, which held
-seven sinks each. No new clock gate is needed, and every leaf that takes a
-flop stays within the fanout limit of 8.
-
-===================== ========================= ====================================== =====
-Register              Spare flop                Clock leaf joined                      Reset
-===================== ========================= ====================================== =====
-``u_ring.status[3]``  ``spare_crossbar2_1``     ``clknet_leaf_37_clkown_net4566_regs`` core
-``u_ring.status[4]``  ``spare_accumulators1_0`` ``clknet_leaf_52_clkown_net4566_regs`` core
-``u_ring.status[5]``  ``spare_accumulators1_1`` ``clknet_leaf_58_clkown_net4566_regs`` core
-``u_ring.status[6]``  ``spare_crossbar2_2``     ``clknet_leaf_37_clkown_net4566_regs`` core
-``word[28]``          ``spare_crossbar1_0``     word gate leaf 2_3                     none
-``word[29]``          ``spare_ring1_1``         word gate leaf 2_2                     none
-``word[30]``          ``spare_sequencer1_0``    word gate leaf 2_1                     none
-``word[31]``          ``spare_sequencer1_2``    word gate leaf 2_0                     none
-``u_ring.mirror[28]`` ``spare_ring1_0``         mirror gate leaf 2_3                   none
-``u_ring.mirror[29]`` ``spare_hub1_0``          mirror gate leaf 2_0                   none
-``u_ring.mirror[30]`` ``spare_hub1_1``          mirror gate leaf 2_1                   none
-``u_ring.mirror[31]`` ``spare_crossbar1_1``     mirror gate leaf 2_2                   none
-===================== ========================= ====================================== =====
-
-The status crossing is 32 bits wide, with ``PORT_SATURATED[p]`` in word and
-mirror bit 28 + p. A ``STATUS`` read takes mirror bits 31:25 into bits 6:0
-of the read value.
-
-The flops are drawn so that every group keeps a spare flop and every
-register one within the top's reach of 350 um (section 6.5), which the
-spare reach check requires. Taking all three flops of the hub or crossbar
-groups would leave registers 417 and 396 um from the nearest flop, so no
-group gives more than two. The ring, sequencer, hub and west crossbar
-groups hold the eight flops nearest the crossing's leaves, 150 um or less
-but for the hub's two mirror bits (about 450 um west) and the west crossbar
-group's word and mirror bits (about 400 um east). The sticky bits sit with
-the event logic in the accumulator group (ports 1 and 2) and the east
-crossbar group (ports 0 and 3). Every spare flop's ``RESET_B`` leaves the
-tie-low net for a nearby tie-high net, as the design's own flops have it.
-
-13.3 Gate-level patch
----------------------
-
-The sticky bit of port p is rebuilt from the start's own status-write
-decode. ``_3212_`` is low in the cycle in which a ``STATUS`` write takes
-effect, ``sram_write_data[3+p]`` is that write's data bit, and the
-synchronized core reset, high in reset, is taken from ``net5590`` and
-``net1409``, two of its buffered copies in the east. Each sticky bit
-computes ``next = !reset & (event | (status & !(write & data)))`` in four
-spare gates of its own group, and drives its long net to the held word
-through a spare buffer (port 3 through the west crossbar group's). ``_3212_`` comes from an ``sg13g2_nand3_1`` at the
-ring controller, and a first route of the patch slewed 3.7 ns (limit
-2.507 ns) at its far loads, so ``spare_ring1_21`` (``sg13g2_buf_8``) drives
-its copy east. Each read bit 3 + p of
-``read_hold`` takes ``mirror[28+p]`` when ``_3492_`` (the ``STATUS``
-address decode of the read) is high, and its start value otherwise. The
-start's read value of bits 6:3 is 0 at the ``STATUS`` address, so an OR of
-the two terms serves where no multiplexer is left in the group. The machine
-form of the patch is ``flow/eco/patch_table.tcl``, and the table below
-gives each spare used, its cell, the net that it drives and the farthest
-pin of any net that it joins.
-
-.. include:: eco_patch.rst
-
-Every used spare's ``dont_touch`` is cleared. Unused inputs of a used gate
-stay on their tie-low net (``C`` of the two ``sg13g2_nor3_1`` and ``A1`` of
-the two ``sg13g2_mux2_1``), and a gate used as a narrower one joins one net
-on two or three of its inputs. Every spare tie-low net keeps at least one
-spare pin, so no tie cell is left driving nothing: ``eco_clip_n`` comes
-from an ``sg13g2_xnor2_1`` with one input tied low, in place of a
-``sg13g2_nor2_1`` whose tie net it would have emptied, and the port-3
-sticky bit drives west through the west crossbar group's buffer. A tie cell
-that drives nothing falls out of the netlist, and the first release build's
-sign-off counted two such cells as removed. The patch uses 46 of the top's
-198 spare cells.
-
-13.4 Scan
+13.3 Scan
 ---------
 
-Each new flop is stitched into a chain of its own clock domain, right
-after a flop of the leaf that it joins or of a leaf of the same tree: its
-``SCD`` takes that flop's ``Q``, and the flop that followed takes the new
-flop's ``Q``. The ``ring_clk`` chain runs from ``mirror[22]`` through
-``spare_crossbar1_1`` to ``mirror[23]`` and then through the two hub flops
-to ``mirror[7]``, and the two sticky flops of each eastern group follow one
-another in a ``clk`` chain. ``SCE`` joins a nearby scan-enable net with room under
-the fanout limit of 8. The patch stage traces every chain of the start's
-report again, through the buffers on its scan path, and writes the ECO's
-``reports/scan_chains.txt``, with which ``make scan-sim`` shifts through
-every chain. The ``clk`` chains 0, 1 and 2 gain 4, 2 and 2 flops and the
-``ring_clk`` chain 4.
-
-13.5 Routing
-------------
-
-Only the patch nets are routed. They are the 46 new nets, the 91 start
-nets whose pins changed (the taps, the 11 clock leaves, the scan links and
-enables, and the tie nets that lost or gained spare pins) and 16 start nets
-released for pin access, 153 in all. The 16 crossed a spare pin that the
-patch uses, on the Metal2 track of its only access points, while that pin
-was open or tied, and the router shorted or crowded the patch net against
-them while they were held. The count is fixed in the ECO's configuration as
-the ``nets_rerouted`` goal.
-
-``flow/eco/route.tcl`` starts a scratch session (``route_scratch.tcl``)
-that reads the patched top from its DEF and turns every other net into
-special wiring of its own shapes, the router's patches included, so that
-the router can neither move nor reroute it. The patch nets are routed there
-on Metal2 and Metal3 alone, and the session stops unless the router and the
-antenna check leave no violation. It writes its DEF, and the stage replays
-each patch net's wiring from that DEF into the ECO's database
-(``flow/eco/splice.py``, ``flow/eco/wires.tcl``) and checks that every
-replayed wire has the scratch session's shapes.
-
-With Metal4 open as well, the router reached some far gates on Metal3 from
-a Metal4 hop at the driver, which broke the antenna ratio of 200 on four
-nets to the hub group (up to 340), and the global router's jumpers did not
-mend them. On Metal2 and Metal3 every patch net joins its driver below its
-longest metal, and the check passes. A patch net that existed at the start
-is routed again whole, so the Metal4 and Metal5 pieces of such nets are
-removed, and Metal5 and Via4 change on those that had any. TopMetal1,
-TopMetal2 and their vias carry no patch net and stay unchanged.
+Every new register is a scan flop, and the scan stitch stage puts it into
+a chain of its own clock domain with the rest (section 5.3).
