@@ -74,7 +74,7 @@
       "+test=handover",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=crossings,reset_refusal",
+      "+test=crossings,reset_refusal,reset_order",
       "+test=marker +bank_fault_slice=0 +bank_fault_bank=0 +bank_fault_address=15 +bank_fault_ns=37000",
       "+test=phasor",
       "+test=saturation",

@@ -76,6 +76,7 @@
       "+test=resets +seed=2",
       "+test=crossings",
       "+test=reset_refusal",
+      "+test=reset_order",
       "+test=marker +bank_fault_slice=0 +bank_fault_bank=0 +bank_fault_address=15 +bank_fault_ns=37000",
       "+test=phasor"
     ],

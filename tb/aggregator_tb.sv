@@ -2397,6 +2397,116 @@ module aggregator_tb;
   endtask
 
   // ==========================================================================
+  // Test: core reset released after the ring reset
+  // ==========================================================================
+
+  localparam int  ORDER_FILL  = 14;
+  localparam int  ORDER_LEADS = 14;
+  localparam real ORDER_PHASE = 1.3;
+  localparam real RING_TWICE  = 12.0 * RING_PERIOD;
+
+  int order_trials = 0;
+
+  // Read of a node's STATUS whose byte 2 passes the node at the lead-th ring edge after rst_n
+  // rises. With ring_first the ring reset ends a few cycles ahead of the core reset, so both
+  // mirror refreshes that the read needs come after the core is out of reset.
+  task automatic order_trial(input int node, input bit ring_first, input int lead, output bit accepted);
+    int          id;
+    int          kind;
+    longint      start;
+    longint      deciding;
+    real         origin;
+    real         after;
+    real         decided;
+    logic [15:0] address;
+    logic [63:0] mask;
+
+    // Frame dropped ahead of the resets, so a word from before them reads nonzero
+    stream.frame();
+    stream.sample(7, random_word());
+    drain();
+
+    core_reset_on();
+    if (ring_first)
+      ring_reset_on();
+    #(RESET_MINIMUM);
+    sync_ring();
+    if (ring_first) begin
+      ring_reset_off();
+      ring_idle(4);
+    end
+
+    // Read behind a fixed fill, checked against the reset value when accepted
+    address = (node == 0) ? A_STATUS : A_SLICE_ST;
+    mask    = (node == 0) ? TOP_STATUS_BITS : 64'hF;
+
+    // Behind the ring reset the two refreshes get that reset's 12 ring cycles, counted from
+    // the rise of rst_n because neither can start before it.
+    decided = real'(lead) * RING_PERIOD - ORDER_PHASE;
+    if (ring_first)
+      kind = (decided >= RING_TWICE) ? K_ACCEPT : K_EITHER;
+    else
+      kind = (decided >= CORE_READ_BY) ? K_ACCEPT : K_EITHER;
+    sync_ring();
+    start  = ring_edge;
+    origin = ring_rise;
+    ring_fill(ORDER_FILL);
+    send_packet(1'b0, node, address, {random_word(), random_word()}, kind, 64'h0, mask, id);
+    deciding = start + 1 + ORDER_FILL + 2 + node;
+
+    // Core release lead ring edges ahead of the deciding edge
+    #(origin + real'(deciding - start - lead) * RING_PERIOD + ORDER_PHASE - $realtime);
+    core_reset_off();
+    after = $realtime - origin - real'(deciding - start - lead) * RING_PERIOD;
+    if (after <= 0.0 || after >= RING_PERIOD)
+      fail($sformatf("rst_n rose %0.2f ns after ring edge %0d, outside its period", after, deciding - lead));
+
+    wait_packet(id);
+    accepted = op_accepted;
+    if (pkt_header_edge[id % SLOTS] != start + 1 + ORDER_FILL)
+      fail($sformatf("packet %0d header taken at ring edge %0d, planned for %0d", id, pkt_header_edge[id % SLOTS],
+                     start + 1 + ORDER_FILL));
+    if (trace)
+      $display("order: node %0d %0s, lead %0d, status %h", node, ring_first ? "ring first" : "core alone", lead,
+               op_status);
+    order_trials++;
+  endtask
+
+  task automatic test_reset_order();
+    int first [2];
+    bit accepted;
+
+    bring_up();
+    stream.frames(2);
+    drain();
+
+    // First accepted lead after a core reset alone, then with the ring reset ended earlier
+    for (int node = 0; node <= SLICES; node++) begin
+      for (int ring_first = 0; ring_first < 2; ring_first++) begin
+        first[ring_first] = ORDER_LEADS + 1;
+        for (int lead = 1; lead <= ORDER_LEADS; lead++) begin
+          order_trial(node, 1'(ring_first), lead, accepted);
+          if (accepted && lead < first[ring_first])
+            first[ring_first] = lead;
+        end
+      end
+
+      // Both cases start the handshake from rest at the same phase, and behind the ring reset
+      // the read needs one refresh more, so it must be first accepted at a later edge.
+      if (first[1] <= first[0])
+        fail($sformatf("node %0d accepted a core read at ring edge %0d after rst_n rose behind a ring reset, and at edge %0d after a core reset alone",
+                       node, first[1], first[0]));
+      $display("reset_order: node %0d first accepts at ring edge %0d after a core reset alone and %0d after both resets",
+               node, first[0], first[1]);
+    end
+    stream.frames(2);
+    drain();
+    check_status_all();
+    $display("reset_order: %0d core releases behind the ring reset or alone, %0d packets and %0d outputs checked",
+             order_trials, packets_checked, out_seen);
+  endtask
+
+  // ==========================================================================
   // Test: delay bank marker check
   // ==========================================================================
 
@@ -3234,6 +3344,7 @@ module aggregator_tb;
       "resets":        test_resets();
       "crossings":     test_crossings();
       "reset_refusal": test_reset_refusal();
+      "reset_order":   test_reset_order();
       "marker":        test_marker();
       "phasor":        test_phasor();
       "saturation":    test_saturation();
