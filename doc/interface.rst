@@ -290,6 +290,10 @@ Port and reset          First transfer accepted
                         deciding byte passes inside that interval is refused.
 ======================= ===================================================================
 
+When a ring reset ends before a core reset that overlaps it, the mirror's
+two refreshes both follow the core's release, so core reads are refused until
+at most 12 ``ring_clk`` cycles after ``rst_n`` rises.
+
 No transfer is presented at the slice pins in the first cycle in which
 ``rst_n`` (or ``ring_rst_n``) is high there, and the top presents none in that
 cycle. From the next cycle on, transfers are taken.
@@ -381,6 +385,6 @@ Release  Sections     Change
 1.5      3.3, 3.4     bits without a field, ``SEQ_STATUS`` bit 0 while holding,
                       release time of a loaded flag, streams of
                       ``SAMPLE_MISSING``
-1.5      4.1, 4.2     first cycle at the slice pins, release of a profile SRAM
-                      at a core reset
+1.5      4.1, 4.2     first cycle at the slice pins, reads after overlapping
+                      resets, release of a profile SRAM at a core reset
 ======== ============ ===========================================================
