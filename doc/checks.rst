@@ -43,6 +43,11 @@ and failed there. The make targets are listed in the README.
        through a two-flop level synchronizer
      - 80 core accesses accepted at leads of one and two ``ring_clk``
        periods, and two at slice nodes at three
+   * - bench ``test=reset_order``
+     - the status crossing's ``refreshed`` flag set at the first edge out of
+       ring reset, in every instance
+     - reads accepted at ring edge 4 after ``rst_n`` rose behind a ring
+       reset, as after a core reset alone, at every node
    * - bench ``test=reset_refusal``, register read-back
      - an RTL that accepts core writes in reset and never withdraws them
      - ``CONTROL`` and ``STEP_FRAMES`` read back 0x6 and 0x0F3C

@@ -130,7 +130,9 @@ plusargs (``aggregator_tb``).
      - ``test=crossings``: each reset alone swept over 72 clk offsets of a
        ring-to-core write and a mirror refresh, then an access in the first
        cycle after the reset. ``test=resets``: each reset alone and both
-       together at the minimum length in mid-traffic.
+       together at the minimum length in mid-traffic. ``test=reset_order``:
+       the first core read accepted at every node after a core reset alone
+       and after both resets with the ring reset ended first.
    * - S1
      - With no handover rule for the profile SRAMs, the sequencer could switch
        to a half-written SRAM and commit old and new words together, and a
