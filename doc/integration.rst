@@ -19,22 +19,26 @@ for control. The macro is a complete layout that holds the four
 SRAMs and the hub logic. Its function, ports and registers are given in the
 plan and in the interface specification.
 
-This datasheet covers release 1.4, a metal-only ECO on the routed top of
-release 1.3. It adds ``PORT_SATURATED[3:0]``, bits 6:3 of the top's
-``STATUS`` register, one clip flag per port beside ``OUT_SATURATED`` in bit
-2 (interface specification, section 3.3). Every cell of the top keeps its
-master and place, the function is wired from the top's spare cells
-(section 12), the slices are those of release 1.3, and the outline, pins,
-supply grid and the TopMetal1 and TopMetal2 masks are unchanged (plan,
-section 13). Two builds of one commit give the same databases at every
-stage of release 1.3 (plan, section 12).
+This datasheet covers release 1.5, a new layout of both levels built from
+the RTL. Release 1.4 was a metal-only ECO on the routed top of release 1.3
+that added ``PORT_SATURATED[3:0]``, bits 6:3 of the top's ``STATUS``
+register, from the top's spare cells. The RTL now holds that function
+itself (interface specification, section 3.3), together with one repair,
+which refuses core register accesses from the assertion of the core reset.
+Each ring node's core-ready flag comes from a ``ring_clk`` reset
+synchronizer that the core reset clears asynchronously (plan, sections 5.1
+and 5.2, and interface specification, sections 3.2 and 4.1). No spare cell
+is used, so all 1,782 spares of both levels are free again (section 12).
+The outline and pins are those of release 1.4.
 
-Release 1.4 was built and signed off on commit 363d2ed, and its record
-is ``runs/release-1.4.rst``. Release 1.3 is commit 5334189
-(``runs/release-1.3.rst``), whose figures are given beside the new ones
-where they differ. Figures measured on a layout are taken from the
-signed-off runs e10 (top) and s37 (slice), and the figures of the views from
-``make views`` of the same build. Each table of such figures names its run.
+Release 1.5 was built and signed off on commit <release commit>, in one
+build folder that started empty, and its record is
+``runs/release-1.5.rst``. Release 1.4 is commit 7c6feb8
+(``runs/release-1.4.rst``), at which its ECO scripts and patches run. They
+stay in the tree but are no part of the build. Figures measured on a layout
+are taken from the signed-off runs t34 (top) and s41 (slice), and the
+figures of the views from ``make views`` of the same build. Each table of
+such figures names its run.
 
 2 Outline and orientation
 =========================
@@ -129,12 +133,12 @@ The measured figures are given below. Power is that of the bench run
 =========================================== ========= ====== =====
 Figure                                      Value     Limit  Run
 =========================================== ========= ====== =====
-Static IR drop, top, ``VDD``                0.060%    1.5%   e10
-Static IR drop, top, ``VSS``                0.057%    1.5%   e10
-Static IR drop, slice, ``VDD``              0.040%    1.5%   s37
-Static IR drop, slice, ``VSS``              0.049%    1.5%   s37
-Power of the block                          58.1 mW          e10
-Power of one slice, included above          12.2 mW          s37
+Static IR drop, top, ``VDD``                0.064%    1.5%   t34
+Static IR drop, top, ``VSS``                0.057%    1.5%   t34
+Static IR drop, slice, ``VDD``              0.045%    1.5%   s41
+Static IR drop, slice, ``VSS``              0.040%    1.5%   s41
+Power of the block                          58.1 mW          t34
+Power of one slice, included above          12.3 mW          s41
 =========================================== ========= ====== =====
 
 5 Routing layers
@@ -147,18 +151,18 @@ Chip signals reach the pins from outside the outline, on Metal3 at the west
 and east edges and on Metal4 at the south edge.
 
 The top's own signal wire length by layer is given below (sign-off, run
-e10).
+t34).
 
 =========== ===================== =====
 Layer       Wire length (um)      Run
 =========== ===================== =====
-Metal1      0                     e10
-Metal2      169,160               e10
-Metal3      529,446               e10
-Metal4      191,515               e10
-Metal5      415,190               e10
-TopMetal1   3,062                 e10
-TopMetal2   0                     e10
+Metal1      0                     t34
+Metal2      171,584               t34
+Metal3      536,469               t34
+Metal4      187,103               t34
+Metal5      387,243               t34
+TopMetal1   2,518                 t34
+TopMetal2   0                     t34
 =========== ===================== =====
 
 6 Clocks
@@ -197,13 +201,13 @@ clock pins of the block, slices included.
 ========================================= =========== =========== =========== =====
 Figure                                    Slow        Typ         Fast        Run
 ========================================= =========== =========== =========== =====
-Mean arrival at the top's registers       4.383 ns    2.763 ns    1.885 ns    e10
-Earliest sink, flat                       4.179 ns                1.781 ns    e10
-Latest sink, flat                         4.749 ns                2.026 ns    e10
-Mean arrival over all sinks, flat         4.474 ns                1.924 ns    e10
-Skew over all sinks, flat                 0.571 ns                0.244 ns    e10
-Skew of the top's tree alone, flat        0.562 ns                0.244 ns    e10
-Worst clock-path slew in the top                      86.9 ps                 e10
+Mean arrival at the top's registers       4.253 ns    2.684 ns    1.830 ns    t34
+Earliest sink, flat                       3.992 ns                1.717 ns    t34
+Latest sink, flat                         4.664 ns                2.025 ns    t34
+Mean arrival over all sinks, flat         4.388 ns                1.891 ns    t34
+Skew over all sinks, flat                 0.672 ns                0.309 ns    t34
+Skew of the top's tree alone, flat        0.670 ns                0.309 ns    t34
+Worst clock-path slew in the top                      73.0 ps                 t34
 ========================================= =========== =========== =========== =====
 
 The views' clock insertion file (section 11) is timed without a driver on
@@ -226,7 +230,7 @@ The ring clock figures are given below.
 ========================================= =========== =========== =========== =====
 Figure                                    Slow        Typ         Fast        Run
 ========================================= =========== =========== =========== =====
-Mean arrival at the top's registers       1.943 ns    1.210 ns    0.800 ns    e10
+Mean arrival at the top's registers       1.993 ns    1.239 ns    0.815 ns    t34
 ========================================= =========== =========== =========== =====
 
 7 Resets
@@ -257,6 +261,27 @@ that each port accepts after a release is given in the interface
 specification, section 4.1. In ``shift``, ``scan_mode`` holds both
 synchronizers inactive.
 
+Core register accesses are refused from the fall of ``rst_n``, once the
+fall has reached each node's ring side. A node decides an access at the
+``ring_clk`` edge at which it takes the access's deciding byte (interface
+specification, section 4.1). It refuses every core access decided at an
+edge that comes at least the lead below after ``rst_n`` falls, both taken
+at the pins. The slice figure includes one ``clk`` period, since a
+slice registers its ``rst_n`` pin on ``clk``, and is the worst of the four
+slices. The leads were measured flat at the slow corner in mode ``func``
+(``make refusal-lead``, run t34) and are rounded up to 0.1 ns.
+
+==================== ========== =====
+Node                 Lead       Run
+==================== ========== =====
+node 0, the top      2.7 ns     t34
+each slice's node    16.8 ns    t34
+==================== ========== =====
+
+An access decided earlier than that may be accepted. A write accepted so is
+lost with the core state, as a write in flight is (interface specification,
+section 4.2).
+
 8 Scan
 ======
 
@@ -281,10 +306,10 @@ The chain lengths are given below, counted in scan flops.
 ======= ============ ============ ============ ========== ==========
 Chain   Clock        Top segment  Each slice   Total      Run
 ======= ============ ============ ============ ========== ==========
-0       ``clk``      415          762          3,463      e10, s37
-1       ``clk``      413          762          3,461      e10, s37
-2       ``clk``      412          762          3,460      e10, s37
-3       ``ring_clk`` 246          62           494        e10, s37
+0       ``clk``      414          762          3,462      t34, s41
+1       ``clk``      413          762          3,461      t34, s41
+2       ``clk``      413          762          3,461      t34, s41
+3       ``ring_clk`` 246          62           494        t34, s41
 ======= ============ ============ ============ ========== ==========
 
 9 Port budgets
@@ -352,16 +377,16 @@ levels' netlists and parasitics together.
 ================== ================== ========= ========= =====
 Mode and corner    Timing             Setup     Hold      Run
 ================== ================== ========= ========= =====
-``func``, slow     hierarchical       +0.376 ns +0.084 ns e10
-``func``, typ      hierarchical       +3.056 ns +0.057 ns e10
-``func``, fast     hierarchical       +3.671 ns +0.025 ns e10
-``shift``, slow    hierarchical       +4.304 ns +0.084 ns e10
-``shift``, typ     hierarchical       +6.115 ns +0.056 ns e10
-``shift``, fast    hierarchical       +7.090 ns +0.025 ns e10
-``func``, slow     flat               +0.376 ns +0.084 ns e10
-``func``, fast     flat               +3.711 ns +0.014 ns e10
-``shift``, slow    flat               +4.304 ns +0.084 ns e10
-``shift``, fast    flat               +7.090 ns +0.014 ns e10
+``func``, slow     hierarchical       +0.720 ns +0.126 ns t34
+``func``, typ      hierarchical       +3.082 ns +0.078 ns t34
+``func``, fast     hierarchical       +3.719 ns +0.026 ns t34
+``shift``, slow    hierarchical       +4.888 ns +0.126 ns t34
+``shift``, typ     hierarchical       +6.473 ns +0.078 ns t34
+``shift``, fast    hierarchical       +7.349 ns +0.026 ns t34
+``func``, slow     flat               +0.458 ns +0.113 ns t34
+``func``, fast     flat               +3.795 ns +0.019 ns t34
+``shift``, slow    flat               +4.888 ns +0.113 ns t34
+``shift``, fast    flat               +7.349 ns +0.019 ns t34
 ================== ================== ========= ========= =====
 
 11 Views
@@ -400,15 +425,16 @@ the diffusion area of its driver, with the metal of the block's own wire
 on the pin's net (``ANTENNAGATEAREA``, ``ANTENNADIFFAREA`` and
 ``ANTENNAPARTIALMETALAREA``). An output whose wire inside the block climbs
 above the pin's layer carries no diffusion area, since its driver joins the
-net only above it. In ``make views`` of the release build these are four
-outputs of the slice and ``out_data[117]`` of the top. The Liberty models are
-written one corner and mode to a session, from the constraints without port
-drivers, and fitted to flat timing (section 11.2). The top's model reads the
-slice's model of the same corner and mode. The constraints by mode are the
-block's own, written out by the timing tool. Their output and input delays
-count from internal register clock pins (section 9), which exist in the
-netlists but not in the Liberty models, so a chip timed by the models takes
-the mean insertion delay of section 6 for them.
+net only above it. In ``make views`` of the release build these are two
+outputs of the slice and ``out_data[11]`` and ``out_data[110]`` of the top.
+The Liberty models are written one corner and mode to a session, from the
+constraints without port drivers, and fitted to flat timing (section 11.2).
+The top's model reads the slice's model of the same corner and mode. The
+constraints by mode are the block's own, written out by the timing tool.
+Their output and input delays count from internal register clock pins
+(section 9), which exist in the netlists but not in the Liberty models, so a
+chip timed by the models takes the mean insertion delay of section 6 for
+them.
 
 11.1 Layout sources
 -------------------
@@ -428,7 +454,7 @@ of the release build).
 Source                                      Cells
 =========================================== =====
 the top's routed layout (vias and the top)  16
-the kit's standard cells                    49
+the kit's standard cells                    51
 the kit's profile SRAM                      133
 the slice's layout, bank SRAM included      158
 =========================================== =====
@@ -467,25 +493,25 @@ both modes and writes the error of each (``<level>_model_error.txt``), and
 it fails where an arc reads better than flat timing by more than 5 ps. On
 the models of release 1.0 it failed on 2,256 slice arcs and 1,804 top arcs,
 by up to 0.254 ns. The error of the top's models by interface group is given
-below (``make views`` of the release build, on runs s37 and e10). A positive
+below (``make views`` of the release build, on runs s41 and t34). A positive
 error is pessimistic.
 
 ================== ====== ============ ============ ============ ============
 Group              Arcs   Setup worst  Setup best   Hold worst   Hold best
 ================== ====== ============ ============ ============ ============
-``in_data``        576    +1.0 ps      +1.1 ps      +0.9 ps      +1.1 ps
-``in_tag``         72     +1.0 ps      +1.0 ps      +0.9 ps      +1.0 ps
-``in_valid``       24     +1.0 ps      +1.0 ps      +1.0 ps      +1.0 ps
+``in_data``        576    +0.9 ps      +1.0 ps      +1.0 ps      +1.0 ps
+``in_tag``         72     +0.9 ps      +1.0 ps      +1.0 ps      +1.0 ps
+``in_valid``       24     +1.0 ps      +1.1 ps      +1.0 ps      +1.0 ps
 ``rst_n``          6      +1.0 ps      +1.0 ps      +1.0 ps      +1.0 ps
 ``out_data``       3072   -0.1 ps      +0.1 ps      -0.1 ps      +0.1 ps
-``out_valid``      96     -0.1 ps      +0.0 ps      -0.1 ps      +0.0 ps
-``ring_in_data``   192    +1.0 ps      +1.1 ps      +1.0 ps      +1.0 ps
+``out_valid``      96     -0.1 ps      +0.0 ps      -0.1 ps      +0.1 ps
+``ring_in_data``   192    +0.9 ps      +1.0 ps      +1.0 ps      +1.0 ps
 ``ring_in_frame``  24     +1.0 ps      +1.0 ps      +1.0 ps      +1.0 ps
-``ring_rst_n``     6      +1.0 ps      +1.0 ps      +1.0 ps      +1.0 ps
+``ring_rst_n``     6      +0.9 ps      +1.0 ps      +1.0 ps      +1.0 ps
 ``ring_out_data``  192    -0.1 ps      +0.1 ps      -0.1 ps      +0.1 ps
-``ring_out_frame`` 24     -0.1 ps      +0.0 ps      +0.0 ps      +0.0 ps
-``scan_in``        96     +0.9 ps      +1.0 ps      +0.9 ps      +1.0 ps
-``scan_out``       96     +0.0 ps      +0.1 ps      -0.1 ps      +0.0 ps
+``ring_out_frame`` 24     -0.1 ps      +0.0 ps      -0.1 ps      +0.0 ps
+``scan_in``        96     +1.0 ps      +1.0 ps      +1.0 ps      +1.0 ps
+``scan_out``       96     -0.1 ps      +0.1 ps      -0.1 ps      +0.1 ps
 ================== ====== ============ ============ ============ ============
 
 The output arcs meet flat timing within 0.1 ps on both sides, with no
@@ -528,9 +554,8 @@ on the cells that it uses. The tie cells of spare pins are named
 ``tie_spare_...``, and a tie cell that serves both spare and functional pins
 must keep its functional loads.
 
-Release 1.4 used 46 of the top's spares, 12 of them flops, for
-``PORT_SATURATED[3:0]`` (plan, section 13), and the tables below give what
-is left in each group. Every group keeps at least one flop.
+Release 1.5 uses no spare, so every group keeps its 22 cells, 3 of them
+flops.
 
 Every register of the slice lies within 250 um of a spare flop, and every
 register of the top within 350 um (plan, section 6.5). The groups and their
@@ -561,9 +586,9 @@ The items below are open at the runs named in this datasheet.
 
    * - Item
      - Effect on the chip
-   * - The top's tree alone spreads 0.562 ns at the slow corner, and each
-       slice's tree 0.380 ns, against the plan's part budgets of 0.25 ns
-       (section 6.1, run e10). The flat skew over all sinks, 0.571 ns,
+   * - The top's tree alone spreads 0.670 ns at the slow corner, and each
+       slice's tree 0.373 ns, against the plan's part budgets of 0.25 ns
+       (section 6.1, run t34). The flat skew over all sinks, 0.672 ns,
        meets its limit of 0.8 ns.
      - None at the pins. The port budgets count from the mean arrival.
    * - No capture mode is signed off. A capture cycle with ``scan_mode``
@@ -598,16 +623,6 @@ The items below are open at the runs named in this datasheet.
        ``PORT_SATURATED[3:0]`` 12 ``ring_clk`` cycles after the edge that
        sets them (interface section 3.2). The testbench reads at the bound
        and ahead of it, and the flags showed from 11 cycles before the
-       bound on and always from 7 before it.
+       bound on and always from 7 before it (bench of run t34).
      - None found. The check at the bound catches a slower crossing only
        once it is about 7 ``ring_clk`` cycles slower.
-   * - Release 1.4 routed again whole every start net whose pins the patch
-       changed, so Metal4, Via3, Metal5 and Via4 lost those nets' pieces
-       there (10 nets on Metal5). Only TopVia1, TopMetal1, TopVia2 and
-       TopMetal2 are unchanged from release 1.3.
-     - A mask change for release 1.4 includes Metal1 to Metal5 and Via1 to
-       Via4.
-   * - The top's spares left after release 1.4 are 152 cells and 15 flops,
-       at least one flop in every group (section 12).
-     - A later metal change has fewer flops near the ring controller and
-       the crossbar.
