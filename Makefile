@@ -126,7 +126,7 @@ $(eval $(call openroad_stage,$(top),6_1,clock_tree,$(BUILD)/$(top)/5_detail_plac
 $(eval $(call openroad_stage,$(top),6_2,global_route,$(BUILD)/$(top)/6_1_clock_tree.odb,flow/macro_antennas.tcl $(top_views) $(report_inputs)))
 $(eval $(call openroad_stage,$(top),6_3,detail_route,$(BUILD)/$(top)/6_2_global_route.odb,flow/macro_antennas.tcl flow/routed.tcl flow/extract.tcl flow/split_nets.py $(top_views)))
 $(eval $(call openroad_stage,$(top),6_3_1,eco,$(BUILD)/$(top)/6_3_detail_route.odb,$(top_views) flow/macro_antennas.tcl flow/extract.tcl flow/split_nets.py flow/loadless.tcl flow/routed.tcl))
-$(eval $(call openroad_stage,$(top),6_3_2,antennas,$(BUILD)/$(top)/6_3_1_eco.odb,$(top_views) flow/macro_antennas.tcl flow/extract.tcl flow/split_nets.py flow/loadless.tcl flow/routed.tcl))
+$(eval $(call openroad_stage,$(top),6_3_2,antennas,$(BUILD)/$(top)/6_3_1_eco.odb,$(top_views) flow/extract.tcl flow/split_nets.py flow/loadless.tcl flow/routed.tcl))
 $(eval $(call openroad_stage,$(top),6_4,fill,$(BUILD)/$(top)/6_3_2_antennas.odb,$(top_views)))
 $(eval $(call openroad_stage,$(top),6,final,$(BUILD)/$(top)/6_4_fill.odb,$(top_views) $(report_inputs)))
 

@@ -27,9 +27,8 @@ source flow/routed.tcl
 # Gates near the limit
 # Each round puts a diode beside every gate over the floor, routes the nets
 # of every cell that was added or moved again, and repairs what the router
-# then finds, as the routed stages do. A net routed again can bring a gate
-# of its own near the limit, so the rounds go on until none is left.
-source flow/macro_antennas.tcl
+# then finds. A net routed again can bring a gate of its own near the limit,
+# so the rounds go on until none is left.
 set floor [expr {$antenna_limit * (1 - $antenna_near_margin / 100.0)}]
 
 proc near_limit_gates {block floor} {
@@ -119,7 +118,15 @@ for {set round 0} {$round < $antenna_rounds} {incr round} {
     }
     global_route -end_incremental
     detailed_route {*}$route_args
-    repair_routed_antennas $block [macro_pin_figures] $route_args $reports/6_3_2_antennas.txt macro_diode_near_$round
+
+    # The router's own repair
+    # The nets into and out of the slices keep the diodes of the earlier
+    # stages, so only the router's own violations are repaired here.
+    if {[check_antennas -report_file $reports/6_3_2_antennas.txt]} {
+        repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+        global_connect
+        detailed_route {*}$route_args
+    }
 }
 if {[llength [near_limit_gates $block $floor]]} {
     error "gates over $floor are left after $antenna_rounds rounds"
