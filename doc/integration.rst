@@ -31,9 +31,8 @@ and 5.2, and interface specification, sections 3.2 and 4.1). No spare cell
 is used, so all 1,782 spares of both levels are free again (section 12).
 The outline and pins are those of release 1.4.
 
-Release 1.5 was built and signed off on commit <release commit>, in one
-build folder that started empty, and its record is
-``runs/release-1.5.rst``. Release 1.4 is commit 7c6feb8
+Release 1.5 was signed off on commit e543b88, in a build folder that
+started empty on commit 1710308, and its record is ``runs/release-1.5.rst``. Release 1.4 is commit 7c6feb8
 (``runs/release-1.4.rst``), at which its ECO scripts and patches run. They
 stay in the tree but are no part of the build. Figures measured on a layout
 are taken from the signed-off runs t34 (top) and s41 (slice), and the
@@ -157,10 +156,10 @@ t34).
 Layer       Wire length (um)      Run
 =========== ===================== =====
 Metal1      0                     t34
-Metal2      171,584               t34
-Metal3      536,469               t34
-Metal4      187,103               t34
-Metal5      387,243               t34
+Metal2      171,636               t34
+Metal3      537,029               t34
+Metal4      187,072               t34
+Metal5      386,682               t34
 TopMetal1   2,518                 t34
 TopMetal2   0                     t34
 =========== ===================== =====
@@ -201,12 +200,12 @@ clock pins of the block, slices included.
 ========================================= =========== =========== =========== =====
 Figure                                    Slow        Typ         Fast        Run
 ========================================= =========== =========== =========== =====
-Mean arrival at the top's registers       4.253 ns    2.684 ns    1.830 ns    t34
-Earliest sink, flat                       3.992 ns                1.717 ns    t34
-Latest sink, flat                         4.664 ns                2.025 ns    t34
+Mean arrival at the top's registers       4.252 ns    2.683 ns    1.830 ns    t34
+Earliest sink, flat                       3.994 ns                1.717 ns    t34
+Latest sink, flat                         4.664 ns                2.024 ns    t34
 Mean arrival over all sinks, flat         4.388 ns                1.891 ns    t34
-Skew over all sinks, flat                 0.672 ns                0.309 ns    t34
-Skew of the top's tree alone, flat        0.670 ns                0.309 ns    t34
+Skew over all sinks, flat                 0.670 ns                0.307 ns    t34
+Skew of the top's tree alone, flat        0.662 ns                0.307 ns    t34
 Worst clock-path slew in the top                      73.0 ps                 t34
 ========================================= =========== =========== =========== =====
 
@@ -277,6 +276,10 @@ Node                 Lead       Run
 node 0, the top      2.7 ns     t34
 each slice's node    16.8 ns    t34
 ==================== ========== =====
+
+An access decided earlier than its node's lead may be accepted. A write
+accepted so is lost with the core state, as a write in flight is
+(interface specification, section 4.2).
 
 An access decided earlier than that may be accepted. A write accepted so is
 lost with the core state, as a write in flight is (interface specification,
@@ -377,12 +380,12 @@ levels' netlists and parasitics together.
 ================== ================== ========= ========= =====
 Mode and corner    Timing             Setup     Hold      Run
 ================== ================== ========= ========= =====
-``func``, slow     hierarchical       +0.720 ns +0.126 ns t34
-``func``, typ      hierarchical       +3.082 ns +0.078 ns t34
-``func``, fast     hierarchical       +3.719 ns +0.026 ns t34
-``shift``, slow    hierarchical       +4.888 ns +0.126 ns t34
-``shift``, typ     hierarchical       +6.473 ns +0.078 ns t34
-``shift``, fast    hierarchical       +7.349 ns +0.026 ns t34
+``func``, slow     hierarchical       +0.719 ns +0.124 ns t34
+``func``, typ      hierarchical       +3.085 ns +0.077 ns t34
+``func``, fast     hierarchical       +3.718 ns +0.027 ns t34
+``shift``, slow    hierarchical       +4.888 ns +0.124 ns t34
+``shift``, typ     hierarchical       +6.474 ns +0.077 ns t34
+``shift``, fast    hierarchical       +7.349 ns +0.027 ns t34
 ``func``, slow     flat               +0.458 ns +0.113 ns t34
 ``func``, fast     flat               +3.795 ns +0.019 ns t34
 ``shift``, slow    flat               +4.888 ns +0.113 ns t34
@@ -499,17 +502,17 @@ error is pessimistic.
 ================== ====== ============ ============ ============ ============
 Group              Arcs   Setup worst  Setup best   Hold worst   Hold best
 ================== ====== ============ ============ ============ ============
-``in_data``        576    +0.9 ps      +1.0 ps      +1.0 ps      +1.0 ps
-``in_tag``         72     +0.9 ps      +1.0 ps      +1.0 ps      +1.0 ps
-``in_valid``       24     +1.0 ps      +1.1 ps      +1.0 ps      +1.0 ps
+``in_data``        576    +0.9 ps      +1.1 ps      +1.0 ps      +1.0 ps
+``in_tag``         72     +1.0 ps      +1.0 ps      +1.0 ps      +1.0 ps
+``in_valid``       24     +1.0 ps      +1.0 ps      +1.0 ps      +1.0 ps
 ``rst_n``          6      +1.0 ps      +1.0 ps      +1.0 ps      +1.0 ps
 ``out_data``       3072   -0.1 ps      +0.1 ps      -0.1 ps      +0.1 ps
-``out_valid``      96     -0.1 ps      +0.0 ps      -0.1 ps      +0.1 ps
-``ring_in_data``   192    +0.9 ps      +1.0 ps      +1.0 ps      +1.0 ps
+``out_valid``      96     -0.1 ps      +0.1 ps      -0.1 ps      +0.1 ps
+``ring_in_data``   192    +1.0 ps      +1.1 ps      +1.0 ps      +1.0 ps
 ``ring_in_frame``  24     +1.0 ps      +1.0 ps      +1.0 ps      +1.0 ps
-``ring_rst_n``     6      +0.9 ps      +1.0 ps      +1.0 ps      +1.0 ps
+``ring_rst_n``     6      +1.0 ps      +1.0 ps      +1.0 ps      +1.0 ps
 ``ring_out_data``  192    -0.1 ps      +0.1 ps      -0.1 ps      +0.1 ps
-``ring_out_frame`` 24     -0.1 ps      +0.0 ps      -0.1 ps      +0.0 ps
+``ring_out_frame`` 24     -0.1 ps      +0.0 ps      -0.1 ps      +0.1 ps
 ``scan_in``        96     +1.0 ps      +1.0 ps      +1.0 ps      +1.0 ps
 ``scan_out``       96     -0.1 ps      +0.1 ps      -0.1 ps      +0.1 ps
 ================== ====== ============ ============ ============ ============
@@ -586,9 +589,9 @@ The items below are open at the runs named in this datasheet.
 
    * - Item
      - Effect on the chip
-   * - The top's tree alone spreads 0.670 ns at the slow corner, and each
+   * - The top's tree alone spreads 0.662 ns at the slow corner, and each
        slice's tree 0.373 ns, against the plan's part budgets of 0.25 ns
-       (section 6.1, run t34). The flat skew over all sinks, 0.672 ns,
+       (section 6.1, run t34). The flat skew over all sinks, 0.670 ns,
        meets its limit of 0.8 ns.
      - None at the pins. The port budgets count from the mean arrival.
    * - No capture mode is signed off. A capture cycle with ``scan_mode``

@@ -4,19 +4,19 @@ aggregator,bench_latency_spread_cycles,0
 aggregator,bench_output_interval_cycles,8
 aggregator,bench_workload_end_ns,245828
 aggregator,bench_workload_start_ns,165081
-aggregator,cell_area_um2,191969
+aggregator,cell_area_um2,190169
 aggregator,core_area_um2,6.75987e+06
 aggregator,die_area_um2,6.80539e+06
-aggregator,excepted_endpoints,866
+aggregator,excepted_endpoints,900
 aggregator,exceptions,7
-aggregator,hold_slack_ns,0.020135
+aggregator,hold_slack_ns,0.026646
 aggregator,max_delays_ns,8.68
 aggregator,period_ns,8.68
-aggregator,power_mw,58.0432
-aggregator,setup_slack_ns,0.392012
-aggregator,synth_cells,5313
-aggregator,timed_endpoints,7439
-aggregator,wire_length_um,1.29091e+06
+aggregator,power_mw,58.149
+aggregator,setup_slack_ns,0.718574
+aggregator,synth_cells,5020
+aggregator,timed_endpoints,7489
+aggregator,wire_length_um,1.28494e+06
 aggregator_eco,bench_latency_cycles,26
 aggregator_eco,bench_latency_spread_cycles,0
 aggregator_eco,bench_output_interval_cycles,8
@@ -40,16 +40,16 @@ channel_slice,bench_latency_spread_cycles,0
 channel_slice,bench_output_interval_cycles,8
 channel_slice,bench_workload_end_ns,245828
 channel_slice,bench_workload_start_ns,165081
-channel_slice,cell_area_um2,328842
+channel_slice,cell_area_um2,329451
 channel_slice,core_area_um2,1.13756e+06
 channel_slice,die_area_um2,1.15718e+06
 channel_slice,excepted_endpoints,68
 channel_slice,exceptions,7
-channel_slice,hold_slack_ns,0.010928
+channel_slice,hold_slack_ns,0.012618
 channel_slice,max_delays_ns,8.68
 channel_slice,period_ns,8.68
-channel_slice,power_mw,12.2276
-channel_slice,setup_slack_ns,0.255525
-channel_slice,synth_cells,17568
-channel_slice,timed_endpoints,9908
-channel_slice,wire_length_um,838488
+channel_slice,power_mw,12.2714
+channel_slice,setup_slack_ns,0.166241
+channel_slice,synth_cells,17539
+channel_slice,timed_endpoints,9910
+channel_slice,wire_length_um,838562
