@@ -31,8 +31,10 @@ and 5.2, and interface specification, sections 3.2 and 4.1). No spare cell
 is used, so all 1,782 spares of both levels are free again (section 12).
 The outline and pins are those of release 1.4.
 
-Release 1.5 was signed off on commit e543b88, in a build folder that
-started empty on commit 1710308, and its record is ``runs/release-1.5.rst``. Release 1.4 is commit 7c6feb8
+Release 1.5 was signed off on commit e543b88, in a copy of a build folder
+that started empty on commit 1710308, and its record is
+``runs/release-1.5.rst``. A second build from an empty folder gave the same
+layout at every stage. Release 1.4 is commit 7c6feb8
 (``runs/release-1.4.rst``), at which its ECO scripts and patches run. They
 stay in the tree but are no part of the build. Figures measured on a layout
 are taken from the signed-off runs t34 (top) and s41 (slice), and the
@@ -268,13 +270,14 @@ edge that comes at least the lead below after ``rst_n`` falls, both taken
 at the pins. The slice figure includes one ``clk`` period, since a
 slice registers its ``rst_n`` pin on ``clk``, and is the worst of the four
 slices. The leads were measured flat at the slow corner in mode ``func``
-(``make refusal-lead``, run t34) and are rounded up to 0.1 ns.
+(``make refusal-lead`` on the parasitics of run t35, the release run of
+the same layout) and are rounded up to 0.1 ns.
 
 ==================== ========== =====
 Node                 Lead       Run
 ==================== ========== =====
-node 0, the top      2.7 ns     t34
-each slice's node    16.8 ns    t34
+node 0, the top      2.7 ns     t35
+each slice's node    16.8 ns    t35
 ==================== ========== =====
 
 An access decided earlier than its node's lead may be accepted. A write

@@ -165,3 +165,15 @@ group (e05, e06), and the status-write decode slewing 3.7 ns on its long new
 branch (e06). Every group now keeps a flop and a spare buffer drives the
 decode east. The release was built and signed off on commit 363d2ed (runs
 s37, e10, s38 and e11), and the record is ``runs/release-1.4.rst``.
+
+Release 1.5 builds both levels again from ``rtl/``, which now holds
+``PORT_SATURATED[3:0]`` and the ring nodes' refusal of core accesses from
+the assertion of the core reset. The first build (runs s40 and t33, commit
+1710308) met timing at both levels with the top's setup at +0.720 ns, but
+the slice's sign-off failed on an unread-input allowance that the repair
+had made stale, and the strict antenna check found one scan input of the
+top at a ratio of 201.3 where the router read 198.84. The top gained the
+stage ``6_3_2_antennas``, which puts diodes beside every gate within 3% of
+the limit by the router's reading, and the release was signed off on
+commit e543b88 (runs s41, t34, s42 and t35). The record is
+``runs/release-1.5.rst``.

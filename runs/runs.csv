@@ -80,3 +80,11 @@ s38,2026-12-26,363d2ed,channel_slice,signoff --release (same build folder),0.256
 e11,2026-12-26,363d2ed,aggregator_eco,signoff --release (same build folder),0.376,0.000,0.025,0,0,191969
 s39,2026-12-26,363d2ed,channel_slice,signoff --record (second build; empty build folder),0.256,0.000,0.011,0,0,328842
 e12,2026-12-26,363d2ed,aggregator_eco,signoff --record (second build; empty build folder; ECO databases equal e10's),0.376,0.000,0.025,0,0,191969
+s40,2026-12-27,1710308,channel_slice,signoff (empty build folder; structure failed on a stale scan_mode allowance),0.166,0.000,0.013,0,0,329451
+t33,2026-12-27,1710308,aggregator,signoff (empty build folder; levels and record failed; strict antenna 201.3 at sample_data[3]_reg/SCD),0.720,0.000,0.026,0,0,190142
+s41,2026-12-27,e543b88,channel_slice,signoff --record (build folder begun empty on 1710308),0.166,0.000,0.013,0,0,329451
+t34,2026-12-27,e543b88,aggregator,signoff --record (build folder begun empty on 1710308; top rebuilt from 6_3_2_antennas),0.719,0.000,0.027,0,0,190169
+s42,2026-12-27,e543b88,channel_slice,signoff --release (same build folder),0.166,0.000,0.013,0,0,329451
+t35,2026-12-27,e543b88,aggregator,signoff --release (same build folder),0.719,0.000,0.027,0,0,190169
+s43,2026-12-27,e543b88,channel_slice,signoff (second build; empty build folder begun on b5e9660; every stage result equal to the release build's),0.166,0.000,0.013,0,0,329451
+t36,2026-12-27,e543b88,aggregator,signoff (second build; empty build folder begun on b5e9660; every stage result equal to the release build's),0.719,0.000,0.027,0,0,190169
