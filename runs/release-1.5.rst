@@ -89,7 +89,7 @@ that the design accepts from about 10 cycles in the second case, where
 interface section 4.1 gave 8 for a core reset, and the section now gives 12
 for overlapping resets.
 
-The mutant runs of the release build, with the slice's two known
+The mutant runs of the record run (s41, t34), with the slice's two known
 survivors (``tb/pending``)::
 
     top    all 30 of 30, control 20 of 20
@@ -115,9 +115,10 @@ routes those nets again and repairs what the router then finds, in rounds
 until no gate is left over. On the release build it placed four diodes in
 its first round (``_6688_/B``, ``sample_data[3]_reg/SCD``, ``wire5622/A``
 and ``wire6253/A``, 194.7 to 198.8), the router repaired one violation on a
-net routed again, and the second round found none. Its first version stopped on its own check: it routed ``net5486`` again
-whole and left ``wire5490/A`` at 316 on Metal3, so the stage now repairs
-what the router finds after each round. A second version that called the
+net routed again, and the second round found none. Its first version
+stopped on its own check: it routed ``net5486`` again whole and left
+``wire5490/A`` at 316 on Metal3, so the stage now repairs what the router
+finds after each round. A second version that called the
 routed stages' whole repair put 24 more diodes on the nets that the slices
 drive, whose router figure no diode lowers, and was stopped. The stage
 took about 8 minutes. The strict check of the new top, run by hand on its

@@ -132,7 +132,10 @@ Open items (details in `doc/integration.rst`, section 13, and plan sections
   sign-off, +0.027 ns in the top's and +0.019 ns flat (runs s41 and t34).
 - **Models.** The models' setup and hold arcs are scalar in the input slew
   and hold for an `sg13g2_buf_4` at the pin.
-- **Not checked.** Metal density is not checked.
+- **Not checked.** Metal density is not checked. At the release the
+  sign-off command left out the kit's extra DRC rules for the slice, a
+  block of over 10,000 cells (run s42); the full deck passed on the same
+  slice in s41.
 
 ## Targets
 
@@ -194,7 +197,8 @@ the checks on unconstrained endpoints, unmatched constraints, illegal
 macros and unconnected supplies, places both levels (spares included) for
 the floorplan and scan check, and runs `signoff run --early` on both
 levels. It ends with a line `N passed, N failed` and takes about a quarter
-of an hour (CI_RESULT).
+of an hour (13 minutes for a fresh clone of commit ba5f776 with an empty
+`HOME`, 7 passed, 0 failed).
 
 The whole sign-off rebuilds both levels from the committed files. Every
 thread count is fixed in the Makefile (plan section 12), and the run takes
