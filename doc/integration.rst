@@ -284,10 +284,6 @@ An access decided earlier than its node's lead may be accepted. A write
 accepted so is lost with the core state, as a write in flight is
 (interface specification, section 4.2).
 
-An access decided earlier than that may be accepted. A write accepted so is
-lost with the core state, as a write in flight is (interface specification,
-section 4.2).
-
 8 Scan
 ======
 

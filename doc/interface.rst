@@ -290,9 +290,10 @@ Port and reset          First transfer accepted
                         deciding byte passes inside that interval is refused.
 ======================= ===================================================================
 
-When a ring reset ends before a core reset that overlaps it, the mirror's
-two refreshes both follow the core's release, so core reads are refused until
-at most 12 ``ring_clk`` cycles after ``rst_n`` rises.
+When a ring reset ends while ``rst_n`` is low, or less than 4 ``ring_clk``
+cycles before ``rst_n`` falls, the mirror's two refreshes both follow the
+core's release, so core reads are refused until at most 12 ``ring_clk`` cycles
+after ``rst_n`` rises.
 
 No transfer is presented at the slice pins in the first cycle in which
 ``rst_n`` (or ``ring_rst_n``) is high there, and the top presents none in that
@@ -387,4 +388,6 @@ Release  Sections     Change
                       ``SAMPLE_MISSING``
 1.5      4.1, 4.2     first cycle at the slice pins, reads after overlapping
                       resets, release of a profile SRAM at a core reset
+1.5.1    4.1          reads after a ring reset that ends less than 4
+                      ``ring_clk`` cycles before ``rst_n`` falls
 ======== ============ ===========================================================
