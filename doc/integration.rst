@@ -628,3 +628,9 @@ The items below are open at the runs named in this datasheet.
        bound on and always from 7 before it (bench of run t34).
      - None found. The check at the bound catches a slower crossing only
        once it is about 7 ``ring_clk`` cycles slower.
+   * - No test of the testbench releases a ring reset less than 4
+       ``ring_clk`` cycles before ``rst_n`` falls, so the 12-cycle bound on
+       the first accepted core read for that case (interface section 4.1)
+       has no test.
+     - A core read refused after the resets has no effect and can be sent
+       again.

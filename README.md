@@ -66,6 +66,11 @@ equals the release build's, 81 items of 81 (`runs/hashes-e543b88.txt`).
   pin (datasheet section 7, run t35).
 - **Four-state check.** `make signoff` runs `make xprop-sim` on the released
   sources with the other project checks.
+- **Specification revision 1.5.1.** Interface section 4.1 gives the
+  12-cycle bound on the first accepted core read also when a ring reset
+  ends less than 4 `ring_clk` cycles before `rst_n` falls, and datasheet
+  section 7 states its early-access paragraph once. Only documents changed;
+  the design and its sign-off are release 1.5's.
 
 Figures of runs s41 and t34 (release 1.4, runs s37 and e10, in brackets):
 
@@ -116,6 +121,9 @@ Open items (details in `doc/integration.rst`, section 13, and plan sections
   comparing the first accepted read after both resets with that after a
   core reset alone, which rests on the design's refresh timing rather than
   on a bound of the specification, and it sweeps one phase of `rst_n`.
+- **Close resets.** No test of the bench releases a ring reset less than
+  4 `ring_clk` cycles before `rst_n` falls, so the 12-cycle read bound of
+  interface section 4.1 for that case has no test.
 - **Tree part budgets.** The top's own tree spreads 0.662 ns and each
   slice's 0.373 ns at the slow corner against the plan's part budgets of
   0.25 ns, and the trunk reaches the slice pins at 3.03 to 3.08 ns against
