@@ -24,6 +24,12 @@ lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
+# Slice bench at its own ports
+[[extra_bench]]
+top      = "channel_slice_tb"
+files    = ["tb/channel_slice_tb.sv"]
+plusargs = ["+test=windows", "+test=windows +seed=2 +slice_id=2", "+test=resets +seed=1", "+test=resets +seed=2 +slice_id=1", "+test=resets +seed=3 +slice_id=3"]
+
 # Port budgets
 # Every slice port meets a hub register or the next slice: the top keeps 40%
 # of the period outside the slice (plan, section 9.1). The minimum covers the
