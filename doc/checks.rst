@@ -38,6 +38,14 @@ and failed there. The make targets are listed in the README.
    * - ``xprop-sim``
      - the reset of ``out_data`` removed
      - 59 unknowns
+   * - ``xprop-sim``
+     - the interpolator's second valid stage (``valid_p2``) left out of the
+       core reset
+     - ``contrib_valid`` of all four slices unknown at 651 ns
+   * - slice bench, ``test=resets``
+     - the same RTL, with 512 and with 128 phasor entries
+     - ``contrib_valid`` high 7 cycles after ``rst_n`` rose, outside any
+       window, in all three ``resets`` runs; the top bench passes on it
    * - bench ``test=reset_refusal``, both levels
      - the RTL of commit 0675670, whose ring nodes saw the core reset
        through a two-flop level synchronizer

@@ -36,6 +36,9 @@ step top-function   signoff run signoff/aggregator.toml    -j "$jobs" --only loc
 # Proofs of the slice's surviving mutants
 step mutant-proofs tests/mutants/prove.sh
 
+# Four-state control outputs after reset
+step xprop make xprop-sim
+
 # Slice through global placement
 step slice-place make ci-flow
 

@@ -66,6 +66,21 @@ equals the release build's, 81 items of 81 (`runs/hashes-e543b88.txt`).
   pin (datasheet section 7, run t35).
 - **Four-state check.** `make signoff` runs `make xprop-sim` on the released
   sources with the other project checks.
+- **Slice bench.** `tb/channel_slice_tb.sv` drives a slice at its own
+  ports. From the frame rule of plan section 2.3 and the latency of plan
+  section 3 it expects `contrib_valid` in cycles t + 10 to t + 17 of each
+  accepted frame end (tag 7 presented in cycle t) and in no other cycle,
+  with zero `contrib_data` before a commit. Its `resets` runs drop `rst_n`
+  0 to 25 cycles after a frame end and require the contribution port to
+  stay idle from the second cycle after the fall until the window of a
+  frame presented after the release. The top bench cannot see a stray
+  slice contribution outside a window, because the hub's port accumulator
+  restarts at the next slot 0 and loads no result. The sign-off command
+  runs the slice bench in its `coverage` and `mutants` checks outside a
+  release (`[[extra_bench]]` in `signoff/channel_slice.toml`), and `make
+  ci` now also runs `make xprop-sim`. Parameters are never committed in
+  the slice bench and its ring stays idle, so contribution values, the
+  slot-to-port order and the ring node are left to the top bench.
 - **Specification revision 1.5.1.** Interface section 4.1 gives the
   12-cycle bound on the first accepted core read also when a ring reset
   ends less than 4 `ring_clk` cycles before `rst_n` falls, and datasheet
@@ -199,8 +214,10 @@ The test command that CI runs is:
     make ci
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` on both
-levels, runs the proofs of the slice's two surviving mutants
-(`tests/mutants/prove.sh`), takes the slice through global placement with
+levels (at the slice, `coverage` and `mutants` also run the slice's own
+bench), runs the proofs of the slice's two surviving mutants
+(`tests/mutants/prove.sh`) and the four-state simulation (`make
+xprop-sim`), takes the slice through global placement with
 the checks on unconstrained endpoints, unmatched constraints, illegal
 macros and unconnected supplies, places both levels (spares included) for
 the floorplan and scan check, and runs `signoff run --early` on both
@@ -259,7 +276,7 @@ names. `doc/integration.rst` gives their use and accuracy, and
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, `common/`, `slice/` and `top/` |
-| `tb/`, `model/`, `tests/` | testbench and its open findings (`tb/pending`), bit-exact reference model, vectors, scan and four-state benches |
+| `tb/`, `model/`, `tests/` | top-level testbench, the slice's own bench, open findings (`tb/pending`), bit-exact reference model, vectors, scan and four-state benches |
 | `constraints/` | SDC of both levels, by mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, settings per level, spare cells, own checks and views; `flow/eco/` holds release 1.4's metal-only ECO stages, run at commit 7c6feb8 |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
