@@ -221,9 +221,9 @@ xprop-sim`), takes the slice through global placement with
 the checks on unconstrained endpoints, unmatched constraints, illegal
 macros and unconnected supplies, places both levels (spares included) for
 the floorplan and scan check, and runs `signoff run --early` on both
-levels. It ends with a line `N passed, N failed` and takes about a quarter
-of an hour (13 minutes for a fresh clone of commit ba5f776 with an empty
-`HOME`, 7 passed, 0 failed).
+levels. It ends with a line `N passed, N failed` and takes about ten minutes
+(7 minutes for a fresh clone of commit 88b7ff7 with an empty `HOME`, 8
+passed, 0 failed).
 
 The whole sign-off rebuilds both levels from the committed files. Every
 thread count is fixed in the Makefile (plan section 12), and the run takes
