@@ -80,7 +80,10 @@ equals the release build's, 81 items of 81 (`runs/hashes-e543b88.txt`).
   release (`[[extra_bench]]` in `signoff/channel_slice.toml`), and `make
   ci` now also runs `make xprop-sim`. Parameters are never committed in
   the slice bench and its ring stays idle, so contribution values, the
-  slot-to-port order and the ring node are left to the top bench.
+  slot-to-port order and the ring node are left to the top bench. The
+  slice bench runs on the RTL alone, since the gate-level runs of sign-off
+  take the top bench. The bench came after release 1.5 and changes no
+  source of its design or layout.
 - **Specification revision 1.5.1.** Interface section 4.1 gives the
   12-cycle bound on the first accepted core read also when a ring reset
   ends less than 4 `ring_clk` cycles before `rst_n` falls, and datasheet
